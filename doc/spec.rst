@@ -1,0 +1,401 @@
+Wadmal-ACQ specification
+========================
+
+Wadmal-ACQ is the burst-mode acquisition engine of a 50G-PON OLT receiver. In the
+preamble of each upstream burst it locks the sampling phase through the receive DSP's
+interpolator, then trains the DSP's 16-tap symbol-spaced feed-forward equalizer by block
+least squares against the known preamble pattern. The block is one flat level,
+``wadmal_acq``, built for ASAP7 at 1.125 GHz with eight ``fakeram7_64x21`` banks. The OLT
+chip places four copies, one per PON port, so the block is delivered as a hard macro.
+
+Ports and registers are specified in the interface document (doc/interface.rst). This
+document fixes the arithmetic, the sequencing and the physical plan. Every number that
+verification needs is given here once.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================  =====================================================
+clock          frequency                    drives
+=============  ===========================  =====================================================
+``clk_core``   1.125 GHz (888.889 ps)       datapath, banks, DSP ports, core side of both FIFOs
+``clk_mac``    311.04 MHz (3215.02 ps)      MAC stream ports, MAC side of both FIFOs
+=============  ===========================  =====================================================
+
+The two clocks are asynchronous. Only the two stream FIFOs and the reset synchronizers
+cross between them.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_mac_n`` are active low and asynchronous at the pins. Each goes
+through a two-flop synchronizer (``acq_reset_sync``) in its own domain. Its output is the
+domain's synchronous reset. Every other flop has a synchronous reset or none, so every
+datapath flop can be a scan flop (ASAP7 has no scan flop with an asynchronous reset).
+
+* The core leaves reset on the second rising edge of ``clk_core`` after ``rst_core_n``
+  rises. ``dsp_valid`` and ``dsp_start`` sampled before that edge are ignored.
+* Each synchronized reset is also synchronized into the other domain. While either reset is
+  active, both FIFOs are held empty on both sides and ``mac_in_tready`` is low.
+* The minimum reset pulse is 8 cycles of ``clk_mac`` (25.7 ns), with both clocks running,
+  so that the other domain always sees it.
+* Every clock gate's enable is ORed with its domain's synchronized reset inside
+  ``acq_clock_gate``, so synchronous resets reach the flops behind closed gates.
+
+A reset of one domain alone does the following.
+
+``rst_core_n`` alone
+  The sequencer returns to IDLE, the descriptor queue empties, the staged configuration
+  returns to its reset values, any burst in progress is abandoned without a status word,
+  and ``dsp_tap`` and ``dsp_phase`` return to 0. Both FIFOs are flushed. On the
+  ``clk_mac`` side the in-packet flag stays as it was, so the rest of a packet that the
+  reset cut is dropped up to its ``tlast``. The status output register on the ``clk_mac``
+  side keeps a word that it holds, with ``mac_out_tvalid``, until ``mac_out_tready``
+  takes it.
+``rst_mac_n`` alone
+  Both FIFOs are flushed, the packet parser returns to its header state, and the
+  ``clk_mac`` side (in-packet flag, status output register) is cleared. The descriptor
+  queue, the staged configuration and a burst in progress are kept. A status word that
+  the core produces while the flush lasts is dropped and counted.
+
+Modes
+~~~~~
+
+``func`` is the functional mode. In ``shift`` both clocks run at 200 MHz (5 ns) with
+``scan_en`` = 1 and ``test_mode`` = 1. Capture runs with ``func`` timing. ``test_mode``
+forces every clock gate open through its test enable and makes both reset synchronizers
+pass the pin straight through. The block has full scan in 16 chains, 14 on ``clk_core``
+and 2 on ``clk_mac``. A chain never mixes the two clocks, so no lockup latch is needed,
+and chain lengths are balanced within each domain.
+
+Burst sequence
+--------------
+
+The sequencer (``acq_sequencer``) walks IDLE, ARMED, LOCK, WINDOW, SOLVE, LOAD and REPORT.
+
+=======  ==============================================================================
+state    action and exit
+=======  ==============================================================================
+IDLE     queue empty. A queued descriptor opens the ingress clock gate, and one cycle
+         later the state moves to ARMED.
+ARMED    waits for ``dsp_start`` with ``dsp_valid``. That beat is beat 0 of the burst
+         and goes to LOCK. If the descriptor's arrival limit expires first, the
+         descriptor is dropped and reported as missed (REPORT).
+LOCK     the loop runs from beat 1. LOCK ends when the lock detector fires (to WINDOW) or
+         at the lock time-out (to REPORT, no taps).
+WINDOW   the correlator adds ``window`` beats, starting 8 beats after the lock beat.
+SOLVE    matrix loading, factorization, substitutions and tap rounding.
+LOAD     the taps enter ``dsp_tap`` and ``dsp_tap_load`` is high for exactly one cycle.
+REPORT   one status word is queued for the MAC, the descriptor is popped, and the state
+         moves to ARMED if another descriptor is queued, else to IDLE.
+=======  ==============================================================================
+
+Beats are counted in valid beats, never in cycles, so the arithmetic does not depend on
+the gaps in ``dsp_valid``. Beat ``n`` of a burst is the ``n``-th valid beat after the
+start beat (beat 0). Only the arrival limit counts cycles.
+
+Starts outside ARMED
+~~~~~~~~~~~~~~~~~~~~
+
+* A ``dsp_start`` in IDLE (no descriptor) produces a status word of its own with the flag
+  NO_DESCRIPTOR and tag 0. A descriptor that arrives later waits in ARMED for the next
+  start.
+* A ``dsp_start`` in LOCK, WINDOW, SOLVE, LOAD or REPORT is otherwise ignored and sets
+  START_IN_BURST in the current burst's status word.
+* A start in ARMED in the same cycle as the arrival limit expires is taken as a start.
+* ``dsp_start`` without ``dsp_valid`` is ignored.
+
+Arrival limit
+~~~~~~~~~~~~~
+
+A granted burst can stay silent (a discovery grant, an absent ONU). Each descriptor
+carries an arrival limit in units of 16 ``clk_core`` cycles, counted from the first cycle
+in ARMED. When it expires, the descriptor is discarded and a status word with its tag and
+the flag MISSED is queued. The next descriptor is armed at once, so a late start for the
+missed burst cannot take the next burst's seed. An arrival limit of 0 means no limit.
+
+Latency budget at 50G
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.6 us preamble is 1,800 core cycles. At 92% valid we plan lock within 560 cycles,
+the 512-beat window in 557 cycles, the solve within 640 cycles (about 450 expected) and
+the tap load in 4 cycles. The total is 1,761 cycles, with 39 cycles of margin. At 25G the
+window alone takes 1,113 cycles, and the 1,800-cycle bound is not claimed there.
+
+Preamble pattern
+----------------
+
+The pattern is PRBS15 (x^15 + x^14 + 1). Its bit sequence ``g`` starts with the seed,
+``g[i] = seed[i]`` for ``i`` from 0 to 14, and continues ``g[i] = g[i-14] xor g[i-15]``.
+A seed of 0 is replaced by 0x7FFF. Pattern symbol ``a[i]`` is +1 for ``g[i]`` = 1 and -1
+for ``g[i]`` = 0.
+
+The first preamble symbol arrives at sample ``p`` of beat 0, where ``p`` is
+``dsp_start_position`` (0 to 47) sampled with ``dsp_start``. Sample ``k`` of beat ``n``
+then carries pattern symbol ``q = 48n + k - p``. In beat 0, samples below ``p`` are not
+preamble. Beat 0 is used only to align the pattern. Positions 48 to 63 are reserved and
+are taken as 47.
+
+Clock recovery
+--------------
+
+Samples are signed six-bit values, sample 0 being the earliest of a beat. For beat
+``n >= 1`` let ``x[k]`` and ``a[k]`` be sample ``k`` and its pattern symbol, and let
+``x[-1]`` and ``a[-1]`` be sample 47 and its symbol of beat ``n - 1``. The data-aided
+Mueller-Muller error of the beat is
+
+.. code-block:: text
+
+   e = sum over k = 0..47 of ( x[k] * a[k-1] - x[k-1] * a[k] )
+
+which is a signed 13-bit value. The loop filter and phase accumulator update once a beat:
+
+.. code-block:: text
+
+   P  = e * 2^kp                      (kp = 0..15)
+   F  = sat32( F + e * 2^ki )         (ki = 0..15, integrator, signed 32 bits)
+   PH = ( PH + P + F ) mod 2^32       (phase accumulator)
+   dsp_phase = PH[31:16]
+
+``F`` and ``PH`` are cleared on the start beat. The loop runs on beats 1 to the last
+window beat and holds on invalid beats and outside those beats. A clipped integrator sets
+SATURATED.
+
+Pipeline
+~~~~~~~~
+
+The phase path has exactly seven register stages: input register, TED terms, two
+error-tree stages, gain stage (``P`` and the new ``F``), phase accumulator, output
+register. A beat captured at the pins on clock edge ``E`` shows on ``dsp_phase`` after
+edge ``E + 6``, so the path counts 7 edges including both ends (``bench_phase_cycles``).
+
+Lock detector
+~~~~~~~~~~~~~
+
+In LOCK, a beat with ``|e| <= lock_threshold`` increments a run counter and any other
+beat clears it. The detector fires on the beat that brings the counter to
+``lock_count`` (a count of 0 is taken as 1). That beat is the lock beat ``n_lock``. If
+beat ``lock_timeout`` passes without lock, the burst ends with LOCK_TIMEOUT. A lock on
+beat ``lock_timeout`` itself counts as a lock. A ``lock_timeout`` of 0 is taken as 65,535.
+
+Correlator
+----------
+
+The window is beats ``n_lock + 8`` to ``n_lock + 7 + W``, where ``W`` is the configured
+window (1 to 512 beats; 0 and values over 512 are taken as 512). The 8-beat gap covers
+the lock decision's pipeline, so the window does not depend on ``dsp_valid`` gaps.
+
+Lane ``c`` (0 to ``CORR_LANES - 1``) takes reference position ``s = 16c + 15`` of each
+window beat and adds, for each lag ``m`` from 0 to 15,
+
+.. code-block:: text
+
+   r_c[m] += x[s] * x[s - m]        (auto lag, 6x6 product)
+   p_c[m] += a[s - 7] * x[s - m]    (cross lag, signed sample)
+
+in 24-bit accumulators, cleared at the start of the window. The cursor (decision delay)
+is 7 symbols: the equalizer is trained to produce ``a[s - 7]`` from ``x[s]`` to
+``x[s - 15]``. One lane adds at most 512 products of at most 2^10, which fits 21 bits, so
+the accumulators never overflow.
+
+Matrix loader
+-------------
+
+The loader sums the lanes, ``R[m] = sum_c r_c[m]`` and ``P[m] = sum_c p_c[m]``, and takes
+the shared exponent from lag 0. Let ``b0`` be the index of the leading one of ``R[0]``
+(0 when ``R[0]`` is 0) and ``sh = 18 - b0``. Every lag is normalized as
+
+.. code-block:: text
+
+   norm(v) = sat21( v * 2^sh )             when sh >= 0
+   norm(v) = sat21( rnd(v, -sh) )          when sh < 0
+
+so that ``r'[0] = norm(R[0])`` lies in [2^18, 2^19). This leaves one headroom bit in the
+21-bit mantissa for diagonal loading, so the loading is applied in full at every signal
+level. The matrix and right-hand side are
+
+.. code-block:: text
+
+   A(i,j) = r'[|i - j|]                            i != j
+   A(i,i) = r'[0] + floor( r'[0] / 2^load )        load = 1..15; 0 adds nothing
+   b(i)   = p'[i]
+
+``sh`` is reported in the status word. A normalized lag can clip (the one-sample
+estimator does not bound ``|R[m]|`` by ``R[0]``), and that sets SATURATED.
+
+Arithmetic
+----------
+
+``rnd(v, s)`` rounds ``v / 2^s`` to nearest with ties away from zero:
+``sign(v) * floor((|v| + 2^(s-1)) / 2^s)`` for ``s >= 1``, and ``v`` for ``s = 0``.
+``satN`` clips to the signed ``N``-bit range, and every clip sets SATURATED. Sums of
+products are formed exactly and clipped once at the end, so their order is free.
+
+==================  ======  ====================================================
+quantity            bits    format
+==================  ======  ====================================================
+A, b, u, D, z       21      signed integer mantissa with the shared exponent
+L, y, w             18      signed, 14 fraction bits (Q3.14)
+reciprocal R        18      positive, 16 fraction bits, with exponent ``bD``
+taps                10      signed, ``w`` scaled by ``2^-tap_shift``
+==================  ======  ====================================================
+
+Factorization
+~~~~~~~~~~~~~
+
+``A = L D L^T`` in inner-product (left-looking) order, for ``j`` from 0 to 15:
+
+.. code-block:: text
+
+   D(j)   = pfloor( sat21( A(j,j) - sum_{k<j} rnd( L(j,k) * u(j,k), 14 ) ) )
+   u(i,j) = sat21( A(i,j) - sum_{k<j} rnd( L(i,k) * u(j,k), 14 ) )      i > j
+   L(i,j) = sat18( rnd( u(i,j) * R(j), bD(j) + 2 ) )                     i > j
+
+``pfloor`` is the pivot floor: a ``D(j)`` below 1,024 (zero and negative included) is
+replaced by 1,024 and sets PIVOT_FLOOR. Measured lags need not form a positive definite
+matrix, so this happens with noise on strongly band-limited channels.
+
+Reciprocal
+~~~~~~~~~~
+
+For a pivot ``D`` (1,024 to 2^20 - 1), ``bD`` is the index of its leading one (10 to 19)
+and ``m = floor( D * 2^(19 - bD) / 4 )`` is its 18-bit mantissa in [2^17, 2^18). The seed
+table is indexed by the six bits below the leading one, ``idx = m[16:11]``:
+
+.. code-block:: text
+
+   seed[idx] = floor( (2^24 + d) / (2 d) )   with d = 129 + 2 idx
+   t  = rnd( m * seed[idx], 17 )
+   R  = rnd( seed[idx] * (2^17 - t), 16 )
+
+so ``R`` approximates ``2^(16 + bD) / D``.
+
+Substitutions
+~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   z(i) = sat21( b(i) - sum_{k<i} rnd( L(i,k) * z(k), 14 ) )            forward
+   y(i) = sat18( rnd( z(i) * R(i), bD(i) + 2 ) )                          diagonal
+   w(i) = sat18( y(i) - sum_{k>i} rnd( L(k,i) * w(k), 14 ) )            back, i = 15..0
+   tap(i) = sat10( rnd( w(i), tap_shift ) )
+
+Tap ``i`` multiplies the sample ``i`` symbols older than the newest in the equalizer's
+window and is ``dsp_tap[10i+9:10i]``.
+
+Matrix banks and solver
+-----------------------
+
+Eight single-port banks (``acq_bank`` around ``fakeram7_64x21``) hold the lower triangle
+and the right-hand side in folded order, so every bank carries the same work. Lane ``l``
+(0 to 3) owns rows ``l``, ``7-l``, ``8+l`` and ``15-l``. Bank ``2l`` holds rows ``l`` and
+``15-l``, and bank ``2l+1`` holds rows ``7-l`` and ``8+l``. Each bank then holds exactly
+17 lower-triangle entries and two right-hand-side entries (19 words at load). Each entry
+is written twice, once as ``u`` and once as ``L``, at separate addresses, so a bank uses
+36 of its 64 words.
+
+Every bank read is registered next to the bank pins before any logic, and every bank
+write comes from a register next to the pins. A bank is never read and written in the
+same cycle, and at most one access reaches a bank in a cycle. An assertion in
+``acq_bank``'s wrapper fails on two requests in one cycle.
+
+* Factorization runs left-looking. Entry ``(i, j)`` accumulates in a lane register from
+  reads of row ``i``'s own bank against pivot row ``j``, which is held in a broadcast
+  register file. The inner loop only reads, so a lane reads one of its banks while its
+  results go to the other.
+* The broadcast file has two 16-entry halves taken alternately by pivot row, so the next
+  pivot row loads while the current one drains.
+* The column chain is the last update of ``D(j)``, its reciprocal, the scaling of
+  ``L(j+1, j)``, then the last update of ``D(j+1)``. Work that does not depend on column
+  ``j``'s reciprocal proceeds during it. We budget 15 cycles a column.
+* Forward substitution runs in each row's lane as that row's ``L`` entries appear.
+* Back substitution is in row form. Each lane sums the terms of its own rows, and the four
+  partial sums are added, so only the term of the entry just solved lies on the chain.
+* The 21x18 multiply takes two stages (partial products and compression, then the
+  carry-propagate adder with rounding), and retiming balances these stages.
+
+The planned solve is 25 cycles of loading and exponent, 280 of factorization with forward
+substitution, 100 of back substitution and 20 of rounding and output, about 425 cycles.
+The reference model replays this schedule and counts the accesses to each bank in every
+cycle.
+
+Configuration and descriptors
+-----------------------------
+
+A configuration packet updates the staged configuration only when its ``tlast`` arrives
+on the third beat. Each descriptor copies the staged configuration into its queue entry
+when it is queued. A burst therefore runs with the configuration that preceded its
+descriptor in the stream, however far the MAC runs ahead. The queue holds 4 descriptors.
+While it is full the parser stops and the input FIFO back-pressures the MAC.
+
+===============  =====  ==========  =======================================
+field            bits   reset       meaning
+===============  =====  ==========  =======================================
+kp               4      3           proportional gain, 2^kp
+ki               4      0           integral gain, 2^ki
+lock_threshold   13     256         largest ``|e|`` counted as locked
+lock_count       6      16          beats in a row for lock
+lock_timeout     16     480         last beat at which lock can fire
+window           10     512         window beats
+load             4      5           diagonal loading, 2^-load of lag 0
+tap_shift        3      3           tap scaling
+rate             1      0           0 for 49.7664 Gb/s, 1 for 24.8832 Gb/s
+===============  =====  ==========  =======================================
+
+Samples are symbol-spaced at both rates, so the rate changes no arithmetic. It is echoed
+in the status word so that the MAC can match records to its grants.
+
+Streams and crossings
+---------------------
+
+Both streams cross to ``clk_core`` through asynchronous FIFOs (``acq_async_fifo``) with
+Gray pointers and two-flop synchronizers: 8 words of 65 bits inward and 4 words of 64
+bits outward. No other signal crosses. The crossing paths are bounded by
+``set_max_delay`` and ``set_false_path -hold``.
+
+The input FIFO only delivers packets in step. A flush by either reset returns the parser
+to its header state. A one-bit in-packet flag on the ``clk_mac`` side, reset only by
+``rst_mac_n``, drops the rest of a packet that a core reset cut, up to its ``tlast``.
+
+The status path ends in an output register on the ``clk_mac`` side, reset only by
+``rst_mac_n``. A core reset flushes the FIFO but not this register, so ``mac_out_tvalid``
+and ``mac_out_tdata`` hold until the handshake, as AXI4-Stream requires. A status word
+that finds the FIFO full or in flush is dropped and counted in the next word.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
+The first synthesis fixes the size; the runs in ``runs/`` record it.
+
+* The solver sits at the east edge in four horizontal stripes, one for each MAC lane. In
+  stripe ``l``, bank ``2l+1`` is flush with the east core edge with its pins facing west,
+  and bank ``2l`` is mirrored with its pins facing east. The lane's datapath fills the
+  channel between them. The reciprocal and the broadcast file sit at mid-height.
+* Bank read and write registers, lane pipeline registers and correlator accumulators are
+  bit-ordered columns whose rows line up with the data pins they serve. Pins are 0.192 um
+  apart and rows 0.27 um, so bit ``k`` goes in the row that holds its pin's centre, and
+  some rows take two flops side by side. Read and write registers form separate adjacent
+  columns, and registers wider than 21 bits form columns two or three flops wide, by bit
+  weight. After routing each scripted register must lie within 0.5 um of its scripted
+  place.
+* The correlator accumulator columns stand west of the inner bank column, with the matrix
+  loader between them.
+* Ingress and clock recovery sit at the west edge beside the sample and phase pins, and
+  the tap output registers beside their pins.
+* The sequencer and both FIFOs sit at the north edge under the MAC pins.
+* Clock gates sit near the ``clk_core`` root at the die centre. Their enables come from
+  sequencer flops placed beside them, computed a cycle ahead on the ungated clock.
+
+Signals route on M1 to M7. Standard-cell rails are on M1 and M2. The grid's straps are
+on M8 (horizontal) and M9 (vertical), with stacked vias down to the rails and to the
+banks' M4 supply pins, and no strap on M3 to M7. The block's supply pins are the M9
+straps. The static drop must stay under 3% per rail with 0.4 mW per bank.
+
+Cells and corners
+-----------------
+
+LVT is the primary flavour (flops, clock buffers, ties). SLVT is used for repair up to 35%
+of cells. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, and power at TT
+(0.70 V, 25 C). The banks have only a typical view, so they carry a 10% derate, and every
+figure that rests on them is an estimate.
