@@ -1,0 +1,106 @@
+// Asynchronous FIFO with Gray-coded pointers and a flush from either reset.
+module acq_async_fifo #(
+  parameter WIDTH      = 64,
+  parameter DEPTH_LOG2 = 2
+) (
+  // WRITE SIDE
+  input              wr_clk,
+  input              wr_reset,       // own domain reset
+  input              wr_peer_reset,  // read domain reset, synchronized to wr_clk
+  input              wr_en,
+  input  [WIDTH-1:0] wr_data,
+  output reg         wr_ready,
+  output             wr_flush,
+
+  // READ SIDE
+  input              rd_clk,
+  input              rd_reset,
+  input              rd_peer_reset,
+  input              rd_en,
+  output [WIDTH-1:0] rd_data,
+  output reg         rd_valid,
+  output             rd_flush
+);
+
+  localparam DEPTH = 1 << DEPTH_LOG2;
+
+  reg  [WIDTH-1:0]      storage [0:DEPTH-1];
+
+  reg  [DEPTH_LOG2:0]   wr_binary;
+  reg  [DEPTH_LOG2:0]   wr_gray;
+  wire [DEPTH_LOG2:0]   rd_gray_synced;
+  wire                  rd_flush_synced;
+
+  reg  [DEPTH_LOG2:0]   rd_binary;
+  reg  [DEPTH_LOG2:0]   rd_gray;
+  wire [DEPTH_LOG2:0]   wr_gray_synced;
+  reg                   rd_flush_q;
+
+  // WRITE SIDE
+  assign wr_flush = wr_reset | wr_peer_reset;
+
+  wire                write          = wr_en & wr_ready;
+  wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + {{DEPTH_LOG2{1'b0}}, write};
+  wire [DEPTH_LOG2:0] wr_gray_next   = wr_binary_next ^ (wr_binary_next >> 1);
+  wire [DEPTH_LOG2:0] rd_gray_wrapped = {~rd_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_synced[DEPTH_LOG2-2:0]};
+  wire                full_next      = wr_gray_next == rd_gray_wrapped;
+
+  always @(posedge wr_clk) begin
+    if (write)
+      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  // The write pointer returns to zero only once the read side is known to be
+  // flushing, so the reader never samples it in mid-jump.
+  always @(posedge wr_clk) begin
+    if (wr_flush & rd_flush_synced) begin
+      wr_binary <= {(DEPTH_LOG2+1){1'b0}};
+      wr_gray   <= {(DEPTH_LOG2+1){1'b0}};
+    end else begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_gray_next;
+    end
+    wr_ready <= !wr_flush & !full_next;
+  end
+
+  acq_sync #(.WIDTH(DEPTH_LOG2+1)) u_sync_read_pointer (
+    .clk (wr_clk),
+    .d   (rd_gray),
+    .q   (rd_gray_synced)
+  );
+
+  acq_sync u_sync_read_flush (
+    .clk (wr_clk),
+    .d   (rd_flush_q),
+    .q   (rd_flush_synced)
+  );
+
+  // READ SIDE
+  assign rd_flush = rd_reset | rd_peer_reset;
+
+  wire                read           = rd_en & rd_valid;
+  wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + {{DEPTH_LOG2{1'b0}}, read};
+  wire [DEPTH_LOG2:0] rd_gray_next   = rd_binary_next ^ (rd_binary_next >> 1);
+
+  always @(posedge rd_clk) begin
+    if (rd_flush) begin
+      rd_binary <= {(DEPTH_LOG2+1){1'b0}};
+      rd_gray   <= {(DEPTH_LOG2+1){1'b0}};
+      rd_valid  <= 1'b0;
+    end else begin
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_gray_next;
+      rd_valid  <= rd_gray_next != wr_gray_synced;
+    end
+    rd_flush_q <= rd_flush;
+  end
+
+  assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
+
+  acq_sync #(.WIDTH(DEPTH_LOG2+1)) u_sync_write_pointer (
+    .clk (rd_clk),
+    .d   (wr_gray),
+    .q   (wr_gray_synced)
+  );
+
+endmodule

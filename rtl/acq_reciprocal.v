@@ -1,0 +1,274 @@
+// Shared pivot reciprocal: pivot floor, seed table and one Newton step in six stages.
+module acq_reciprocal (
+    input             clk,
+    input             reset,
+    input             in_valid,
+    input      [20:0] in_pivot,         // D after sat21, signed
+    output            early_valid,      // four cycles ahead of out_valid
+    output reg        out_valid,
+    output     [15:0] out_recip,        // R, 16 fraction bits
+    output reg [4:0]  out_shift,        // bD + 2
+    output reg        floor_hit         // pulse, pivot raised to 1024
+);
+
+    // SEED TABLE
+    function integer seed_value;
+        input integer index;
+        integer d;
+        begin
+            d = 129 + 2 * index;
+            seed_value = ((1 << 24) + d) / (2 * d);
+        end
+    endfunction
+
+    wire [15:0] seed_rom [0:63];
+
+    genvar g;
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : gen_seed
+            localparam integer SEED = seed_value(g);
+            assign seed_rom[g] = SEED[15:0];
+        end
+    endgenerate
+
+    // CARRY-SAVE HELPERS
+    localparam W = 34;
+
+    function [W-1:0] csa_sum;
+        input [W-1:0] x;
+        input [W-1:0] y;
+        input [W-1:0] z;
+        csa_sum = x ^ y ^ z;
+    endfunction
+
+    function [W-1:0] csa_carry;
+        input [W-1:0] x;
+        input [W-1:0] y;
+        input [W-1:0] z;
+        csa_carry = ((x & y) | (x & z) | (y & z)) << 1;
+    endfunction
+
+    reg [4:0] valid_q;
+
+    always @(posedge clk) begin
+        if (reset)
+            valid_q <= 5'd0;
+        else
+            valid_q <= {valid_q[3:0], in_valid};
+    end
+
+    assign early_valid = valid_q[1];
+
+    // STAGE 1: PIVOT FLOOR AND NORMALIZATION
+    wire        below_floor = in_pivot[20] | (in_pivot[19:10] == 10'd0);
+    wire [19:0] pivot = below_floor ? 20'd1024 : in_pivot[19:0];
+    reg  [4:0]  lead;
+    reg  [17:0] normalized;
+    integer b;
+
+    // m = floor(D * 2^(19 - bD) / 4): a left shift up to bit 17, or drop one or two bits
+    always @(*) begin
+        lead = 5'd10;
+        for (b = 11; b < 20; b = b + 1)
+            if (pivot[b])
+                lead = b[4:0];
+        if (lead == 5'd19)
+            normalized = pivot[19:2];
+        else if (lead == 5'd18)
+            normalized = pivot[18:1];
+        else
+            normalized = pivot[17:0] << (5'd17 - lead);
+    end
+
+    reg [17:0] mant_q;                  // m, leading one at bit 17
+    reg [4:0]  shift1_q;
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            mant_q <= normalized;
+            shift1_q <= lead + 5'd2;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            floor_hit <= 1'b0;
+        else
+            floor_hit <= in_valid & below_floor;
+    end
+
+    // STAGE 2: SEED LOOKUP AND BOOTH RECODING OF THE SEED
+    wire [15:0] seed = seed_rom[mant_q[16:11]];
+    wire [17:0] seed_ext = {2'b00, seed};
+    reg  [15:0] seed_q;
+    reg  [17:0] mant2_q;
+    reg  [4:0]  shift2_q;
+    reg  [8:0]  one_q;
+    reg  [8:0]  two_q;
+    reg  [8:0]  neg_q;
+    integer k;
+
+    always @(posedge clk) begin
+        if (valid_q[0]) begin
+            seed_q <= seed;
+            mant2_q <= mant_q;
+            shift2_q <= shift1_q;
+            for (k = 0; k < 9; k = k + 1) begin
+                one_q[k] <= seed_ext[2*k] ^ ((k == 0) ? 1'b0 : seed_ext[2*k-1]);
+                two_q[k] <= (seed_ext[2*k+1] & ~seed_ext[2*k] & ~((k == 0) ? 1'b0 : seed_ext[2*k-1]))
+                          | (~seed_ext[2*k+1] & seed_ext[2*k] & ((k == 0) ? 1'b0 : seed_ext[2*k-1]));
+                neg_q[k] <= seed_ext[2*k+1];
+            end
+        end
+    end
+
+    // STAGE 3: m * seed + 2^16 IN CARRY-SAVE FORM
+    // The top seed digit is never negative, so no correction bit follows row 8.
+    reg [W-1:0] rows1 [0:9];
+    reg [W-1:0] mag;
+    integer r;
+
+    always @(*) begin
+        for (r = 0; r < 9; r = r + 1) begin
+            mag = one_q[r] ? {{(W-18){1'b0}}, mant2_q}
+                : two_q[r] ? {{(W-19){1'b0}}, mant2_q, 1'b0}
+                : {W{1'b0}};
+            rows1[r] = (mag ^ {W{neg_q[r]}}) << (2 * r);
+            if (r > 0)
+                rows1[r][2*r-2] = neg_q[r-1];
+        end
+        rows1[9] = {{(W-17){1'b0}}, 1'b1, 16'd0};
+    end
+
+    wire [W-1:0] s1a = csa_sum  (rows1[0], rows1[1], rows1[2]);
+    wire [W-1:0] c1a = csa_carry(rows1[0], rows1[1], rows1[2]);
+    wire [W-1:0] s1b = csa_sum  (rows1[3], rows1[4], rows1[5]);
+    wire [W-1:0] c1b = csa_carry(rows1[3], rows1[4], rows1[5]);
+    wire [W-1:0] s1c = csa_sum  (rows1[6], rows1[7], rows1[8]);
+    wire [W-1:0] c1c = csa_carry(rows1[6], rows1[7], rows1[8]);
+    wire [W-1:0] s2a = csa_sum  (s1a, c1a, s1b);
+    wire [W-1:0] c2a = csa_carry(s1a, c1a, s1b);
+    wire [W-1:0] s2b = csa_sum  (c1b, s1c, c1c);
+    wire [W-1:0] c2b = csa_carry(c1b, s1c, c1c);
+    wire [W-1:0] s3a = csa_sum  (s2a, c2a, s2b);
+    wire [W-1:0] c3a = csa_carry(s2a, c2a, s2b);
+    wire [W-1:0] s3b = csa_sum  (c2b, rows1[9], {W{1'b0}});
+    wire [W-1:0] c3b = csa_carry(c2b, rows1[9], {W{1'b0}});
+    wire [W-1:0] s4a = csa_sum  (s3a, c3a, s3b);
+    wire [W-1:0] c4a = csa_carry(s3a, c3a, s3b);
+    wire [W-1:0] s5a = csa_sum  (s4a, c4a, c3b);
+    wire [W-1:0] c5a = csa_carry(s4a, c4a, c3b);
+
+    reg [W-1:0] sum1_q;
+    reg [W-1:0] carry1_q;
+    reg [15:0]  seed3_q;
+    reg [4:0]   shift3_q;
+    reg [8:0]   one3_q;
+    reg [8:0]   two3_q;
+    reg [8:0]   neg3_q;
+
+    always @(posedge clk) begin
+        if (valid_q[1]) begin
+            sum1_q <= s5a;
+            carry1_q <= c5a;
+            seed3_q <= seed_q;
+            shift3_q <= shift2_q;
+            one3_q <= one_q;
+            two3_q <= two_q;
+            neg3_q <= neg_q;
+        end
+    end
+
+    // STAGE 4: t = rnd(m * seed, 17)
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [W-1:0] product1_q;            // m * seed + 2^16, t in bits 33:17
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [15:0]  seed4_q;
+    reg  [4:0]   shift4_q;
+    reg  [8:0]   one4_q;
+    reg  [8:0]   two4_q;
+    reg  [8:0]   pos4_q;
+
+    always @(posedge clk) begin
+        if (valid_q[2]) begin
+            product1_q <= sum1_q + carry1_q;
+            seed4_q <= seed3_q;
+            shift4_q <= shift3_q;
+            one4_q <= one3_q;
+            two4_q <= two3_q;
+            pos4_q <= (one3_q | two3_q) & ~neg3_q;
+        end
+    end
+
+    // STAGE 5: seed * (2^17 - t) + 2^15 IN CARRY-SAVE FORM
+    wire [16:0] t = product1_q[33:17];
+
+    // The Booth digits of the seed multiply -t, so a row is inverted when its digit is positive.
+    reg [W-1:0] rows2 [0:9];
+    reg [W-1:0] mag2;
+
+    always @(*) begin
+        for (r = 0; r < 9; r = r + 1) begin
+            mag2 = one4_q[r] ? {{(W-17){1'b0}}, t}
+                 : two4_q[r] ? {{(W-18){1'b0}}, t, 1'b0}
+                 : {W{1'b0}};
+            rows2[r] = (mag2 ^ {W{pos4_q[r]}}) << (2 * r);
+            if (r > 0)
+                rows2[r][2*r-2] = pos4_q[r-1];
+        end
+        rows2[9] = {{(W-33){1'b0}}, seed4_q, pos4_q[8], 1'b1, 15'd0};
+    end
+
+    wire [W-1:0] u1a = csa_sum  (rows2[0], rows2[1], rows2[2]);
+    wire [W-1:0] v1a = csa_carry(rows2[0], rows2[1], rows2[2]);
+    wire [W-1:0] u1b = csa_sum  (rows2[3], rows2[4], rows2[5]);
+    wire [W-1:0] v1b = csa_carry(rows2[3], rows2[4], rows2[5]);
+    wire [W-1:0] u1c = csa_sum  (rows2[6], rows2[7], rows2[8]);
+    wire [W-1:0] v1c = csa_carry(rows2[6], rows2[7], rows2[8]);
+    wire [W-1:0] u2a = csa_sum  (u1a, v1a, u1b);
+    wire [W-1:0] v2a = csa_carry(u1a, v1a, u1b);
+    wire [W-1:0] u2b = csa_sum  (v1b, u1c, v1c);
+    wire [W-1:0] v2b = csa_carry(v1b, u1c, v1c);
+    wire [W-1:0] u3a = csa_sum  (u2a, v2a, u2b);
+    wire [W-1:0] v3a = csa_carry(u2a, v2a, u2b);
+    wire [W-1:0] u3b = csa_sum  (v2b, rows2[9], {W{1'b0}});
+    wire [W-1:0] v3b = csa_carry(v2b, rows2[9], {W{1'b0}});
+    wire [W-1:0] u4a = csa_sum  (u3a, v3a, u3b);
+    wire [W-1:0] v4a = csa_carry(u3a, v3a, u3b);
+    wire [W-1:0] u5a = csa_sum  (u4a, v4a, v3b);
+    wire [W-1:0] v5a = csa_carry(u4a, v4a, v3b);
+
+    reg [W-1:0] sum2_q;
+    reg [W-1:0] carry2_q;
+    reg [4:0]   shift5_q;
+
+    always @(posedge clk) begin
+        if (valid_q[3]) begin
+            sum2_q <= u5a;
+            carry2_q <= v5a;
+            shift5_q <= shift4_q;
+        end
+    end
+
+    // STAGE 6: R = rnd(seed * (2^17 - t), 16)
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [W-1:0] product2_q;             // R in bits 31:16
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign out_recip = product2_q[31:16];
+
+    always @(posedge clk) begin
+        if (reset)
+            out_valid <= 1'b0;
+        else
+            out_valid <= valid_q[4];
+    end
+
+    always @(posedge clk) begin
+        if (valid_q[4]) begin
+            product2_q <= sum2_q + carry2_q;
+            out_shift <= shift5_q;
+        end
+    end
+
+endmodule
