@@ -1,4 +1,4 @@
-// One matrix bank: a 64x21 single-port SRAM with registered pins on both sides.
+// Matrix bank around a 64x21 single-port SRAM, with registered pins on both sides.
 module acq_bank (
     input             clk,
     input             reset,

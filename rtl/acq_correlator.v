@@ -1,4 +1,4 @@
-// Correlator lanes over the window beats, with the window flags registered beside the products.
+// Correlator lanes over the window beats, with the window flags timed to the lane pipeline.
 module acq_correlator #(
     parameter CORR_LANES = 2
 ) (
@@ -7,24 +7,34 @@ module acq_correlator #(
     input      [CORR_LANES*96-1:0] samples,
     input      [CORR_LANES-1:0]    symbols,
     input                          window_beat,
-    input                          window_first,
+    input                          window_clear,
     input                          window_last,
     output reg                     window_done,
     output     [CORR_LANES*768-1:0] lags
 );
 
     // WINDOW FLAGS
-    reg first_q;
+    // The flags follow the lane pipeline: sample copy, products, accumulators.
+    reg beat_q;
+    reg clear_copy;
+    reg last_copy;
+    reg clear_q;
     reg last_q;
 
     always @(posedge clk) begin
         if (reset) begin
-            first_q     <= 1'b0;
+            beat_q      <= 1'b0;
+            clear_copy  <= 1'b0;
+            last_copy   <= 1'b0;
+            clear_q     <= 1'b0;
             last_q      <= 1'b0;
             window_done <= 1'b0;
         end else begin
-            first_q     <= window_first;
-            last_q      <= window_last;
+            beat_q      <= window_beat;
+            clear_copy  <= window_clear;
+            last_copy   <= window_last;
+            clear_q     <= clear_copy;
+            last_q      <= last_copy;
             window_done <= last_q;
         end
     end
@@ -37,8 +47,8 @@ module acq_correlator #(
                 .clk         (clk),
                 .samples     (samples[96*c +: 96]),
                 .symbol      (symbols[c]),
-                .window_beat (window_beat),
-                .clear       (first_q),
+                .window_beat (beat_q),
+                .clear       (clear_q),
                 .lags        (lags[768*c +: 768])
             );
         end

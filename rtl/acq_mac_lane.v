@@ -1,4 +1,4 @@
-// Solver lane: 21x18 Booth multiply in two stages, rounding, exact accumulation and saturation.
+// Solver lane with a two-stage 21x18 Booth multiply, rounding, exact sums and saturation.
 module acq_mac_lane (
     input             clk,
     input             reset,
@@ -192,6 +192,7 @@ module acq_mac_lane (
     reg [21:0]  round_q;
     reg         round_in_q;
     reg [20:0]  bankv2_q;
+    reg [28:0]  entry_sum_q;            // sum of an entry, read a stage early for LAST
 
     always @(posedge clk) begin
         if (reset)
@@ -212,6 +213,7 @@ module acq_mac_lane (
         round_q <= {1'b0, round_mask} + {5'd0, neg[8], 16'd0};
         round_in_q <= ~(a_q[20] ^ b_q[17]);
         bankv2_q <= bankv1_q;
+        entry_sum_q <= acc[acc1_q];
     end
 
     // P2: CARRY-PROPAGATE ADD AND BASE OF THE FINISHING SUM
@@ -254,7 +256,7 @@ module acq_mac_lane (
         chain3_q <= kind2_q == KIND_CHAIN;
         product_q <= product;
         if (kind2_q == KIND_LAST)
-            base_q <= bank_wide + acc[acc2_q];
+            base_q <= bank_wide + entry_sum_q;
         else if (first2_q)
             base_q <= bank_wide;
         else

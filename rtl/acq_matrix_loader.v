@@ -1,4 +1,4 @@
-// Matrix loader: lane sums, shared exponent, normalization and the folded bank fill.
+// Matrix loader with lane sums, shared exponent, normalization and the folded bank fill.
 module acq_matrix_loader #(
     parameter CORR_LANES = 2
 ) (
@@ -56,13 +56,13 @@ module acq_matrix_loader #(
     reg [SUM_BITS-1:0] lag0_sum;
     reg [23:0]         lag0_word;
     reg [4:0]          lead;
-    integer c;
+    integer lag_lane;
     integer b;
 
     always @(*) begin
         lag0_sum = {SUM_BITS{1'b0}};
-        for (c = 0; c < CORR_LANES; c = c + 1) begin
-            lag0_word = lag_word(lags, c, 0);
+        for (lag_lane = 0; lag_lane < CORR_LANES; lag_lane = lag_lane + 1) begin
+            lag0_word = lag_word(lags, lag_lane, 0);
             lag0_sum = lag0_sum + {{(SUM_BITS-24){lag0_word[23]}}, lag0_word};
         end
         lead = 5'd0;
@@ -108,6 +108,7 @@ module acq_matrix_loader #(
     reg [3:0]               round_up;
     reg [3:0]               over;
     integer u;
+    integer c;
 
     // rnd(x, 7) with ties away from zero, then sat21. The range check looks at x / 2^7 before
     // the rounding increment, which moves only 2^20 - 1 out of range and -2^20 - 1 into it.
@@ -129,27 +130,33 @@ module acq_matrix_loader #(
         end
     end
 
+    integer unit;
     integer lane;
 
     always @(posedge clk) begin
-        for (u = 0; u < 4; u = u + 1) begin
+        for (unit = 0; unit < 4; unit = unit + 1) begin
             for (lane = 0; lane < CORR_LANES; lane = lane + 1)
-                raw_q[u][lane*24 +: 24] <= lag_word(lags, lane, {27'd0, index[u]});
-            sum_q[u] <= lane_sum[u];
-            shifted_q[u] <= wide[u];
-            norm_q[u] <= over[u] ? {shifted_q[u][SUM_BITS+24], {20{~shifted_q[u][SUM_BITS+24]}}} : rounded[u];
+                raw_q[unit][lane*24 +: 24] <= lag_word(lags, lane, {27'd0, index[unit]});
+            sum_q[unit] <= lane_sum[unit];
+            shifted_q[unit] <= wide[unit];
+            norm_q[unit] <= over[unit] ? {shifted_q[unit][SUM_BITS+24], {20{~shifted_q[unit][SUM_BITS+24]}}} : rounded[unit];
         end
         over_q <= over;
     end
 
     // WRITE STAGE
-    // Normalizer A meets lag 0 in write cycle 0 and keeps the loaded diagonal for B.
+    // Normalizer A meets lag 0 in write cycle 0 and keeps the loaded diagonal for B. The
+    // loading term is shifted a stage early from the rounded lag 0, which never clips.
     wire [4:0]  cycle_w = step - 5'd4;  // write cycle of the values in norm_q
     reg  [20:0] write_q [0:3];
     reg  [3:0]  write_over_q;
     reg  [20:0] diagonal_q;
-    wire [20:0] loading = (cfg_load == 4'd0) ? 21'd0 : ($signed(norm_q[0]) >>> cfg_load);
-    wire [20:0] diagonal = norm_q[0] + loading;
+    reg  [20:0] loading_q;
+    wire [20:0] diagonal = norm_q[0] + loading_q;
+
+    always @(posedge clk) begin
+        loading_q <= (cfg_load == 4'd0) ? 21'd0 : ($signed(rounded[0]) >>> cfg_load);
+    end
 
     always @(posedge clk) begin
         write_q[0] <= (cycle_w == 5'd0) ? diagonal : norm_q[0];

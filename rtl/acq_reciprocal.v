@@ -1,4 +1,4 @@
-// Shared pivot reciprocal: pivot floor, seed table and one Newton step in six stages.
+// Shared pivot reciprocal with pivot floor, seed table and one Newton step in six stages.
 module acq_reciprocal (
     input             clk,
     input             reset,
@@ -206,15 +206,16 @@ module acq_reciprocal (
     // The Booth digits of the seed multiply -t, so a row is inverted when its digit is positive.
     reg [W-1:0] rows2 [0:9];
     reg [W-1:0] mag2;
+    integer q;
 
     always @(*) begin
-        for (r = 0; r < 9; r = r + 1) begin
-            mag2 = one4_q[r] ? {{(W-17){1'b0}}, t}
-                 : two4_q[r] ? {{(W-18){1'b0}}, t, 1'b0}
+        for (q = 0; q < 9; q = q + 1) begin
+            mag2 = one4_q[q] ? {{(W-17){1'b0}}, t}
+                 : two4_q[q] ? {{(W-18){1'b0}}, t, 1'b0}
                  : {W{1'b0}};
-            rows2[r] = (mag2 ^ {W{pos4_q[r]}}) << (2 * r);
-            if (r > 0)
-                rows2[r][2*r-2] = pos4_q[r-1];
+            rows2[q] = (mag2 ^ {W{pos4_q[q]}}) << (2 * q);
+            if (q > 0)
+                rows2[q][2*q-2] = pos4_q[q-1];
         end
         rows2[9] = {{(W-33){1'b0}}, seed4_q, pos4_q[8], 1'b1, 15'd0};
     end

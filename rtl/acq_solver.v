@@ -1,4 +1,4 @@
-// Least-squares solver of the equalizer: LDL^T factorization, substitutions and tap rounding.
+// Least-squares solver of the equalizer taps, from the matrix load to the rounded taps.
 module acq_solver #(
     parameter CORR_LANES = 2
 ) (
@@ -175,7 +175,7 @@ module acq_solver #(
     reg [2:0] reader_valid_q;
     reg [2:0] reader_bank_q [1:3];
     reg [4:0] reader_entry_q [1:3];
-    integer s;
+    integer stage;
 
     always @(posedge clk) begin
         if (reset)
@@ -184,9 +184,9 @@ module acq_solver #(
             reader_valid_q <= {reader_valid_q[1:0], reader_go};
         reader_bank_q[1] <= reader_bank;
         reader_entry_q[1] <= {pivot_row[0], reader_count};
-        for (s = 2; s <= 3; s = s + 1) begin
-            reader_bank_q[s] <= reader_bank_q[s-1];
-            reader_entry_q[s] <= reader_entry_q[s-1];
+        for (stage = 2; stage <= 3; stage = stage + 1) begin
+            reader_bank_q[stage] <= reader_bank_q[stage-1];
+            reader_entry_q[stage] <= reader_entry_q[stage-1];
         end
     end
 
@@ -241,10 +241,6 @@ module acq_solver #(
             if (reader_go)
                 reader_count <= reader_count + 4'd1;
             case (state)
-                S_IDLE: begin
-                    if (start)
-                        state <= S_LOAD;
-                end
                 S_LOAD: begin
                     slot <= 5'd0;
                     reader_count <= 4'd0;
@@ -434,15 +430,37 @@ module acq_solver #(
             // the entry, the forward term and the inner-product term of the new L.
             wire [4:0] j = slot;
             wire [3:0] jj = slot[3:0];
-            wire [2:0] below_j = rows_below(LANE, j);
-            wire [2:0] below_bulk = rows_below(LANE, j + 5'd2);
             wire [3:0] prev_row = jj - 4'd1;
-            wire       owns_j = below_j < 3'd4 && row_of(LANE, below_j[1:0]) == jj;
+            wire [1:0] diag_x = prev_row[3:2];
+
+            // Slot constants are registered for the coming slot, both candidates computed
+            // ahead of the advance decision.
+            reg  [2:0] below_j;
+            reg  [2:0] below_bulk;
+            reg        owns_j;
+            reg        has_diag;
+            wire [4:0] stay_slot = (state == S_LOAD) ? 5'd0 : slot;
+            wire [4:0] step_slot = slot + 5'd1;
+            wire [2:0] stay_below = rows_below(LANE, stay_slot);
+            wire [2:0] step_below = rows_below(LANE, step_slot);
+            wire [2:0] stay_bulk = rows_below(LANE, stay_slot + 5'd2);
+            wire [2:0] step_bulk = rows_below(LANE, step_slot + 5'd2);
+            wire [2:0] stay_prev = stay_slot[2:0] - 3'd1;
+            wire       stay_owns = stay_below < 3'd4 && row_of(LANE, stay_below[1:0]) == stay_slot[3:0];
+            wire       step_owns = step_below < 3'd4 && row_of(LANE, step_below[1:0]) == step_slot[3:0];
+            wire       stay_diag = stay_slot >= 5'd1 && lane_of(stay_prev) == LANE;
+            wire       step_diag = lane_of(slot[2:0]) == LANE;
+
+            always @(posedge clk) begin
+                below_j <= slot_advance ? step_below : stay_below;
+                below_bulk <= slot_advance ? step_bulk : stay_bulk;
+                owns_j <= slot_advance ? step_owns : stay_owns;
+                has_diag <= slot_advance ? step_diag : stay_diag;
+            end
+
             wire [2:0] rest_x = below_j + {2'b00, owns_j};
             wire       has_scale = j >= 5'd1 && below_j < 3'd4;
             wire       has_bulk = j >= 5'd2 && below_bulk < 3'd4;
-            wire       has_diag = j >= 5'd1 && lane_of(prev_row[2:0]) == LANE;
-            wire [1:0] diag_x = prev_row[3:2];
 
             reg [3:0] rest_phase;
             reg [3:0] bulk_phase;
@@ -700,15 +718,16 @@ module acq_solver #(
             // hazards and issue
             reg lval_pending;
             reg hold_pending;
+            integer recent;
 
             always @(*) begin
                 lval_pending = 1'b0;
                 hold_pending = 1'b0;
-                for (s = 1; s <= 3; s = s + 1) begin
-                    if (tag_q[s][T_VALID] && tag_q[s][T_X +: 2] == x) begin
-                        if (tag_q[s][T_KIND +: 3] == KIND_SCALE)
+                for (recent = 1; recent <= 3; recent = recent + 1) begin
+                    if (tag_q[recent][T_VALID] && tag_q[recent][T_X +: 2] == x) begin
+                        if (tag_q[recent][T_KIND +: 3] == KIND_SCALE)
                             lval_pending = 1'b1;
-                        if (tag_q[s][T_KIND +: 3] == KIND_LAST)
+                        if (tag_q[recent][T_KIND +: 3] == KIND_LAST)
                             hold_pending = 1'b1;
                     end
                 end
@@ -743,14 +762,16 @@ module acq_solver #(
                 end
             end
 
+            integer tag_stage;
+
             always @(posedge clk) begin
                 if (reset) begin
-                    for (s = 1; s <= 7; s = s + 1)
-                        tag_q[s][T_VALID] <= 1'b0;
+                    for (tag_stage = 1; tag_stage <= 7; tag_stage = tag_stage + 1)
+                        tag_q[tag_stage][T_VALID] <= 1'b0;
                 end else begin
                     tag_q[1] <= issue_tag;
-                    for (s = 2; s <= 7; s = s + 1)
-                        tag_q[s] <= tag_q[s-1];
+                    for (tag_stage = 2; tag_stage <= 7; tag_stage = tag_stage + 1)
+                        tag_q[tag_stage] <= tag_q[tag_stage-1];
                 end
             end
 

@@ -18,7 +18,7 @@ module acq_timing_recovery (
     output reg         loop_saturated,
     output reg [15:0]  dsp_phase,
     output             window_beat,         // beat on sample_q is a window beat
-    output             window_first,
+    output             window_clear,        // last beat before the window
     output             window_last
 );
 
@@ -27,7 +27,6 @@ module acq_timing_recovery (
     wire [15:0] timeout_beat  = (cfg_lock_timeout == 16'd0) ? 16'hFFFF : cfg_lock_timeout;
     wire        window_full   = (cfg_window == 10'd0) | (cfg_window > 10'd512);
     wire [9:0]  window_length = window_full ? 10'd512 : cfg_window;
-    wire        window_single = (window_length == 10'd1);
 
     // LOOP CONTROL
     reg         running;                    // beats 1 to the last loop beat
@@ -35,7 +34,7 @@ module acq_timing_recovery (
     reg  [16:0] beat_in;                    // index of the next beat on sample_q
     reg  [16:0] beat_gain;                  // index of the next beat at the gain stage
     reg  [5:0]  run_length;
-    reg  [16:0] window_start;
+    reg  [16:0] window_start;               // beat n_lock + 7
     reg  [9:0]  window_left;
     reg         window_on;
 
@@ -44,11 +43,10 @@ module acq_timing_recovery (
     // WINDOW MARKING
     // The window opens 8 beats after the lock beat, while at most 4 later beats
     // are in flight, so window_start is always set before the beat reaches it.
-    wire window_open = beat_live & locked & (beat_in == window_start);
-
-    assign window_first = window_open;
-    assign window_beat  = window_open | (beat_live & window_on);
-    assign window_last  = window_open ? window_single : (window_beat & (window_left == 10'd1));
+    // The beat before the window clears the correlator.
+    assign window_clear = beat_live & locked & (beat_in == window_start);
+    assign window_beat  = beat_live & window_on;
+    assign window_last  = window_beat & (window_left == 10'd1);
 
     always @(posedge clk) begin
         if (burst_start) begin
@@ -61,24 +59,25 @@ module acq_timing_recovery (
     always @(posedge clk) begin
         if (reset | burst_start) begin
             window_on <= 1'b0;
-        end else if (window_open) begin
-            window_on <= ~window_single;
-        end else if (window_beat & (window_left == 10'd1)) begin
+        end else if (window_clear) begin
+            window_on <= 1'b1;
+        end else if (window_last) begin
             window_on <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (window_open) begin
-            window_left <= window_length - 10'd1;
+        if (window_clear) begin
+            window_left <= window_length;
         end else if (window_beat) begin
             window_left <= window_left - 10'd1;
         end
     end
 
     // TED TERMS
-    // x*a[k-1] - x[k-1]*a[k] is formed as ones' complement terms; the missing
-    // +1 corrections sum to 48 + g[47] - g[-1] over the beat and join the tree.
+    // A sample times a symbol of -1 is taken as its ones' complement. The
+    // missing +1 corrections sum to 48 + g[47] - g[-1] over the beat, and
+    // that constant joins the second tree stage.
     reg  [5:0]   previous_sample;
     wire [335:0] term;
     wire [191:0] pair;
@@ -251,7 +250,7 @@ module acq_timing_recovery (
 
     always @(posedge clk) begin
         if (lock_now) begin
-            window_start <= beat_gain + 17'd8;
+            window_start <= beat_gain + 17'd7;
         end
     end
 

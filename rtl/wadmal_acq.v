@@ -149,7 +149,7 @@ module wadmal_acq #(
   wire       timeout_fire;
   wire       loop_saturated;
   wire       window_beat;
-  wire       window_first;
+  wire       window_clear;
   wire       window_last;
 
   acq_timing_recovery u_recovery (
@@ -171,7 +171,7 @@ module wadmal_acq #(
     .loop_saturated     (loop_saturated),
     .dsp_phase          (dsp_phase),
     .window_beat        (window_beat),
-    .window_first       (window_first),
+    .window_clear       (window_clear),
     .window_last        (window_last)
   );
 
@@ -188,7 +188,7 @@ module wadmal_acq #(
     .samples      (sample_q[CORR_LANES*96-1:0]),
     .symbols      (lane_symbols),
     .window_beat  (window_beat),
-    .window_first (window_first),
+    .window_clear (window_clear),
     .window_last  (window_last),
     .window_done  (window_done),
     .lags         (lags)
