@@ -98,14 +98,18 @@ bits        field             meaning
 36          START_IN_BURST    ``dsp_start`` while a burst was running
 35          MISSED            arrival limit expired in ARMED
 31:26       exponent          ``sh``, signed
-25:16       lock_beat         ``n_lock``, 1023 when larger or when there was no lock
+25:16       lock_beat         ``n_lock``, 1023 when larger or after a lock time-out
 15:12       dropped           status words dropped since the last one queued, saturating
 11:8        bad_packets       bad packets since the last status word, saturating
 7:0         sequence          counts status words queued since core reset, from 0
 ==========  ================  =========================================================
 
 Bits 34 to 32 are 0. Fields that a word's kind does not fill (exponent and lock beat of a
-missed descriptor, for example) are 0. ``dropped`` counts words lost to a full or
+missed descriptor or of a NO_DESCRIPTOR word, for example) are 0. A MISSED word carries
+its descriptor's rate, and a NO_DESCRIPTOR word has rate 0. A core reset clears
+``sequence``, ``dropped`` and ``bad_packets``, and a word that the reset flushed is not
+counted. ``dropped`` and ``bad_packets`` are cleared only when a word enters the FIFO, so a
+dropped word passes its counts on. ``dropped`` counts words lost to a full or
 flushing FIFO. ``sequence`` advances for dropped words too, so the MAC sees each loss.
 
 Where requests meet

@@ -77,7 +77,7 @@ The sequencer (``acq_sequencer``) walks IDLE, ARMED, LOCK, WINDOW, SOLVE, LOAD a
 state    action and exit
 =======  ==============================================================================
 IDLE     queue empty. A queued descriptor opens the ingress clock gate, and one cycle
-         later the state moves to ARMED.
+         later the state moves to ARMED. A start in that cycle is a start in IDLE.
 ARMED    waits for ``dsp_start`` with ``dsp_valid``. That beat is beat 0 of the burst
          and goes to LOCK. If the descriptor's arrival limit expires first, the
          descriptor is dropped and reported as missed (REPORT).
@@ -110,7 +110,7 @@ Arrival limit
 
 A granted burst can stay silent (a discovery grant, an absent ONU). Each descriptor
 carries an arrival limit in units of 16 ``clk_core`` cycles, counted from the first cycle
-in ARMED. When it expires, the descriptor is discarded and a status word with its tag and
+in ARMED, so a limit of ``N`` expires in the ``16N``-th ARMED cycle. When it expires, the descriptor is discarded and a status word with its tag and
 the flag MISSED is queued. The next descriptor is armed at once, so a late start for the
 missed burst cannot take the next burst's seed. An arrival limit of 0 means no limit.
 
@@ -157,9 +157,10 @@ which is a signed 13-bit value. The loop filter and phase accumulator update onc
    PH = ( PH + P + F ) mod 2^32       (phase accumulator)
    dsp_phase = PH[31:16]
 
-``F`` and ``PH`` are cleared on the start beat. The loop runs on beats 1 to the last
-window beat and holds on invalid beats and outside those beats. A clipped integrator sets
-SATURATED.
+``F`` and ``PH`` are cleared on the start beat, and ``dsp_phase`` keeps the previous
+burst's word until beat 1's result arrives. The loop runs on beats 1 to the last window
+beat (to beat ``lock_timeout`` in a burst that times out) and holds on invalid beats and
+outside those beats. A clipped integrator sets SATURATED.
 
 Pipeline
 ~~~~~~~~
@@ -290,9 +291,10 @@ Eight single-port banks (``acq_bank`` around ``fakeram7_64x21``) hold the lower 
 and the right-hand side in folded order, so every bank carries the same work. Lane ``l``
 (0 to 3) owns rows ``l``, ``7-l``, ``8+l`` and ``15-l``. Bank ``2l`` holds rows ``l`` and
 ``15-l``, and bank ``2l+1`` holds rows ``7-l`` and ``8+l``. Each bank then holds exactly
-17 lower-triangle entries and two right-hand-side entries (19 words at load). Each entry
-is written twice, once as ``u`` and once as ``L``, at separate addresses, so a bank uses
-36 of its 64 words.
+17 lower-triangle entries and two right-hand-side entries (19 words at load). The
+loaded entries, their ``u`` and ``L`` values and the right-hand side sit at separate
+addresses, so no word is written twice in one solve and a bank uses at most 53 of its 64
+words. ``D``, ``R``, ``bD``, ``z`` and ``y`` are held in registers.
 
 Every bank read is registered next to the bank pins before any logic, and every bank
 write comes from a register next to the pins. A bank is never read and written in the
@@ -316,8 +318,9 @@ same cycle, and at most one access reaches a bank in a cycle. An assertion in
 
 The planned solve is 25 cycles of loading and exponent, 280 of factorization with forward
 substitution, 100 of back substitution and 20 of rounding and output, about 425 cycles.
-The reference model replays this schedule and counts the accesses to each bank in every
-cycle.
+The reference model replays this planned schedule and counts the accesses to each bank in
+every cycle. The RTL issues its operations from per-lane programs that stall on data and
+bank use, so its cycle count differs from the plan's and is measured by the testbench.
 
 Configuration and descriptors
 -----------------------------
@@ -350,12 +353,14 @@ Streams and crossings
 
 Both streams cross to ``clk_core`` through asynchronous FIFOs (``acq_async_fifo``) with
 Gray pointers and two-flop synchronizers: 8 words of 65 bits inward and 4 words of 64
-bits outward. No other signal crosses. The crossing paths are bounded by
+bits outward. With ``mac_out_tready`` low, five status words wait (four in the FIFO and
+one in the output register), and the sixth is dropped. No other signal crosses. The crossing paths are bounded by
 ``set_max_delay`` and ``set_false_path -hold``.
 
 The input FIFO only delivers packets in step. A flush by either reset returns the parser
-to its header state. A one-bit in-packet flag on the ``clk_mac`` side, reset only by
-``rst_mac_n``, drops the rest of a packet that a core reset cut, up to its ``tlast``.
+to its header state. An in-packet flag and a discard flag on the ``clk_mac`` side, reset
+only by ``rst_mac_n``, drop the rest of a packet that a core reset cut, up to its
+``tlast``. A packet cut by a reset is not counted as a bad packet.
 
 The status path ends in an output register on the ``clk_mac`` side, reset only by
 ``rst_mac_n``. A core reset flushes the FIFO but not this register, so ``mac_out_tvalid``
