@@ -127,7 +127,6 @@ module wadmal_acq_tb;
   int idle_to = -2;
   int end_cycle = -1;
   bit loop_beat [0:CYCLE_MAX-1];
-  bit start_beat [0:CYCLE_MAX-1];
 
   function automatic string path(string name);
     return {"tests/cases/", test, "/", name};
@@ -212,16 +211,11 @@ module wadmal_acq_tb;
   // Stimulus that the specification does not allow, or that the player cannot follow, fails the run
   // at once, so that a bad case is never mistaken for a design fault.
   task automatic check_cases();
-    for (int c = 0; c < CYCLE_MAX; c++) begin
+    for (int c = 0; c < CYCLE_MAX; c++)
       loop_beat[c] = 1'b0;
-      start_beat[c] = 1'b0;
-    end
-    for (int i = 1; i <= dsp_count; i++) begin
-      if (i > 1 && dsp_at(i) <= dsp_at(i - 1))
+    for (int i = 2; i <= dsp_count; i++)
+      if (dsp_at(i) <= dsp_at(i - 1))
         fail("case", $sformatf("dsp.hex line %0d is not after the line before", i));
-      if (dsp_at(i) < CYCLE_MAX)
-        start_beat[dsp_at(i)] = dsp_line[i][295] & dsp_line[i][288];
-    end
     if (idle_count == 1) begin
       idle_from = int'(idle_line[1][47:24]);
       idle_to = int'(idle_line[1][23:0]);
@@ -455,7 +449,7 @@ module wadmal_acq_tb;
   always @(posedge clk_core) begin
     if (cycle >= 0) begin
       phase_ring[cycle % 32] = dsp_phase;
-      if (cycle >= 1 && dsp_phase != phase_before && (&core_pins) && !phase_cause(cycle - PHASE_LATENCY))
+      if (cycle >= 1 && dsp_phase != phase_before && (&core_pins) && !loop_beat_at(cycle - PHASE_LATENCY))
         fail("phase hold", $sformatf("dsp_phase changed from %h to %h with no loop beat %0d cycles before",
                                      phase_before, dsp_phase, PHASE_LATENCY));
       while (phase_next <= phase_count && phase_at(phase_next) + PHASE_LATENCY <= cycle) begin
@@ -474,11 +468,8 @@ module wadmal_acq_tb;
     phase_before <= dsp_phase;
   end
 
-  // A start beat clears the phase accumulator, so it may also set dsp_phase to 0.
-  function automatic bit phase_cause(int beat);
-    if (beat < 0 || beat >= CYCLE_MAX)
-      return 1'b0;
-    return loop_beat[beat] || (start_beat[beat] && dsp_phase == 0);
+  function automatic bit loop_beat_at(int beat);
+    return beat >= 0 && beat < CYCLE_MAX && loop_beat[beat];
   endfunction
 
   // The latency of a beat is taken from the first change of dsp_phase to its expected value, after
