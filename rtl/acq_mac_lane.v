@@ -1,4 +1,4 @@
-// Solver lane with a two-stage 21x18 Booth multiply, rounding, exact sums and saturation.
+// Solver lane with a pipelined 21x18 Booth multiply, rounding, exact sums and saturation.
 module acq_mac_lane (
     input             clk,
     input             reset,
@@ -33,7 +33,7 @@ module acq_mac_lane (
     input             wcap_valid,
     input      [1:0]  wcap_row,
     input             partial_select,
-    output     [28:0] partial,
+    output reg [28:0] partial,
 
     output reg [20:0] result_q,
     output reg        saturated
@@ -58,14 +58,14 @@ module acq_mac_lane (
 
     localparam W = 39;
 
-    function [W-1:0] csa_sum;
+    function automatic [W-1:0] csa_sum;
         input [W-1:0] x;
         input [W-1:0] y;
         input [W-1:0] z;
         csa_sum = x ^ y ^ z;
     endfunction
 
-    function [W-1:0] csa_carry;
+    function automatic [W-1:0] csa_carry;
         input [W-1:0] x;
         input [W-1:0] y;
         input [W-1:0] z;
@@ -78,7 +78,9 @@ module acq_mac_lane (
     reg [28:0] fwd  [0:3];              // forward substitution sums
     reg [28:0] acc  [0:11];             // entry sums by column parity, diagonal sums at 8..11
 
-    assign partial = acc[{3'b000, partial_select}];
+    always @(posedge clk) begin
+        partial <= partial_select ? acc[1] : acc[0];
+    end
 
     // OP: OPERAND SELECTION
     reg [20:0] a_mux;
@@ -192,7 +194,9 @@ module acq_mac_lane (
     reg [21:0]  round_q;
     reg         round_in_q;
     reg [20:0]  bankv2_q;
-    reg [28:0]  entry_sum_q;            // sum of an entry, read a stage early for LAST
+    reg [28:0]  acc_read_q;             // sum for P2, with this cycle's writes applied
+    // Sum indices run to 11 only, so the read decodes three or two bits.
+    wire [28:0] acc_port = acc1_q[3] ? acc[{2'b10, acc1_q[1:0]}] : acc[{1'b0, acc1_q[2:0]}];
 
     always @(posedge clk) begin
         if (reset)
@@ -213,15 +217,56 @@ module acq_mac_lane (
         round_q <= {1'b0, round_mask} + {5'd0, neg[8], 16'd0};
         round_in_q <= ~(a_q[20] ^ b_q[17]);
         bankv2_q <= bankv1_q;
-        entry_sum_q <= acc[acc1_q];
     end
 
-    // P2: CARRY-PROPAGATE ADD AND BASE OF THE FINISHING SUM
+    // P2: ROUNDING TERM AND LOW HALF OF THE CARRY-PROPAGATE ADD
+    // The 39-bit add is split at bit 17 over P2 and P2H, where the high half has the shorter
+    // path. Bits below 12 of the product only feed the carry, so they are not kept.
     wire [W-1:0] round_wide = {{(W-22){1'b0}}, round_q};
     wire [W-1:0] s5a = csa_sum  (sum_q, carry_q, round_wide);
     wire [W-1:0] c5a = csa_carry(sum_q, carry_q, round_wide);
-    wire [W-1:0] product = s5a + c5a + {{(W-1){1'b0}}, round_in_q};
-    wire [28:0]  bank_wide = {{8{bankv2_q[20]}}, bankv2_q};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [17:0]  low_sum = {1'b0, s5a[16:0]} + {1'b0, c5a[16:0]} + {17'd0, round_in_q};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg          valid2h_q;
+    reg [2:0]    kind2h_q;
+    reg [1:0]    row2h_q;
+    reg [3:0]    acc2h_q;
+    reg          first2h_q;
+    reg          final2h_q;
+    reg [4:0]    shift2h_q;
+    reg [20:0]   bankv2h_q;
+    reg [W-1:17] high_sum_q;
+    reg [W-1:17] high_carry_q;
+    reg          low_carry_q;
+    reg [16:12]  low_product_q;
+    reg [28:0]   acc_read2h_q;          // sum for P2H, with this cycle's writes applied
+
+    always @(posedge clk) begin
+        if (reset)
+            valid2h_q <= 1'b0;
+        else
+            valid2h_q <= valid2_q;
+    end
+
+    always @(posedge clk) begin
+        kind2h_q <= kind2_q;
+        row2h_q <= row2_q;
+        acc2h_q <= acc2_q;
+        first2h_q <= first2_q;
+        final2h_q <= final2_q;
+        shift2h_q <= shift2_q;
+        bankv2h_q <= bankv2_q;
+        high_sum_q <= s5a[W-1:17];
+        high_carry_q <= c5a[W-1:17];
+        low_carry_q <= low_sum[17];
+        low_product_q <= low_sum[16:12];
+    end
+
+    // P2H: HIGH HALF OF THE ADD AND BASE OF THE FINISHING SUM
+    wire [W-1:17] high_product = high_sum_q + high_carry_q + {{(W-18){1'b0}}, low_carry_q};
+    wire [28:0]   bank_wide = {{8{bankv2h_q[20]}}, bankv2h_q};
 
     reg         valid3_q;
     reg [2:0]   kind3_q;
@@ -229,7 +274,7 @@ module acq_mac_lane (
     reg [3:0]   acc3_q;
     reg         final3_q;
     reg [4:0]   shift3_q;
-    reg [W-1:0] product_q;
+    reg [W-1:12] product_q;             // bits 38:12 of the rounded product
     reg [28:0]  base_q;
     reg [28:0]  acc_base_q;             // accumulator operand, forwarded from P3
     reg         scaling3_q;
@@ -243,99 +288,149 @@ module acq_mac_lane (
         if (reset)
             valid3_q <= 1'b0;
         else
-            valid3_q <= valid2_q;
+            valid3_q <= valid2h_q;
     end
 
     always @(posedge clk) begin
-        kind3_q <= kind2_q;
-        row3_q <= row2_q;
-        acc3_q <= acc2_q;
-        final3_q <= final2_q;
-        shift3_q <= shift2_q;
-        scaling3_q <= kind2_q == KIND_SCALE || kind2_q == KIND_DIAG;
-        chain3_q <= kind2_q == KIND_CHAIN;
-        product_q <= product;
-        if (kind2_q == KIND_LAST)
-            base_q <= bank_wide + entry_sum_q;
-        else if (first2_q)
+        kind3_q <= kind2h_q;
+        row3_q <= row2h_q;
+        acc3_q <= acc2h_q;
+        final3_q <= final2h_q;
+        shift3_q <= shift2h_q;
+        scaling3_q <= kind2h_q == KIND_SCALE || kind2h_q == KIND_DIAG;
+        chain3_q <= kind2h_q == KIND_CHAIN;
+        product_q <= {high_product, low_product_q};
+        if (kind2h_q == KIND_LAST)
+            base_q <= bank_wide + acc_read2h_q;
+        else if (first2h_q)
             base_q <= bank_wide;
         else
-            base_q <= fwd[row2_q];
+            base_q <= fwd[row2h_q];
         if (forward_acc)
             acc_base_q <= accumulated;
         else if (forward_zero)
             acc_base_q <= 29'd0;
         else
-            acc_base_q <= acc[acc2_q];
+            acc_base_q <= acc_read2h_q;
     end
 
     // P3: ACCUMULATION, FINISHING SUMS AND SCALING
     wire [28:0] term = {{4{product_q[W-1]}}, product_q[W-1:14]};
     assign accumulated = acc_base_q - term;
-    wire [28:0] finished = (chain3_q ? pre_sum : base_q) - term;
+    // The chain sum has its own subtract, so the select comes after the carry chains.
+    wire [28:0] finished = base_q - term;
+    wire [28:0] chain_finished = pre_sum - term;
     wire [26:0] scaled = $signed(product_q[W-1:12]) >>> (shift3_q - 5'd12);
-
-    wire        finished_over21 = (finished[28:20] != {9{finished[20]}});
-    wire        finished_over18 = (finished[28:17] != {12{finished[17]}});
-    wire        scaled_over18 = (scaled[26:17] != {10{scaled[17]}});
-    wire [20:0] finished_sat21 = finished_over21 ? {finished[28], {20{~finished[28]}}} : finished[20:0];
-    wire [17:0] finished_sat18 = finished_over18 ? {finished[28], {17{~finished[28]}}} : finished[17:0];
-    wire [17:0] scaled_sat18 = scaled_over18 ? {scaled[26], {17{~scaled[26]}}} : scaled[17:0];
 
     wire do_acc   = valid3_q && kind3_q == KIND_ACC;
     wire do_last  = valid3_q && kind3_q == KIND_LAST;
     wire do_fwd   = valid3_q && kind3_q == KIND_FWD;
-    wire do_scale = valid3_q && kind3_q == KIND_SCALE;
-    wire do_diag  = valid3_q && kind3_q == KIND_DIAG;
-    wire do_chain = valid3_q && chain3_q;
 
-    // A sum updated in P3 is read in P2 by the next operation on it.
-    assign forward_acc = do_acc && acc3_q == acc2_q;
-    assign forward_zero = do_last && acc3_q == acc2_q;
+    // A sum updated in P3 is read in P2H by the next operation on it.
+    assign forward_acc = do_acc && acc3_q == acc2h_q;
+    assign forward_zero = do_last && acc3_q == acc2h_q;
+
+    // The sums have one read port, in P1. The value carried to P2 and P2H takes the writes
+    // of each cycle on the way, in the priority of the sum registers. The new sum enters
+    // through the last select, since it arrives late.
+    wire [28:0] init_value = init_hold ? {{8{hold[init_row][20]}}, hold[init_row]} : 29'd0;
+
+    function automatic sum_take;
+        input       clear_all;
+        input       init_hit;
+        input       last_hit;
+        input       acc_hit;
+        sum_take = ~clear_all & ~init_hit & ~last_hit & acc_hit;
+    endfunction
+
+    function automatic [28:0] sum_other;
+        input        clear_all;
+        input        init_hit;
+        input [28:0] init_sum;
+        input [28:0] kept;
+        sum_other = clear_all ? 29'd0 : init_hit ? init_sum : kept;
+    endfunction
+
+    wire        read_take = sum_take(clear, init_valid && init_acc == acc1_q, do_last && acc3_q == acc1_q, do_acc && acc3_q == acc1_q);
+    wire        read2h_take = sum_take(clear, init_valid && init_acc == acc2_q, do_last && acc3_q == acc2_q, do_acc && acc3_q == acc2_q);
+    wire [28:0] read_other = sum_other(clear, init_valid && init_acc == acc1_q, init_value, (do_last && acc3_q == acc1_q) ? 29'd0 : acc_port);
+    wire [28:0] read2h_other = sum_other(clear, init_valid && init_acc == acc2_q, init_value, (do_last && acc3_q == acc2_q) ? 29'd0 : acc_read_q);
 
     always @(posedge clk) begin
-        if (scaling3_q)
-            result_q <= {{3{scaled_sat18[17]}}, scaled_sat18};
-        else if (chain3_q)
-            result_q <= {{3{finished_sat18[17]}}, finished_sat18};
+        acc_read_q <= read_take ? accumulated : read_other;
+        acc_read2h_q <= read2h_take ? accumulated : read2h_other;
+    end
+
+    reg         valid4_q;
+    reg [2:0]   kind4_q;
+    reg [1:0]   row4_q;
+    reg         final4_q;
+    reg         narrow4_q;              // 18-bit result format
+    reg [28:0]  finish_q;               // finished sum or scaled product, before the clip
+
+    always @(posedge clk) begin
+        if (reset)
+            valid4_q <= 1'b0;
         else
-            result_q <= finished_sat21;
+            valid4_q <= valid3_q;
+    end
+
+    always @(posedge clk) begin
+        kind4_q <= kind3_q;
+        row4_q <= row3_q;
+        final4_q <= final3_q;
+        narrow4_q <= scaling3_q | chain3_q;
+        finish_q <= scaling3_q ? {{2{scaled[26]}}, scaled} : chain3_q ? chain_finished : finished;
+    end
+
+    // P4: CLIP AND RESULT
+    // An 18-bit result in range equals its own sign extension to 21 bits, so the three
+    // result formats share one select and one clip.
+    wire        finish_sign = finish_q[28];
+    wire        over21 = (finish_q[28:20] != {9{finish_q[20]}});
+    wire        over18 = (finish_q[28:17] != {12{finish_q[17]}});
+    wire [20:0] sat21 = over21 ? {finish_sign, {20{~finish_sign}}} : finish_q[20:0];
+    wire [17:0] sat18 = over18 ? {finish_sign, {17{~finish_sign}}} : finish_q[17:0];
+    wire        result_over = narrow4_q ? over18 : over21;
+    wire [20:0] result_limit = {finish_sign, {3{finish_sign ~^ narrow4_q}}, {17{~finish_sign}}};
+
+    wire done_last  = valid4_q && kind4_q == KIND_LAST;
+    wire done_fwd   = valid4_q && kind4_q == KIND_FWD;
+    wire done_scale = valid4_q && kind4_q == KIND_SCALE;
+    wire done_diag  = valid4_q && kind4_q == KIND_DIAG;
+    wire done_chain = valid4_q && kind4_q == KIND_CHAIN;
+
+    always @(posedge clk) begin
+        result_q <= result_over ? result_limit : finish_q[20:0];
     end
 
     always @(posedge clk) begin
         if (reset | clear)
             saturated <= 1'b0;
-        else if (((do_last | (do_fwd & final3_q)) & finished_over21)
-               | ((do_scale | do_diag) & scaled_over18)
-               | (do_chain & finished_over18))
+        else if (((done_last | (done_fwd & final4_q)) & over21)
+               | ((done_scale | done_diag | done_chain) & over18))
             saturated <= 1'b1;
     end
 
     integer i;
 
     always @(posedge clk) begin
-        if (clear) begin
-            for (i = 0; i < 12; i = i + 1)
-                acc[i] <= 29'd0;
-        end else begin
-            if (do_acc)
-                acc[acc3_q] <= accumulated;
-            if (do_last)
-                acc[acc3_q] <= 29'd0;
-            if (init_valid)
-                acc[init_acc] <= init_hold ? {{8{hold[init_row][20]}}, hold[init_row]} : 29'd0;
+        for (i = 0; i < 12; i = i + 1) begin
+            if (clear || (init_valid && init_acc == i[3:0]) || (do_last && acc3_q == i[3:0]) || (do_acc && acc3_q == i[3:0]))
+                acc[i] <= sum_take(clear, init_valid && init_acc == i[3:0], do_last && acc3_q == i[3:0], do_acc && acc3_q == i[3:0])
+                        ? accumulated : sum_other(clear, init_valid && init_acc == i[3:0], init_value, 29'd0);
         end
     end
 
     always @(posedge clk) begin
-        if (do_last)
-            hold[row3_q] <= finished_sat21;
-        if (do_diag)
-            hold[row3_q] <= {{3{scaled_sat18[17]}}, scaled_sat18};
+        if (done_last)
+            hold[row4_q] <= sat21;
+        if (done_diag)
+            hold[row4_q] <= {{3{sat18[17]}}, sat18};
         if (do_fwd)
             fwd[row3_q] <= finished;
-        if (do_scale)
-            lval[row3_q] <= scaled_sat18;
+        if (done_scale)
+            lval[row4_q] <= sat18;
         if (wcap_valid)
             lval[wcap_row] <= w_value;
     end

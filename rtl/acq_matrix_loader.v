@@ -31,19 +31,19 @@ module acq_matrix_loader #(
             step <= 5'd0;
             done <= 1'b0;
         end else begin
-            done <= busy && step == 5'd23 && !start;
+            done <= busy && step == 5'd24 && !start;
             if (start) begin
                 busy <= 1'b1;
                 step <= 5'd0;
             end else if (busy) begin
                 step <= step + 5'd1;
-                if (step == 5'd23)
+                if (step == 5'd24)
                     busy <= 1'b0;
             end
         end
     end
 
-    function [23:0] lag_word;
+    function automatic [23:0] lag_word;
         input [CORR_LANES*32*24-1:0] all;
         input integer lane;
         input integer index;
@@ -56,6 +56,7 @@ module acq_matrix_loader #(
     reg [SUM_BITS-1:0] lag0_sum;
     reg [23:0]         lag0_word;
     reg [4:0]          lead;
+    reg [SUM_BITS-1:0] above;           // a one above bit b
     integer lag_lane;
     integer b;
 
@@ -65,10 +66,12 @@ module acq_matrix_loader #(
             lag0_word = lag_word(lags, lag_lane, 0);
             lag0_sum = lag0_sum + {{(SUM_BITS-24){lag0_word[23]}}, lag0_word};
         end
+        above[SUM_BITS-1] = 1'b0;
+        for (b = SUM_BITS - 2; b >= 0; b = b - 1)
+            above[b] = above[b+1] | lag0_q[b+1];
         lead = 5'd0;
         for (b = 1; b < SUM_BITS; b = b + 1)
-            if (lag0_q[b])
-                lead = b[4:0];
+            lead = lead | ((lag0_q[b] & ~above[b]) ? b[4:0] : 5'd0);
     end
 
     always @(posedge clk) begin
@@ -87,21 +90,26 @@ module acq_matrix_loader #(
 
     // NORMALIZERS
     // Unit 0 (A), 1 (B), 2 (C1) and 3 (C2) each give one normalized lag per step. The value
-    // normalized in step n is written in step n + 5, in write cycle w = n.
+    // that A normalizes in step n is written in step n + 6, in write cycle w = n. B, C1 and C2
+    // run a step behind A and skip the extra register that A needs for the loading term.
     reg [4:0] index [0:3];
 
     always @(*) begin
         index[0] = {1'b0, step[3:0]};
-        index[1] = {1'b0, 4'd2 - step[3:0]};
-        index[2] = {2'b11, step[2:0] - 3'd1};
-        index[3] = {2'b10, 3'd1 - step[2:0]};
+        index[1] = {1'b0, 4'd3 - step[3:0]};
+        index[2] = {2'b11, step[2:0] - 3'd2};
+        index[3] = {2'b10, 3'd2 - step[2:0]};
     end
 
     reg [CORR_LANES*24-1:0] raw_q     [0:3];
     reg [SUM_BITS-1:0]      sum_q     [0:3];
-    reg [SUM_BITS+24:0]     shifted_q [0:3];
-    reg [20:0]              norm_q    [0:3];
+    reg [27:0]              shifted_q [0:3];    // bits 27:0 of the shifted sum
+    reg [3:0]               sign_q;
+    reg [3:0]               fits_q;             // bits above 27 repeat bit 27
+    reg [3:0]               ones_q;             // bits above 27 are all ones
+    reg [20:0]              rounded_q [0:3];
     reg [3:0]               over_q;
+    reg [3:0]               limit_sign_q;
     reg [SUM_BITS-1:0]      lane_sum  [0:3];
     reg [SUM_BITS+24:0]     wide      [0:3];
     reg [20:0]              rounded   [0:3];
@@ -120,13 +128,13 @@ module acq_matrix_loader #(
             for (c = 0; c < CORR_LANES; c = c + 1)
                 lane_sum[u] = lane_sum[u] + {{(SUM_BITS-24){raw_q[u][c*24+23]}}, raw_q[u][c*24 +: 24]};
             wide[u] = {{25{sum_q[u][SUM_BITS-1]}}, sum_q[u]} << shift_q;
-            round_up[u] = shifted_q[u][6] & (~shifted_q[u][SUM_BITS+24] | (shifted_q[u][5:0] != 6'd0));
+            round_up[u] = shifted_q[u][6] & (~sign_q[u] | (shifted_q[u][5:0] != 6'd0));
             rounded[u] = shifted_q[u][27:7] + {20'd0, round_up[u]};
             edge_low[u] = shifted_q[u][27:7] == 21'h0FFFFF && round_up[u];
-            if (shifted_q[u][SUM_BITS+24:27] == {24{shifted_q[u][27]}})
+            if (fits_q[u])
                 over[u] = edge_low[u];
             else
-                over[u] = !(shifted_q[u][SUM_BITS+24:28] == {23{1'b1}} && edge_low[u]);
+                over[u] = !(ones_q[u] && edge_low[u]);
         end
     end
 
@@ -138,41 +146,60 @@ module acq_matrix_loader #(
             for (lane = 0; lane < CORR_LANES; lane = lane + 1)
                 raw_q[unit][lane*24 +: 24] <= lag_word(lags, lane, {27'd0, index[unit]});
             sum_q[unit] <= lane_sum[unit];
-            shifted_q[unit] <= wide[unit];
-            norm_q[unit] <= over[unit] ? {shifted_q[unit][SUM_BITS+24], {20{~shifted_q[unit][SUM_BITS+24]}}} : rounded[unit];
+            shifted_q[unit] <= wide[unit][27:0];
+            sign_q[unit] <= wide[unit][SUM_BITS+24];
+            fits_q[unit] <= wide[unit][SUM_BITS+24:27] == {24{wide[unit][27]}};
+            ones_q[unit] <= wide[unit][SUM_BITS+24:28] == {23{1'b1}};
+            rounded_q[unit] <= rounded[unit];
         end
         over_q <= over;
+        limit_sign_q <= sign_q;
     end
+
+    genvar g;
+
+    // The clip is applied where the rounded lags are used, to keep it off the rounding stage.
+    wire [20:0] norm [0:3];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_clip
+            assign norm[g] = over_q[g] ? {limit_sign_q[g], {20{~limit_sign_q[g]}}} : rounded_q[g];
+        end
+    endgenerate
 
     // WRITE STAGE
     // Normalizer A meets lag 0 in write cycle 0 and keeps the loaded diagonal for B. The
-    // loading term is shifted a stage early from the rounded lag 0, which never clips.
-    wire [4:0]  cycle_w = step - 5'd4;  // write cycle of the values in norm_q
+    // loading term is shifted in its own stage from the normalized lag 0, which never clips.
+    wire [4:0]  cycle_w = step - 5'd5;  // write cycle of the values in rounded_q[1..3] and upper_q
     reg  [20:0] write_q [0:3];
     reg  [3:0]  write_over_q;
     reg  [20:0] diagonal_q;
     reg  [20:0] loading_q;
-    wire [20:0] diagonal = norm_q[0] + loading_q;
+    reg  [20:0] upper_q;                // A's value, a step behind rounded_q[0]
+    reg         upper_over_q;
+    wire [20:0] diagonal = upper_q + loading_q;
 
     always @(posedge clk) begin
-        loading_q <= (cfg_load == 4'd0) ? 21'd0 : ($signed(rounded[0]) >>> cfg_load);
+        loading_q <= (cfg_load == 4'd0) ? 21'd0 : ($signed(norm[0]) >>> cfg_load);
+        upper_q <= norm[0];
+        upper_over_q <= over_q[0];
     end
 
     always @(posedge clk) begin
-        write_q[0] <= (cycle_w == 5'd0) ? diagonal : norm_q[0];
-        write_q[1] <= (cycle_w == 5'd18) ? diagonal_q : norm_q[1];
-        write_q[2] <= norm_q[2];
-        write_q[3] <= norm_q[3];
+        write_q[0] <= (cycle_w == 5'd0) ? diagonal : upper_q;
+        write_q[1] <= (cycle_w == 5'd18) ? diagonal_q : norm[1];
+        write_q[2] <= norm[2];
+        write_q[3] <= norm[3];
         if (cycle_w == 5'd0)
             diagonal_q <= diagonal;
-        write_over_q[0] <= over_q[0] && cycle_w <= 5'd15;
+        write_over_q[0] <= upper_over_q && cycle_w <= 5'd15;
         write_over_q[1] <= over_q[1] && cycle_w >= 5'd3 && cycle_w <= 5'd18;
         write_over_q[2] <= over_q[2] && cycle_w >= 5'd9 && cycle_w <= 5'd16;
         write_over_q[3] <= over_q[3] && cycle_w >= 5'd10 && cycle_w <= 5'd17;
     end
 
-    wire [4:0] w = step - 5'd5;
-    wire       writing = busy && step >= 5'd5;
+    wire [4:0] w = step - 5'd6;
+    wire       writing = busy && step >= 5'd6;
 
     always @(posedge clk) begin
         if (reset | start)
@@ -184,7 +211,6 @@ module acq_matrix_loader #(
     // BANK WORDS
     // Bank 2l holds rows l and 15 - l, bank 2l + 1 rows 7 - l and 8 + l. Row r1 of a bank
     // uses entries 0..r1, row r2 = 15 - r1 entries r1 + 1..16, and b(r1), b(r2) sit at 51, 52.
-    genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : gen_bank_word
             localparam [4:0] R1 = (g % 2 == 0) ? g / 2 : 7 - g / 2;

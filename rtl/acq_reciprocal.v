@@ -12,7 +12,7 @@ module acq_reciprocal (
 );
 
     // SEED TABLE
-    function integer seed_value;
+    function automatic integer seed_value;
         input integer index;
         integer d;
         begin
@@ -34,14 +34,14 @@ module acq_reciprocal (
     // CARRY-SAVE HELPERS
     localparam W = 34;
 
-    function [W-1:0] csa_sum;
+    function automatic [W-1:0] csa_sum;
         input [W-1:0] x;
         input [W-1:0] y;
         input [W-1:0] z;
         csa_sum = x ^ y ^ z;
     endfunction
 
-    function [W-1:0] csa_carry;
+    function automatic [W-1:0] csa_carry;
         input [W-1:0] x;
         input [W-1:0] y;
         input [W-1:0] z;
@@ -60,24 +60,40 @@ module acq_reciprocal (
     assign early_valid = valid_q[1];
 
     // STAGE 1: PIVOT FLOOR AND NORMALIZATION
+    // The leading one is found on the raw pivot, in parallel with the floor test. A floored
+    // pivot is 1024, whose mantissa is 2^17 with bD = 10.
     wire        below_floor = in_pivot[20] | (in_pivot[19:10] == 10'd0);
-    wire [19:0] pivot = below_floor ? 20'd1024 : in_pivot[19:0];
+    reg  [19:0] above;                  // a one above bit b
     reg  [4:0]  lead;
     reg  [17:0] normalized;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [19:0] aligned;                // bits 19:18 fall off the mantissa
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         hit;
     integer b;
 
     // m = floor(D * 2^(19 - bD) / 4): a left shift up to bit 17, or drop one or two bits
     always @(*) begin
-        lead = 5'd10;
-        for (b = 11; b < 20; b = b + 1)
-            if (pivot[b])
-                lead = b[4:0];
-        if (lead == 5'd19)
-            normalized = pivot[19:2];
-        else if (lead == 5'd18)
-            normalized = pivot[18:1];
-        else
-            normalized = pivot[17:0] << (5'd17 - lead);
+        above[19] = 1'b0;
+        for (b = 18; b >= 0; b = b - 1)
+            above[b] = above[b+1] | in_pivot[b+1];
+        lead = 5'd0;
+        normalized = 18'd0;
+        aligned = 20'd0;
+        hit = 1'b0;
+        for (b = 10; b < 20; b = b + 1) begin
+            hit = in_pivot[b] & ~above[b];
+            if (b >= 17)
+                aligned = in_pivot[19:0] >> (b - 17);
+            else
+                aligned = in_pivot[19:0] << (17 - b);
+            lead = lead | (b[4:0] & {5{hit}});
+            normalized = normalized | (aligned[17:0] & {18{hit}});
+        end
+        if (below_floor) begin
+            lead = 5'd10;
+            normalized = 18'h20000;
+        end
     end
 
     reg [17:0] mant_q;                  // m, leading one at bit 17

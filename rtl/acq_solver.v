@@ -54,7 +54,7 @@ module acq_solver #(
     localparam S_BACK   = 3'd4;
     localparam S_TAPS   = 3'd5;
 
-    // Operation tag, carried from issue (stage 0) to the result register (stage 7).
+    // Operation tag, carried from issue (stage 0) to the result register (stage 9).
     // The operands are taken in stage 3, when the bank read issued in stage 0 has landed.
     localparam T_VALID = 0;
     localparam T_KIND  = 1;             // 3 bits
@@ -82,29 +82,29 @@ module acq_solver #(
     // bank 2l, positions 1 and 2 in bank 2l+1. Within a bank the lower row r1 takes
     // entries 0..r1 and the upper row entries r1+1..16. A at entry e, u at 17+e,
     // L at 34+e, and b at 51 (lower row) or 52 (upper row).
-    function [3:0] row_of;
+    function automatic [3:0] row_of;
         input [1:0] lane;
         input [1:0] x;
         row_of = {x, x[0] ? ~lane : lane};
     endfunction
 
-    function [1:0] lane_of;
+    function automatic [1:0] lane_of;
         input [2:0] row_low;
         lane_of = row_low[2] ? ~row_low[1:0] : row_low[1:0];
     endfunction
 
-    function odd_bank;
+    function automatic odd_bank;
         input [1:0] x;
         odd_bank = x[1] ^ x[0];
     endfunction
 
-    function [5:0] entry;
+    function automatic [5:0] entry;
         input [3:0] row;
         input [3:0] col;
         entry = row[3] ? 6'd16 - {2'b00, row} + {2'b00, col} : {2'b00, col};
     endfunction
 
-    function [2:0] rows_below;
+    function automatic [2:0] rows_below;
         input [1:0] lane;
         input [4:0] limit;
         integer x;
@@ -114,6 +114,22 @@ module acq_solver #(
                 if ({1'b0, row_of(lane, x[1:0])} < limit)
                     rows_below = rows_below + 3'd1;
         end
+    endfunction
+
+    // CONFIGURATION
+    // The configuration is static during a solve, so it is registered here to keep the
+    // sequencer's wires out of the loader and rounding stages.
+    reg [3:0] cfg_load_q;
+    reg [2:0] cfg_tap_shift_q;
+
+    always @(posedge clk) begin
+        cfg_load_q <= cfg_load;
+        cfg_tap_shift_q <= cfg_tap_shift;
+    end
+
+    function automatic bypass_tag;
+        input [TAGW-1:0] tag;
+        bypass_tag = tag[T_VALID] && tag[T_KIND +: 3] == KIND_LAST && tag[T_HBYP];
     endfunction
 
     // CONTROL STATE
@@ -128,6 +144,7 @@ module acq_solver #(
 
     wire [3:0]  lane_done;
     wire [3:0]  lane_recent;
+    wire [3:0]  lane_bypassing;
     wire [3:0]  lane_writing;
     wire [3:0]  lane_rd_en;
     wire [3:0]  lane_rd_odd;
@@ -164,13 +181,28 @@ module acq_solver #(
     // PIVOT ROW READER
     // During slot j the owner of row p = j+1 reads u(p, 0..j-2) into the half p%2 of the
     // broadcast file. u(p, j-1) and u(p, j) reach the file straight from the lanes.
-    wire [3:0] pivot_row = slot[3:0] + 4'd1;
-    wire       reader_slot = (state == S_FACTOR) && slot >= 5'd2 && slot <= 5'd14;
+    // The reader's slot constants are registered beside the slot counter, from its next value.
+    wire       slot_advance;
+    wire [4:0] slot_next = (reset || state == S_LOAD) ? 5'd0 : slot_advance ? slot + 5'd1 : slot;
+    wire [3:0] pivot_next = slot_next[3:0] + 4'd1;
+    reg  [3:0] pivot_row;
+    reg        reader_range;
+    reg  [4:0] reader_limit;            // slot - 1, entries to read
+    reg  [5:0] reader_base;             // address of u(p, 0)
+
+    always @(posedge clk) begin
+        pivot_row <= pivot_next;
+        reader_range <= slot_next >= 5'd2 && slot_next <= 5'd14;
+        reader_limit <= slot_next - 5'd1;
+        reader_base <= 6'd17 + entry(pivot_next, 4'd0);
+    end
+
+    wire       reader_slot = (state == S_FACTOR) && reader_range;
     wire [2:0] reader_bank = {lane_of(pivot_row[2:0]), odd_bank(pivot_row[3:2])};
-    wire       reader_finished = !reader_slot || {1'b0, reader_count} >= slot - 5'd1;
+    wire       reader_finished = !reader_slot || {1'b0, reader_count} >= reader_limit;
     wire       reader_blocked = bank_forced[reader_bank];
     wire       reader_go = !reader_finished && !reader_blocked;
-    wire [5:0] reader_addr = 6'd17 + entry(pivot_row, reader_count);
+    wire [5:0] reader_addr = reader_base + {2'b00, reader_count};
 
     reg [2:0] reader_valid_q;
     reg [2:0] reader_bank_q [1:3];
@@ -191,16 +223,21 @@ module acq_solver #(
     end
 
     // SLOT SEQUENCE
-    wire slot_advance = (state == S_FACTOR) && all_done && reader_finished
+    // A pivot entry that reaches the broadcast file from a lane result must land before
+    // the first operation of the next slot reads it, so the slot waits for it.
+    assign slot_advance = (state == S_FACTOR) && all_done && reader_finished && ~|lane_bypassing
                      && slot <= 5'd15 && early_count > slot;
 
     // BACK SUBSTITUTION WINDOWS
     // Window m carries CHAIN(m), which turns w(m) into w(m-1), and every term of the
-    // target m-2 that needs some w(k) with k >= m. A term must reach its OP stage by cycle
-    // T-2 of the window, so windows with four terms per lane take five or six cycles.
-    wire [2:0] window_length = (back_window == 5'd17) ? 3'd1
-                             : (back_window >= 5'd8) ? 3'd4
-                             : (back_window == 5'd2 || back_window == 5'd3) ? 3'd6 : 3'd5;
+    // target m-2 that needs some w(k) with k >= m. A term must issue by cycle T-4 of a window
+    // of T cycles, because the partial sums pass three registers on their way to the next
+    // CHAIN, and one CHAIN result reaches the next CHAIN's OP stage only six cycles after
+    // its issue. Windows take six, seven or eight cycles for up to two, three or four terms
+    // per lane.
+    wire [3:0] window_length = (back_window == 5'd17) ? 4'd1
+                             : (back_window >= 5'd8) ? 4'd6
+                             : (back_window == 5'd2 || back_window == 5'd3) ? 4'd8 : 4'd7;
     wire       back_issue = (state == S_BACK) && back_window != 5'd0;
     wire       window_start = back_issue && back_cycle == 3'd0;
 
@@ -224,6 +261,7 @@ module acq_solver #(
     wire [3:0]  init_target = window_q[3][3:0] - 4'd2;
 
     // MAIN STATE
+    reg taps_ready;                     // last tap in the rounding stage
     reg w_new;
     reg [3:0] w_index_q;
     reg [17:0] w_q;
@@ -235,9 +273,11 @@ module acq_solver #(
             back_window <= 5'd0;
             back_cycle <= 3'd0;
             reader_count <= 4'd0;
+            taps_ready <= 1'b0;
             done <= 1'b0;
         end else begin
-            done <= (state == S_TAPS) && w_new && w_index_q == 4'd0 && !start;
+            taps_ready <= (state == S_TAPS) && w_new && w_index_q == 4'd0 && !start;
+            done <= taps_ready && !start;
             if (reader_go)
                 reader_count <= reader_count + 4'd1;
             case (state)
@@ -262,7 +302,7 @@ module acq_solver #(
                         state <= S_BACK;
                 end
                 S_BACK: begin
-                    if (back_cycle + 3'd1 == window_length) begin
+                    if ({1'b0, back_cycle} + 4'd1 == window_length) begin
                         back_cycle <= 3'd0;
                         back_window <= back_window - 5'd1;
                         if (back_window == 5'd1)
@@ -286,7 +326,19 @@ module acq_solver #(
     reg  [20:0] z_q [0:1];
     reg  [15:0] recip_q [0:1];
     reg  [4:0]  recip_shift_q [0:1];
+    reg  [28:0] pre_sum_q;              // lane partial sums in carry-save form
+    reg  [28:0] pre_carry_q;
     reg  [28:0] pre_q;
+
+    // four partial sums to two
+    wire [28:0] partial0 = lane_partial[28:0];
+    wire [28:0] partial1 = lane_partial[57:29];
+    wire [28:0] partial2 = lane_partial[86:58];
+    wire [28:0] partial3 = lane_partial[115:87];
+    wire [28:0] partial_xor = partial0 ^ partial1 ^ partial2;
+    wire [28:0] partial_maj = {(partial0[27:0] & partial1[27:0]) | (partial0[27:0] & partial2[27:0]) | (partial1[27:0] & partial2[27:0]), 1'b0};
+    wire [28:0] pre_sum = partial_xor ^ partial_maj ^ partial3;
+    wire [28:0] pre_carry = {(partial_xor[27:0] & partial_maj[27:0]) | (partial_xor[27:0] & partial3[27:0]) | (partial_maj[27:0] & partial3[27:0]), 1'b0};
 
     wire        recip_early;
     wire        recip_valid;
@@ -357,7 +409,9 @@ module acq_solver #(
             w_q <= w_word;
             w_index_q <= w_col;
         end
-        pre_q <= lane_partial[28:0] + lane_partial[57:29] + lane_partial[86:58] + lane_partial[115:87];
+        pre_sum_q <= pre_sum;
+        pre_carry_q <= pre_carry;
+        pre_q <= pre_sum_q + pre_carry_q;
     end
 
     // Loading outlasts every pipeline, so clearing through it also drops the results of an
@@ -423,7 +477,7 @@ module acq_solver #(
             reg  [3:0] phase_q;
             reg  [1:0] x_q;
             reg  [3:0] k_q;
-            reg  [TAGW-1:0] tag_q [1:7];
+            reg  [TAGW-1:0] tag_q [1:9];
 
             // Slot j runs the SCALE of every own row, then the chain row j (D and z), then
             // the inner-product terms read from the banks, then per row the diagonal term,
@@ -477,31 +531,26 @@ module acq_solver #(
                 bulk_x = has_bulk ? below_bulk[1:0] : (rest_x < 3'd4) ? rest_x[1:0] : diag_x;
             end
 
-            // current operation, the first of the slot while phase_q is PH_START
+            // First operation of the slot, from the slot constants. It is decoded in the
+            // PH_START cycle and issues from the decode registers a cycle later.
             reg [3:0] phase;
             reg [1:0] x;
-            reg [3:0] k;
 
             always @(*) begin
-                phase = phase_q;
-                x = x_q;
-                k = k_q;
-                if (phase_q == PH_START) begin
-                    k = 4'd0;
-                    if (has_scale) begin
-                        phase = PH_SCALE;
-                        x = below_j[1:0];
-                    end else if (owns_j) begin
-                        phase = PH_CLAST;
-                        x = below_j[1:0];
-                    end else begin
-                        phase = bulk_phase;
-                        x = bulk_x;
-                    end
+                if (has_scale) begin
+                    phase = PH_SCALE;
+                    x = below_j[1:0];
+                end else if (owns_j) begin
+                    phase = PH_CLAST;
+                    x = below_j[1:0];
+                end else begin
+                    phase = bulk_phase;
+                    x = bulk_x;
                 end
             end
 
-            wire [3:0] row = row_of(LANE, x);
+            wire [3:0] row = row_of(LANE, x_q);
+            wire [3:0] k = k_q;
 
             // following operation
             reg [3:0] next_phase;
@@ -510,13 +559,13 @@ module acq_solver #(
 
             always @(*) begin
                 next_phase = PH_DONE;
-                next_x = x;
+                next_x = x_q;
                 next_k = 4'd0;
-                case (phase)
+                case (phase_q)
                     PH_SCALE: begin
-                        if (x != 2'd3) begin
+                        if (x_q != 2'd3) begin
                             next_phase = PH_SCALE;
-                            next_x = x + 2'd1;
+                            next_x = x_q + 2'd1;
                         end else if (owns_j) begin
                             next_phase = PH_CLAST;
                             next_x = below_j[1:0];
@@ -536,9 +585,9 @@ module acq_solver #(
                         if ({1'b0, k} + 5'd2 < j) begin
                             next_phase = PH_BULK;
                             next_k = k + 4'd1;
-                        end else if (x != 2'd3) begin
+                        end else if (x_q != 2'd3) begin
                             next_phase = PH_BULK;
-                            next_x = x + 2'd1;
+                            next_x = x_q + 2'd1;
                         end else begin
                             next_phase = rest_phase;
                             next_x = (rest_x < 3'd4) ? rest_x[1:0] : diag_x;
@@ -548,13 +597,13 @@ module acq_solver #(
                         next_phase = PH_LAST;
                     end
                     PH_LAST, PH_FWD, PH_BULKL: begin
-                        if (phase == PH_LAST && j >= 5'd1)
+                        if (phase_q == PH_LAST && j >= 5'd1)
                             next_phase = PH_FWD;
-                        else if (phase == PH_FWD && {1'b0, row} >= j + 5'd2)
+                        else if (phase_q == PH_FWD && {1'b0, row} >= j + 5'd2)
                             next_phase = PH_BULKL;
-                        else if (x != 2'd3) begin
+                        else if (x_q != 2'd3) begin
                             next_phase = (j >= 5'd1) ? PH_DACC : PH_LAST;
-                            next_x = x + 2'd1;
+                            next_x = x_q + 2'd1;
                         end else if (has_diag) begin
                             next_phase = PH_DIAG;
                             next_x = diag_x;
@@ -564,8 +613,15 @@ module acq_solver #(
                 endcase
             end
 
+            // operation loaded into the decode registers
+            wire       starting = phase_q == PH_START;
+            wire [3:0] dec_phase = starting ? phase : next_phase;
+            wire [1:0] dec_x = starting ? x : next_x;
+            wire [3:0] dec_k = starting ? 4'd0 : next_k;
+            wire [3:0] dec_row = row_of(LANE, dec_x);
+
             // factorization operation decode
-            reg [TAGW-1:0] factor_tag;
+            reg [TAGW-1:0] factor_tag;       // decode of dec_phase, registered below
             reg            rd_en;
             reg            rd_odd;
             reg [5:0]      rd_addr;
@@ -577,32 +633,32 @@ module acq_solver #(
             always @(*) begin
                 factor_tag = {TAGW{1'b0}};
                 rd_en = 1'b0;
-                rd_odd = odd_bank(row[3:2]);
-                rd_addr = entry(row, jj);
+                rd_odd = odd_bank(dec_row[3:2]);
+                rd_addr = entry(dec_row, jj);
                 uses_lval = 1'b0;
                 uses_hold = 1'b0;
                 needs_z = 1'b0;
                 needs_reader = 1'b0;
-                factor_tag[T_X +: 2] = x;
-                factor_tag[T_ACC +: 4] = (row == jj) ? {2'b10, x} : {1'b0, jj[0], x};
-                factor_tag[T_ODD] = odd_bank(row[3:2]);
+                factor_tag[T_X +: 2] = dec_x;
+                factor_tag[T_ACC +: 4] = (dec_row == jj) ? {2'b10, dec_x} : {1'b0, jj[0], dec_x};
+                factor_tag[T_ODD] = odd_bank(dec_row[3:2]);
                 factor_tag[T_PAR] = ~jj[0];
-                factor_tag[T_ROW +: 4] = row;
+                factor_tag[T_ROW +: 4] = dec_row;
                 factor_tag[T_COL +: 4] = jj;
-                case (phase)
+                case (dec_phase)
                     PH_SCALE: begin
                         factor_tag[T_VALID] = 1'b1;
                         factor_tag[T_KIND +: 3] = KIND_SCALE;
                         factor_tag[T_ASEL +: 3] = A_HOLD;
                         factor_tag[T_BSEL +: 2] = B_RECIP;
                         factor_tag[T_WR] = 1'b1;
-                        factor_tag[T_WADDR +: 6] = 6'd34 + entry(row, prev_row);
+                        factor_tag[T_WADDR +: 6] = 6'd34 + entry(dec_row, prev_row);
                         uses_hold = 1'b1;
                     end
                     PH_DACC: begin
                         factor_tag[T_VALID] = 1'b1;
                         factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {2'b10, x};
+                        factor_tag[T_ACC +: 4] = {2'b10, dec_x};
                         factor_tag[T_ASEL +: 3] = A_HOLD;
                         factor_tag[T_BSEL +: 2] = B_LVAL;
                         uses_lval = 1'b1;
@@ -611,16 +667,16 @@ module acq_solver #(
                     PH_LAST, PH_CLAST: begin
                         factor_tag[T_VALID] = 1'b1;
                         factor_tag[T_KIND +: 3] = KIND_LAST;
-                        factor_tag[T_ASEL +: 3] = (j == 5'd0) ? A_ZERO : (row == jj) ? A_HOLD : A_PIVOT;
+                        factor_tag[T_ASEL +: 3] = (j == 5'd0) ? A_ZERO : (dec_row == jj) ? A_HOLD : A_PIVOT;
                         factor_tag[T_BSEL +: 2] = (j == 5'd0) ? B_ZERO : B_LVAL;
                         factor_tag[T_PIVOT +: 5] = {jj[0], prev_row};
-                        factor_tag[T_WR] = {1'b0, row} >= j + 5'd3;
-                        factor_tag[T_WADDR +: 6] = 6'd17 + entry(row, jj);
-                        factor_tag[T_HBYP] = {1'b0, row} == j + 5'd1 || {1'b0, row} == j + 5'd2;
-                        factor_tag[T_RCP] = row == jj;
+                        factor_tag[T_WR] = {1'b0, dec_row} >= j + 5'd3;
+                        factor_tag[T_WADDR +: 6] = 6'd17 + entry(dec_row, jj);
+                        factor_tag[T_HBYP] = {1'b0, dec_row} == j + 5'd1 || {1'b0, dec_row} == j + 5'd2;
+                        factor_tag[T_RCP] = dec_row == jj;
                         rd_en = 1'b1;
                         uses_lval = j != 5'd0;
-                        uses_hold = row == jj;
+                        uses_hold = dec_row == jj;
                     end
                     PH_FWD, PH_CFWD: begin
                         factor_tag[T_VALID] = 1'b1;
@@ -628,10 +684,10 @@ module acq_solver #(
                         factor_tag[T_ASEL +: 3] = (j == 5'd0) ? A_ZERO : A_Z;
                         factor_tag[T_BSEL +: 2] = (j == 5'd0) ? B_ZERO : B_LVAL;
                         factor_tag[T_FIRST] = j <= 5'd1;
-                        factor_tag[T_FINAL] = row == jj;
-                        factor_tag[T_ZOUT] = row == jj;
+                        factor_tag[T_FINAL] = dec_row == jj;
+                        factor_tag[T_ZOUT] = dec_row == jj;
                         rd_en = j <= 5'd1;
-                        rd_addr = row[3] ? 6'd52 : 6'd51;
+                        rd_addr = dec_row[3] ? 6'd52 : 6'd51;
                         uses_lval = j != 5'd0;
                         needs_z = j != 5'd0;
                     end
@@ -645,18 +701,18 @@ module acq_solver #(
                     PH_BULK: begin
                         factor_tag[T_VALID] = 1'b1;
                         factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], x};
+                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], dec_x};
                         factor_tag[T_ASEL +: 3] = A_PIVOT;
                         factor_tag[T_BSEL +: 2] = B_BANK;
-                        factor_tag[T_PIVOT +: 5] = {~jj[0], k};
+                        factor_tag[T_PIVOT +: 5] = {~jj[0], dec_k};
                         rd_en = 1'b1;
-                        rd_addr = 6'd34 + entry(row, k);
+                        rd_addr = 6'd34 + entry(dec_row, dec_k);
                         needs_reader = 1'b1;
                     end
                     PH_BULKL: begin
                         factor_tag[T_VALID] = 1'b1;
                         factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], x};
+                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], dec_x};
                         factor_tag[T_ASEL +: 3] = A_PIVOT;
                         factor_tag[T_BSEL +: 2] = B_LVAL;
                         factor_tag[T_PIVOT +: 5] = {~jj[0], prev_row};
@@ -723,8 +779,8 @@ module acq_solver #(
             always @(*) begin
                 lval_pending = 1'b0;
                 hold_pending = 1'b0;
-                for (recent = 1; recent <= 3; recent = recent + 1) begin
-                    if (tag_q[recent][T_VALID] && tag_q[recent][T_X +: 2] == x) begin
+                for (recent = 1; recent <= 5; recent = recent + 1) begin
+                    if (tag_q[recent][T_VALID] && tag_q[recent][T_X +: 2] == x_q) begin
                         if (tag_q[recent][T_KIND +: 3] == KIND_SCALE)
                             lval_pending = 1'b1;
                         if (tag_q[recent][T_KIND +: 3] == KIND_LAST)
@@ -733,16 +789,25 @@ module acq_solver #(
                 end
             end
 
+            reg  [TAGW-1:0] op_tag_q;
+            reg             op_rd_en_q;
+            reg             op_rd_odd_q;
+            reg  [5:0]      op_rd_addr_q;
+            reg             op_uses_lval_q;
+            reg             op_uses_hold_q;
+            reg             op_needs_z_q;
+            reg             op_needs_reader_q;
+
             wire reader_here = reader_go && reader_bank[2:1] == LANE;
-            wire bank_blocked = bank_forced[{LANE, rd_odd}]
-                             || (reader_here && reader_bank[0] == rd_odd);
-            wire stall = (rd_en && bank_blocked)
-                      || (uses_lval && lval_pending)
-                      || (uses_hold && hold_pending)
-                      || (needs_z && z_count < j)
-                      || (needs_reader && reader_count <= k);
-            wire factor_issue = (state == S_FACTOR) && phase != PH_DONE && !stall;
-            wire [TAGW-1:0] issue_tag = factor_issue ? factor_tag : back_tag;
+            wire bank_blocked = bank_forced[{LANE, op_rd_odd_q}]
+                             || (reader_here && reader_bank[0] == op_rd_odd_q);
+            wire stall = (op_rd_en_q && bank_blocked)
+                      || (op_uses_lval_q && lval_pending)
+                      || (op_uses_hold_q && hold_pending)
+                      || (op_needs_z_q && z_count < j)
+                      || (op_needs_reader_q && reader_count <= k);
+            wire factor_issue = (state == S_FACTOR) && phase_q != PH_DONE && !starting && !stall;
+            wire [TAGW-1:0] issue_tag = factor_issue ? op_tag_q : back_tag;
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -751,14 +816,23 @@ module acq_solver #(
                     k_q <= 4'd0;
                 end else if ((state == S_LOAD && loader_done) || slot_advance) begin
                     phase_q <= PH_START;
-                end else if (factor_issue) begin
-                    phase_q <= next_phase;
-                    x_q <= next_x;
-                    k_q <= next_k;
-                end else if (phase_q == PH_START) begin
-                    phase_q <= phase;
-                    x_q <= x;
-                    k_q <= k;
+                end else if (starting || factor_issue) begin
+                    phase_q <= dec_phase;
+                    x_q <= dec_x;
+                    k_q <= dec_k;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (starting || factor_issue) begin
+                    op_tag_q <= factor_tag;
+                    op_rd_en_q <= rd_en;
+                    op_rd_odd_q <= rd_odd;
+                    op_rd_addr_q <= rd_addr;
+                    op_uses_lval_q <= uses_lval;
+                    op_uses_hold_q <= uses_hold;
+                    op_needs_z_q <= needs_z;
+                    op_needs_reader_q <= needs_reader;
                 end
             end
 
@@ -766,27 +840,31 @@ module acq_solver #(
 
             always @(posedge clk) begin
                 if (reset) begin
-                    for (tag_stage = 1; tag_stage <= 7; tag_stage = tag_stage + 1)
+                    for (tag_stage = 1; tag_stage <= 9; tag_stage = tag_stage + 1)
                         tag_q[tag_stage][T_VALID] <= 1'b0;
                 end else begin
                     tag_q[1] <= issue_tag;
-                    for (tag_stage = 2; tag_stage <= 7; tag_stage = tag_stage + 1)
+                    for (tag_stage = 2; tag_stage <= 9; tag_stage = tag_stage + 1)
                         tag_q[tag_stage] <= tag_q[tag_stage-1];
                 end
             end
 
-            // A lane counts as done in the cycle that issues its last operation of the slot.
-            assign lane_done[l] = (state == S_FACTOR)
-                               && (phase == PH_DONE || (factor_issue && next_phase == PH_DONE));
-            assign lane_recent[l] = tag_q[1][T_VALID] | tag_q[2][T_VALID] | tag_q[3][T_VALID];
+            // A lane counts as done in the cycle after it issues its last operation of the slot.
+            assign lane_done[l] = (state == S_FACTOR) && phase_q == PH_DONE;
+            // The last y reaches its hold register in stage 8, which must be in time for the
+            // first back substitution window.
+            assign lane_recent[l] = tag_q[1][T_VALID] | tag_q[2][T_VALID] | tag_q[3][T_VALID] | tag_q[4][T_VALID];
+            assign lane_bypassing[l] = bypass_tag(tag_q[1]) | bypass_tag(tag_q[2]) | bypass_tag(tag_q[3]) | bypass_tag(tag_q[4]);
             assign lane_writing[l] = (tag_q[4][T_VALID] & tag_q[4][T_WR]) | (tag_q[5][T_VALID] & tag_q[5][T_WR])
-                                  | (tag_q[6][T_VALID] & tag_q[6][T_WR]) | (tag_q[7][T_VALID] & tag_q[7][T_WR]);
-            assign lane_rd_en[l] = factor_issue ? rd_en : back_rd;
-            assign lane_rd_odd[l] = factor_issue ? rd_odd : back_rd_odd;
-            assign lane_rd_addr[l*6 +: 6] = factor_issue ? rd_addr : back_rd_addr;
+                                  | (tag_q[6][T_VALID] & tag_q[6][T_WR]) | (tag_q[7][T_VALID] & tag_q[7][T_WR])
+                                  | (tag_q[8][T_VALID] & tag_q[8][T_WR]) | (tag_q[9][T_VALID] & tag_q[9][T_WR]);
+            assign lane_rd_en[l] = factor_issue ? op_rd_en_q : back_rd;
+            // Address and bank of a read are chosen by state, since they only count with lane_rd_en.
+            assign lane_rd_odd[l] = (state == S_FACTOR) ? op_rd_odd_q : back_rd_odd;
+            assign lane_rd_addr[l*6 +: 6] = (state == S_FACTOR) ? op_rd_addr_q : back_rd_addr;
 
-            // result routing, stage 7
-            wire [TAGW-1:0] result_tag = tag_q[7];
+            // result routing, stage 9
+            wire [TAGW-1:0] result_tag = tag_q[9];
             wire            result_valid = result_tag[T_VALID];
             wire [2:0]      result_kind = result_tag[T_KIND +: 3];
 
@@ -876,13 +954,15 @@ module acq_solver #(
             assign write_held[g] = held_q;
             assign write_incoming[g] = incoming;
 
-            wire [5:0] address = load_write ? loader_addr[g*6 +: 6]
-                               : write_buffer ? held_addr_q
-                               : write_direct ? lane_wr_addr[LANE*6 +: 6]
-                               : reader_read ? reader_addr
-                               : lane_rd_addr[LANE*6 +: 6];
+            // A read never meets a write, since reads wait while a forced write is pending, so
+            // the late read decision selects last and the write data does not depend on it.
+            wire [5:0] read_address = reader_read ? reader_addr : lane_rd_addr[LANE*6 +: 6];
+            wire [5:0] write_address = load_write ? loader_addr[g*6 +: 6]
+                                     : held_q ? held_addr_q
+                                     : lane_wr_addr[LANE*6 +: 6];
+            wire [5:0] address = read ? read_address : write_address;
             wire [20:0] data = load_write ? loader_data[g*21 +: 21]
-                             : write_buffer ? held_data_q
+                             : held_q ? held_data_q
                              : lane_result[LANE*21 +: 21];
 
             acq_bank u_bank (
@@ -905,7 +985,7 @@ module acq_solver #(
         .reset         (reset),
         .start         (start),
         .lags          (lags),
-        .cfg_load      (cfg_load),
+        .cfg_load      (cfg_load_q),
         .done          (loader_done),
         .exponent      (exponent),
         .saturated     (loader_saturated),
@@ -923,7 +1003,7 @@ module acq_solver #(
         .w_valid   (w_new),
         .w_index   (w_index_q),
         .w_value   (w_q),
-        .tap_shift (cfg_tap_shift),
+        .tap_shift (cfg_tap_shift_q),
         .tap_load  (tap_load),
         .dsp_tap   (dsp_tap),
         .saturated (taps_saturated)
