@@ -30,6 +30,7 @@ coverage:
 
 # PHYSICAL FLOW
 include flow/flow.mk
+include checks/checks.mk
 
 early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
