@@ -180,10 +180,10 @@ def narrow_burst(run, start, seed, position, cfg, want, channel=NARROW):
         mark = len(run.dsp)
         info = run.burst(start, seed, position, channel, cfg)
         result = acq.solve(info['lags'], cfg['load'], cfg['tap_shift'])
-        if want is None or result[want]:
+        if want is None or (want(info['lags'], cfg, result) if callable(want) else result[want]):
             return info, result, attempt
         del run.dsp[mark:]
-    raise RuntimeError('no burst with ' + want)
+    raise RuntimeError('no burst with ' + getattr(want, '__name__', str(want)))
 
 
 def run_correlated():
@@ -196,13 +196,39 @@ def run_correlated():
     cfg3 = run.config(70, lock_threshold=8191, lock_count=1, lock_timeout=4, load=3, window=1)
     run.descriptor(90, 0xC03, 0x7001)
 
+    # The fourth descriptor waits in the last queue entry, so the top bit of its lock
+    # time-out passes every shift of the queue.
+    cfg4 = run.config(100, lock_threshold=8191, lock_count=4, lock_timeout=0x8003, load=8,
+                      tap_shift=0)
+    run.descriptor(120, 0xC04, 0x1F3D)
+
     first, _, _ = narrow_burst(run, 200, 0x0BAD, 9, cfg1, None)
     second, _, tries = narrow_burst(run, solve_bound(first) + 80, 0x3C3C, 30, cfg2, 'pivot_floor')
     faint = Channel(NARROW.taps, 1.5, 0.6)
     third, _, tries = narrow_burst(run, solve_bound(second) + 80, 0x7001, 44, cfg3,
                                    'normalization_clip', faint)
-    run.event(solve_bound(third) + 100, 4)
+
+    # Lag 0 at or above 2^19, so every lag is rounded to one bit less. The right-hand side
+    # is checked to reach the taps, so a wrong rounding of any positive entry shows.
+    loud = Channel(NARROW.taps, 28.0, 1.0)
+    fourth, result, _ = narrow_burst(run, solve_bound(third) + 80, 0x1F3D, 19, cfg4,
+                                     rounding_shows, loud)
+    assert result['exponent'] == -1 and not result['saturated']
+    run.event(solve_bound(fourth) + 100, 4)
     return run
+
+
+def rounding_shows(lags, cfg, result):
+    """Every positive right-hand side entry, moved by one after a halving, changes the taps."""
+    if result['exponent'] != -1:
+        return False
+    for m in range(acq.TAPS):
+        if result['p'][m] > 0:
+            moved = [list(lane) for lane in lags]
+            moved[0][acq.TAPS + m] += 2
+            if acq.solve(moved, cfg['load'], cfg['tap_shift'])['taps'] == result['taps']:
+                return False
+    return True
 
 
 def run_config_queue():
@@ -212,8 +238,8 @@ def run_config_queue():
                    tap_shift=3),
         None, None]
     run.descriptor(30, 0xA1, 0x1357)
-    cfgs[1] = run.config(40, kp=5, ki=2, lock_threshold=700, lock_count=6, window=200, load=2,
-                         tap_shift=2, rate=1)
+    cfgs[1] = run.config(40, kp=5, ki=2, lock_threshold=700, lock_count=6, lock_timeout=0x8005,
+                         window=200, load=2, tap_shift=2, rate=1)
     run.descriptor(60, 0xA2, 0x2468)
     cfgs[2] = run.config(70, kp=1, ki=4, lock_threshold=800, lock_count=20, window=64, load=9,
                          tap_shift=4)
@@ -399,7 +425,7 @@ INTENT = {
     'workload': ['L'] * 4,
     'idle': [],
     'rate25': ['L'] * 2,
-    'correlated': ['L', 'LSP', 'LSP'],
+    'correlated': ['L', 'LSP', 'LSP', 'L'],
     'config_queue': ['L'] * 3,
     'reset_core': ['L'] * 3,
     'reset_mac': ['L', 'L', 'L1', 'L'],

@@ -147,6 +147,21 @@ def review_pivot_floor():
     assert result['pivot_floor'] and result['D'][1] == acq.FLOOR
 
 
+@test
+def loud_burst_rounding_check():
+    narrow = {-3: 0.2, -2: 0.5, -1: 0.85, 0: 1.0, 1: 0.85, 2: 0.5, 3: 0.2}
+    cfg = dict(acq.RESET_CONFIG, load=8, tap_shift=0)
+    loud = clean_lags(narrow, 24.0, 1.0, 76)
+    result = acq.solve(loud, 8, 0)
+    assert result['exponent'] == -1 and gen_cases.rounding_shows(loud, cfg, result)
+
+    # a coarse tap scale or a quiet burst must be refused
+    coarse = dict(cfg, tap_shift=7)
+    assert not gen_cases.rounding_shows(loud, coarse, acq.solve(loud, 8, 7))
+    quiet = clean_lags(narrow, 8.0, 1.0, 76)
+    assert not gen_cases.rounding_shows(quiet, cfg, acq.solve(quiet, 8, 0))
+
+
 # FRONT END
 
 @test
