@@ -180,6 +180,19 @@ place_edge south [concat [bus scan_in 16 0] scan_en test_mode rst_core_n] $margi
 place_edge south clk_core [expr {$middle - 0.5}] [expr {$middle + 0.5}]
 place_edge south [bus scan_out 16 0] [expr {$middle + 1}] [expr {$die_width - $margin_x}]
 
+# TIE CELLS
+# Synthesis leaves one tie cell per value. Each load gets its own, left unplaced for the placer to put
+# beside it, since a tie placed at its load's pin before placement sits off the rails.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # CHECKS
 check_macros $banks
 check_pins_placed

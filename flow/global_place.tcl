@@ -3,23 +3,10 @@ source flow/common.tcl
 load_design build/flow/3_columns.odb
 check_constrained
 
-# TIE CELLS
-# Synthesis leaves one tie cell per value. Each load gets its own, which the placer puts beside it.
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout $library/$cell/$port
-}
-
-# GLOBAL PLACEMENT
-# Timing-driven, with two sites of padding on each cell for pin access. The fixed register columns
-# and the banks stay where they are.
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-global_placement -timing_driven -routability_driven -density 0.64 -pad_left 1 -pad_right 1
-
-# DESIGN REPAIR
-# The scripted register columns are fixed and packed, so repair may buffer their nets but not resize
-# them. The hold is released afterwards, because the clock tree builder stops at untouchable flops.
+# FIXED CELLS
+# The scripted register columns are fixed and packed, so the placer's timing-driven sizing and the
+# repairs may buffer their nets but not resize them. The hold is released afterwards, because the
+# clock tree builder stops at untouchable flops.
 set columns {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
@@ -28,6 +15,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# GLOBAL PLACEMENT
+# Timing-driven, with one site of padding on each side of a cell for pin access. The register
+# columns and the banks stay where they are.
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+global_placement -timing_driven -routability_driven -density 0.64 -pad_left 1 -pad_right 1
+
+# DESIGN REPAIR
 # Ports get buffers of their own, then slew, capacitance and fanout are repaired on the placed wires.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
