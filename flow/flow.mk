@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 OPENROAD_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc
 OPENROAD_RUN = THREADS=$(THREADS) $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan columns global-place place check-floorplan flow-force
+.PHONY: synth floorplan pdn scan columns global-place place check-floorplan flow-force images
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -82,3 +82,10 @@ check-floorplan: $(FLOW_OUT)/4_place.odb
 	    > $(FLOW_OUT)/logs/check_floorplan_faulty.log 2>&1; then \
 	  echo "FAILED: check_floorplan passed a faulty floorplan"; exit 1; \
 	else grep -E "^floorplan check:" $(FLOW_OUT)/logs/check_floorplan_faulty.log; echo "check_floorplan rejects the faulty floorplan"; fi
+
+# LAYOUT PICTURE
+# Placed cells coloured by unit, for the run records.
+images: $(FLOW_OUT)/4_place.odb
+	@mkdir -p $(FLOW_OUT)/images
+	IMAGE_DATABASE=$< IMAGE_BOXES=$(FLOW_OUT)/images/4_place.boxes $(OPENROAD) -exit -no_splash flow/image.tcl > $(FLOW_OUT)/logs/images.log 2>&1
+	IMAGE_BOXES=$(FLOW_OUT)/images/4_place.boxes IMAGE_FILE=$(FLOW_OUT)/images/4_place.png klayout -zz -r flow/image.py

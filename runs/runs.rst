@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is setup at SS (0.63 V, 100 C)
+with 5% derates, 30 ps setup uncertainty and ideal clocks until the clock tree is built.
+Area is standard-cell area from the flow's own report, banks excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place-1
+     - 30e3fd3 with uncommitted solver edits
+     - global placement
+     - -90.7
+     - -33,117
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - place_solver_pipeline.rst
+   * - place-2
+     - e2692b8
+     - detailed placement
+     - +9.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 13,873
+     - place_solver_pipeline.rst
