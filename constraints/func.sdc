@@ -45,15 +45,27 @@ set_output_delay {*}$mac_outside -max 1600 $mac_outputs
 set_output_delay {*}$mac_outside -min 0 $mac_outputs
 
 # RESETS
-# Both resets are asynchronous at the pins and, in functional use, reach only the set pins of their
-# synchronizer's two flops. The paths are bounded to one core period. Removal is not checked, because
-# the release is taken again by the synchronizer's second flop.
-set reset_core_pins [get_pins {u_reset_core.stage*/SETN}]
-set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN}]
+# Both resets are asynchronous at the pins and, in functional use, reach only the set pins of the
+# reset synchronizers: their own domain's, and the copy clocked by the other domain, which asserts
+# at once so that no port takes a transfer while the other side is in reset. The paths are bounded
+# to one core period. Removal is not checked, because the release is taken again by each
+# synchronizer's second flop.
+set reset_core_pins [get_pins {u_reset_core.stage*/SETN u_reset_core_mac.stage*/SETN}]
+set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN u_reset_mac_core.stage*/SETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_core_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
 set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
+
+# The other domain's copy also holds its set pins while the own synchronizer's output is asserted,
+# so its release waits for the own domain to leave reset. That path crosses clocks and is bounded
+# like the pin.
+set core_copy_pins [get_pins {u_reset_core_mac.stage*/SETN}]
+set mac_copy_pins [get_pins {u_reset_mac_core.stage*/SETN}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $core_copy_pins
+set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_copy_pins
+set_false_path -hold -from [get_clocks clk_mac] -to $mac_copy_pins
 
 # CLOCK CROSSINGS
 # Only the two-flop synchronizers take signals from the other clock: both FIFOs' Gray pointers and

@@ -3,19 +3,21 @@ module acq_async_fifo #(
   parameter WIDTH      = 64,
   parameter DEPTH_LOG2 = 2
 ) (
+  input              test_mode,
+
   // WRITE SIDE
   input              wr_clk,
   input              wr_reset,       // own domain reset
-  input              wr_peer_reset,  // read domain reset, synchronized to wr_clk
+  input              wr_peer_reset,  // read domain reset in the write clock domain
   input              wr_en,
   input  [WIDTH-1:0] wr_data,
-  output reg         wr_ready,
+  output             wr_ready,
   output             wr_flush,
 
   // READ SIDE
   input              rd_clk,
   input              rd_reset,
-  input              rd_peer_reset,
+  input              rd_peer_reset,  // write domain reset in the read clock domain
   input              rd_en,
   output [WIDTH-1:0] rd_data,
   output reg         rd_valid,
@@ -28,6 +30,7 @@ module acq_async_fifo #(
 
   reg  [DEPTH_LOG2:0]   wr_binary;
   reg  [DEPTH_LOG2:0]   wr_gray;
+  reg                   wr_room;
   wire [DEPTH_LOG2:0]   rd_gray_synced;
   wire                  rd_flush_synced;
 
@@ -37,7 +40,12 @@ module acq_async_fifo #(
   reg                   rd_flush_q;
 
   // WRITE SIDE
+  // The read domain's reset asserts asynchronously and masks the ready flop at
+  // once, so no word is taken after the reader has started to flush. The own
+  // reset is left out here, because the reader sees it only a few cycles later
+  // and must not find the write pointer moving on an asynchronous edge.
   assign wr_flush = wr_reset | wr_peer_reset;
+  assign wr_ready = wr_room & !wr_peer_reset;
 
   wire                write          = wr_en & wr_ready;
   wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + {{DEPTH_LOG2{1'b0}}, write};
@@ -45,7 +53,21 @@ module acq_async_fifo #(
   wire [DEPTH_LOG2:0] rd_gray_wrapped = {~rd_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_synced[DEPTH_LOG2-2:0]};
   wire                full_next      = wr_gray_next == rd_gray_wrapped;
 
-  always @(posedge wr_clk) begin
+  // STORAGE
+  // Clocked only when a word can be written. The enable leaves out the read
+  // domain's reset, which asserts asynchronously and must not reach the
+  // gate's latch.
+  wire storage_clk;
+
+  acq_clock_gate u_gate_storage (
+    .clk       (wr_clk),
+    .enable    (wr_en & wr_room),
+    .reset     (wr_reset),
+    .test_mode (test_mode),
+    .gated_clk (storage_clk)
+  );
+
+  always @(posedge storage_clk) begin
     if (write)
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
   end
@@ -60,7 +82,7 @@ module acq_async_fifo #(
       wr_binary <= wr_binary_next;
       wr_gray   <= wr_gray_next;
     end
-    wr_ready <= !wr_flush & !full_next;
+    wr_room <= !wr_flush & !full_next;
   end
 
   acq_sync #(.WIDTH(DEPTH_LOG2+1)) u_sync_read_pointer (

@@ -1,5 +1,7 @@
 // Status word assembly on clk_core and the status output register on clk_mac.
 module acq_status_tx (
+  input             test_mode,
+
   // CORE SIDE
   input             clk,
   input             reset,
@@ -27,14 +29,23 @@ module acq_status_tx (
   // A word that finds the FIFO full or flushing is dropped. The sequence
   // number advances for it all the same, and the next word queued carries
   // the count of dropped words.
-  reg [3:0] dropped;
-  reg [7:0] sequence_number;
+  reg  [3:0] dropped;
+  reg  [7:0] sequence_number;
+  wire       word_clk;
 
-  assign fifo_wr_en   = report & fifo_wr_ready;
+  assign fifo_wr_en   = report;
   assign fifo_wr_data = {report_fields, dropped, bad_count, sequence_number};
-  assign bad_clear    = fifo_wr_en;
+  assign bad_clear    = report & fifo_wr_ready;
 
-  always @(posedge clk) begin
+  acq_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (report),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     if (reset) begin
       dropped         <= 4'd0;
       sequence_number <= 8'd0;
@@ -47,9 +58,19 @@ module acq_status_tx (
   // OUTPUT REGISTER
   // Reset by the MAC domain alone, so a word on offer stays there with
   // mac_out_tvalid through a core reset until it is taken.
+  wire output_clk;
+
   assign fifo_rd_en = !mac_out_tvalid | mac_out_tready;
 
-  always @(posedge clk_mac) begin
+  acq_clock_gate u_gate_output (
+    .clk       (clk_mac),
+    .enable    (fifo_rd_valid | mac_out_tvalid),
+    .reset     (reset_mac),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always @(posedge output_clk) begin
     if (reset_mac) begin
       mac_out_tvalid <= 1'b0;
       mac_out_tdata  <= 64'd0;

@@ -1,5 +1,7 @@
 // Input stream packet filter, parser, staged configuration and descriptor queue.
 module acq_stream_rx (
+  input             test_mode,
+
   // MAC SIDE
   input             clk_mac,
   input             reset_mac,
@@ -60,7 +62,7 @@ module acq_stream_rx (
     end
   end
 
-  assign fifo_wr_en   = accept & !discard;
+  assign fifo_wr_en   = mac_in_tvalid & !discard;
   assign fifo_wr_data = {mac_in_tlast, mac_in_tdata};
 
   // PARSER
@@ -77,17 +79,32 @@ module acq_stream_rx (
   reg  [64:0] beat;
   reg         beat_valid;
 
+  // PARSER CLOCK GATE
+  // Parser, staged configuration and queue change only on a FIFO word, a
+  // flush or a pop, so their clock stops between packets.
+  wire parser_clk;
+
+  acq_clock_gate u_gate_parser (
+    .clk       (clk),
+    .enable    (fifo_rd_valid | beat_valid | fifo_rd_flush | queue_pop),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (parser_clk)
+  );
+
   // The FIFO read mux ends in the beat register, so the parse logic and the
   // queue writes start from a flop.
   wire        queue_full  = queue_valid[3];
   wire        take        = beat_valid & !queue_full & !fifo_rd_flush;
-  wire [63:0] word        = beat[63:0];
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [63:0] word        = beat[63:0];   // bits 59:48 are reserved in every packet
+  /* verilator lint_on UNUSEDSIGNAL */
   wire        last        = beat[64];
   wire [3:0]  packet_type = word[63:60];
 
   assign fifo_rd_en = fifo_rd_valid & (!beat_valid | take);
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (fifo_rd_flush)
       beat_valid <= 1'b0;
     else if (fifo_rd_en)
@@ -96,7 +113,7 @@ module acq_stream_rx (
       beat_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (fifo_rd_en)
       beat <= fifo_rd_data;
   end
@@ -112,7 +129,7 @@ module acq_stream_rx (
   wire header_bad      = (is_descriptor & !last) | (is_config & last) | (!is_descriptor & !is_config);
   wire bad_packet      = take & ((at_header & header_bad) | (at_config_1 & last) | (at_config_2 & !last));
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (fifo_rd_flush) begin
       parse_state <= PARSE_HEADER;
     end else if (take) begin
@@ -146,12 +163,12 @@ module acq_stream_rx (
   reg [2:0]  staged_tap_shift;
   reg        staged_rate;
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (take & at_config_1)
       config_beat_1 <= {word[47:32], word[29:24], word[20:8], word[7:0]};
   end
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (reset) begin
       staged_kp             <= 4'd3;
       staged_ki             <= 4'd0;
@@ -197,14 +214,14 @@ module acq_stream_rx (
       wire load_new = descriptor_done & (queue_pop ? (queue_valid[slot] & !valid_above[slot])
                                                    : (!queue_valid[slot] & valid_below[slot]));
       if (slot < 3) begin : gen_shift
-        always @(posedge clk) begin
+        always @(posedge parser_clk) begin
           if (load_new)
             entry[slot] <= new_entry;
           else if (queue_pop)
             entry[slot] <= entry[slot+1];
         end
       end else begin : gen_last
-        always @(posedge clk) begin
+        always @(posedge parser_clk) begin
           if (load_new)
             entry[slot] <= new_entry;
         end
@@ -214,7 +231,7 @@ module acq_stream_rx (
 
   wire [3:0] valid_popped = queue_pop ? {1'b0, queue_valid[3:1]} : queue_valid;
 
-  always @(posedge clk) begin
+  always @(posedge parser_clk) begin
     if (reset)
       queue_valid <= 4'b0000;
     else if (descriptor_done)

@@ -25,17 +25,20 @@ module wadmal_acq #(
   output         mac_out_tlast,
   input          mac_out_tready,
 
-  input  [15:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [15:0]  scan_in,             // chains are stitched after placement
   output [15:0]  scan_out,
   input          scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input          test_mode
 );
 
   // RESETS
   wire reset_core;
   wire reset_mac;
-  wire reset_core_in_mac;
-  wire reset_mac_in_core;
+  wire reset_core_at_mac;   // asserts with rst_core_n, releases after reset_core
+  wire reset_mac_at_core;   // asserts with rst_mac_n, releases after reset_mac
+  wire reset_mac_in_core;   // reset_mac through two clk_core flops
 
   acq_reset_sync u_reset_core (
     .clk       (clk_core),
@@ -51,12 +54,27 @@ module wadmal_acq #(
     .reset     (reset_mac)
   );
 
-  acq_sync u_sync_reset_core (
-    .clk (clk_mac),
-    .d   (reset_core),
-    .q   (reset_core_in_mac)
+  // RESET CROSSINGS
+  // Each domain sees the other's reset assert straight from its pin, so that
+  // mac_in_tready and the status FIFO's write side close at once. The release
+  // waits for the other domain's own synchronized reset and is then taken
+  // again on the local clock.
+  acq_reset_sync u_reset_core_mac (
+    .clk       (clk_mac),
+    .reset_n   (rst_core_n & !reset_core),
+    .test_mode (test_mode),
+    .reset     (reset_core_at_mac)
   );
 
+  acq_reset_sync u_reset_mac_core (
+    .clk       (clk_core),
+    .reset_n   (rst_mac_n & !reset_mac),
+    .test_mode (test_mode),
+    .reset     (reset_mac_at_core)
+  );
+
+  // The parser keeps its queue through a MAC reset, so its flush must not
+  // assert on an asynchronous edge. It takes the synchronized copy.
   acq_sync u_sync_reset_mac (
     .clk (clk_core),
     .d   (reset_mac),
@@ -232,9 +250,10 @@ module wadmal_acq #(
     .WIDTH      (65),
     .DEPTH_LOG2 (3)
   ) u_fifo_in (
+    .test_mode     (test_mode),
     .wr_clk        (clk_mac),
     .wr_reset      (reset_mac),
-    .wr_peer_reset (reset_core_in_mac),
+    .wr_peer_reset (reset_core_at_mac),
     .wr_en         (fifo_in_wr_en),
     .wr_data       (fifo_in_wr_data),
     .wr_ready      (mac_in_tready),
@@ -267,6 +286,7 @@ module wadmal_acq #(
   wire [3:0]  bad_count;
 
   acq_stream_rx u_stream_rx (
+    .test_mode           (test_mode),
     .clk_mac             (clk_mac),
     .reset_mac           (reset_mac),
     .mac_in_tdata        (mac_in_tdata),
@@ -362,6 +382,7 @@ module wadmal_acq #(
   wire        fifo_out_rd_valid;
 
   acq_status_tx u_status_tx (
+    .test_mode      (test_mode),
     .clk            (clk_core),
     .reset          (reset_core),
     .report         (report),
@@ -386,20 +407,23 @@ module wadmal_acq #(
     .WIDTH      (64),
     .DEPTH_LOG2 (2)
   ) u_fifo_out (
+    .test_mode     (test_mode),
     .wr_clk        (clk_core),
     .wr_reset      (reset_core),
-    .wr_peer_reset (reset_mac_in_core),
+    .wr_peer_reset (reset_mac_at_core),
     .wr_en         (fifo_out_wr_en),
     .wr_data       (fifo_out_wr_data),
     .wr_ready      (fifo_out_wr_ready),
+    /* verilator lint_off PINCONNECTEMPTY */
     .wr_flush      (),
     .rd_clk        (clk_mac),
     .rd_reset      (reset_mac),
-    .rd_peer_reset (reset_core_in_mac),
+    .rd_peer_reset (reset_core_at_mac),
     .rd_en         (fifo_out_rd_en),
     .rd_data       (fifo_out_rd_data),
     .rd_valid      (fifo_out_rd_valid),
     .rd_flush      ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // SCAN
