@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL was written, by working
-concrete cases through it. A second reading of the plan added R9 to R13. Each row names
+concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found while the RTL was written. Each row names
 the failing case, its severity, the fix now in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are ``+test=NAME`` entries of
 design.json.
@@ -112,3 +112,11 @@ design.json.
      - Status output register on the ``clk_mac`` side, reset only by ``rst_mac_n``.
      - ``backpressure``: core reset while a word is offered; the bench's handshake
        checker
+   * - R14
+     - A packet accepted on the ``clk_mac`` side in the two or three cycles after
+       ``rst_core_n`` falls, before the plain two-flop copy of the core reset arrives, is
+       flushed without a trace.
+     - medium
+     - The other domain's copy of each reset asserts asynchronously, so ``mac_in_tready``
+       falls with the pin.
+     - not yet covered by a project bench run (listed in signoff/pending)

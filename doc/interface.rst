@@ -3,7 +3,9 @@ Wadmal-ACQ interface
 
 The block faces the receive DSP on its west edge and the MAC on its north edge. The DSP
 ports run on ``clk_core`` and the MAC ports on ``clk_mac``. All outputs come straight from
-flops. Arithmetic is specified in the specification (doc/spec.rst).
+flops, except ``mac_in_tready``, which is a flop ANDed with the ``clk_mac`` copy of the core
+reset so that it falls as soon as ``rst_core_n`` does. On ``rst_mac_n`` it falls at the next
+``clk_mac`` edge, since the MAC drives no ``tvalid`` during its own reset. Arithmetic is specified in the specification (doc/spec.rst).
 
 Ports
 -----

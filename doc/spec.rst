@@ -35,12 +35,17 @@ datapath flop can be a scan flop (ASAP7 has no scan flop with an asynchronous re
 
 * The core leaves reset on the second rising edge of ``clk_core`` after ``rst_core_n``
   rises. ``dsp_valid`` and ``dsp_start`` sampled before that edge are ignored.
-* Each synchronized reset is also synchronized into the other domain. While either reset is
-  active, both FIFOs are held empty on both sides and ``mac_in_tready`` is low.
+* Each reset is also synchronized into the other domain by a second synchronizer clocked by
+  that domain. It asserts as soon as the pin falls and releases only after the own domain
+  has left reset. While either reset is active, both FIFOs are held empty on both sides and
+  ``mac_in_tready`` is low, so no beat is taken while the core is in reset.
 * The minimum reset pulse is 8 cycles of ``clk_mac`` (25.7 ns), with both clocks running,
   so that the other domain always sees it.
 * Every clock gate's enable is ORed with its domain's synchronized reset inside
   ``acq_clock_gate``, so synchronous resets reach the flops behind closed gates.
+* Besides the ingress, correlator and solver gates, the stream parser with the descriptor
+  queue, the storage of each FIFO and the status counters and output register have clock
+  gates of their own. Only about 160 flops see every clock edge while the block is idle.
 
 A reset of one domain alone does the following.
 

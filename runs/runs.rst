@@ -3,7 +3,8 @@ Runs
 
 Each row is a run of the flow that decided something. Slack is setup at SS (0.63 V, 100 C)
 with 5% derates, 30 ps setup uncertainty and ideal clocks until the clock tree is built.
-Area is standard-cell area from the flow's own report, banks excluded.
+Area is standard-cell area from the flow's own report, banks excluded. Cell counts
+against ``CORR_LANES`` are in corr_lanes.rst.
 
 .. list-table::
    :header-rows: 1
