@@ -376,7 +376,12 @@ Floorplan
 ---------
 
 The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
-The first synthesis fixes the size; the runs in ``runs/`` record it.
+The floorplan stage derives it from the synthesized netlist, counting each flop at the
+size of its scan twin. For run place-2 that is 12,850 um2 of cells and 494 um2 of banks,
+so the core is 24,710 um2, which rounds to 186.732 um by 133.380 um on whole row pairs and
+sites. The die adds a margin of 8 rows (2.16 um) top and bottom and the matching width at
+the sides. Each bank stripe is a quarter of the core height (33.3 um, against a bank height
+of 11.2 um), and the lane channel between a stripe's two banks is 31.0 um wide.
 
 * The solver sits at the east edge in four horizontal stripes, one for each MAC lane. In
   stripe ``l``, bank ``2l+1`` is flush with the east core edge with its pins facing west,

@@ -9,8 +9,8 @@ chip places four copies.
 
 ![placed design](runs/images/place_small.png)
 
-The picture is the placed design of run place-2 (flops by unit: banks blue, solver lanes red,
-correlator green, clock recovery dark blue).
+The picture is the placed design of run place-3 (flops by unit: banks blue, solver lanes red,
+correlator green, clock recovery dark blue; combinational cells grey).
 
 **Status: not signed off.** The design is placed and meets setup at placement. The clock
 tree, routing, GDS and the full sign-off run are not done yet. The open items are listed in
@@ -20,16 +20,16 @@ tree, routing, GDS and the full sign-off run are not done yet. The open items ar
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 888.889 ps | WNS +9.4 ps, TNS 0 at placement, ideal clocks | place-2, e2692b8 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles (`bench_burst_cycles`, workload) | RTL bench, e2692b8 |
-| solve: last window beat to tap load | 640 cycles | 530 cycles (`bench_solve_cycles`) | RTL bench, e2692b8 |
-| sample pins to phase pins | 7 cycles | 7 cycles (`bench_phase_cycles`) | RTL bench, e2692b8 |
-| placed cells | about 50,000 | 98,633 cells after synthesis at `CORR_LANES` = 2 (miss) | place-2, e2692b8 |
-| outline | 1.4:1, 54% starting utilization | 186.732 um x 133.380 um core, 54.1% | place-2, e2692b8 |
-| SLVT share | at most 35% of cells | 8.1% at placement | place-2, e2692b8 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 888.889 ps | WNS +11.8 ps, TNS 0 at placement, ideal clocks | place-3, e149d75 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles (`bench_burst_cycles`, workload) | RTL bench, e149d75 |
+| solve: last window beat to tap load | 640 cycles | 530 cycles (`bench_solve_cycles`) | RTL bench, e149d75 |
+| sample pins to phase pins | 7 cycles | 7 cycles (`bench_phase_cycles`) | RTL bench, e149d75 |
+| placed cells | about 50,000 | 98,904 cells after synthesis at `CORR_LANES` = 2 (miss) | place-3, e149d75 |
+| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% | place-3, e149d75 |
+| SLVT share | at most 35% of cells | 8.7% at placement | place-3, e149d75 |
 | idle over full-load cell power at TT | at most 15% | 25.6% on the synthesized netlist, no parasitics (miss) | own check, e2692b8 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
 | hold at SS and FF, routing, static IR drop, DRC, LVS | sign-off | not run yet | |
 
 Bench figures come from `signoff run signoff/wadmal_acq.toml --only lock,design,bench`
@@ -72,10 +72,9 @@ its inputs changes.
 ## Open items
 
 - Size: the solver alone is about 71,000 cells, against a plan of about 50,000 for the whole
-  block. With one correlator lane the block would still be about 89,000 cells, so
-  `CORR_LANES` stays at 2 until the solver's area is reduced (see `signoff/pending`).
-- Idle power: about 1,470 flops on ungated clocks (stream parser, descriptor queue, input
-  FIFO) keep the idle ratio at 25.6% on the synthesized netlist.
+  block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
+  stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
+- Idle power is measured only on the synthesized netlist, without clock tree or parasitics.
 - Clock tree, scan chain stitching, routing, GDS, hand-off views and the full sign-off run
   are not done. `make signoff` does not exist yet.
 - The scripted register places are held only at placement; the 0.5 um check after routing
