@@ -27,7 +27,7 @@ tree, routing, GDS and the full sign-off run are not done yet. The open items ar
 | placed cells | about 50,000 | 98,904 cells after synthesis at `CORR_LANES` = 2 (miss) | place-3, e149d75 |
 | outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% | place-3, e149d75 |
 | SLVT share | at most 35% of cells | 8.7% at placement | place-3, e149d75 |
-| idle over full-load cell power at TT | at most 15% | 25.6% on the synthesized netlist, no parasitics (miss) | own check, e2692b8 |
+| idle over full-load cell power at TT | at most 15% | 12.5% (0.930 over 7.467 mW) on the synthesized netlist, no clock tree or parasitics | `make check-power_ratio`, e149d75 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
 | hold at SS and FF, routing, static IR drop, DRC, LVS | sign-off | not run yet | |
