@@ -31,6 +31,7 @@ coverage:
 # PHYSICAL FLOW
 include flow/flow.mk
 include checks/checks.mk
+include flow/backend.mk
 
 early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early

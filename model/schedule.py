@@ -246,7 +246,7 @@ def lane_work(plan):
     return work
 
 
-def milestones(plan):
+def key_cycles(plan):
     by_name = {op.name: op for op in plan.ops}
     pivots = [by_name['acc%d,%d' % (j, j)].ready for j in range(N)]
     factored = max(op.ready for op in plan.ops
@@ -263,7 +263,7 @@ def main():
     plan = build()
     total = schedule(plan)
     result = check(plan)
-    marks = milestones(plan)
+    marks = key_cycles(plan)
 
     print('Solver schedule of the plan (folded rows, left-looking order, two-half broadcast file,')
     print('row-form back substitution), replayed cycle by cycle. This is the plan\'s schedule, not')
@@ -290,7 +290,7 @@ def main():
     print('column steps %d to %d cycles, mean %.1f' % (min(steps), max(steps),
                                                        sum(steps) / len(steps)))
     print()
-    print('milestone                          cycle  plan')
+    print('event                              cycle  plan')
     print('first pivot (loading, exponent)    %5d    25' % pivots[0])
     print('factorization, forward, diagonal   %5d   305' % marks['factored'])
     print('back substitution                  %5d   405' % marks['back'])

@@ -39,3 +39,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - not routed
      - 13,873
      - place_solver_pipeline.rst
+   * - route-1
+     - e149d75
+     - global route
+     - -27.7
+     - -342
+     - -4.6
+     - 0
+     - not routed
+     - not recorded
+     - backend_first.rst

@@ -1,0 +1,173 @@
+# CORNERS
+# Setup is repaired at the slow corner and hold at the slow and the fast one. Each library of the
+# platform is read for the slow corner, and its twin of the same name with FF for SS for the fast
+# corner. The banks have one view, which serves both.
+define_corners ss ff
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+  read_liberty_file -corner ss $file
+  read_liberty_file -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/platform.tcl
+source flow/common.tcl
+set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
+load_design $out/4_chains.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# CLOCK GATES AT THE ROOT
+# The clk_core gates stand side by side at the core's centre, where the tree starts, so that the
+# gated trees start with the free one. The cell driving each enable and the flops feeding that cell
+# go beside its gate, because the gates' clock pins see almost no latency and the enables must
+# arrive early at the slow corner.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set centre_y [expr {$centre_y - $centre_y % $row_height}]
+set root_net [[$block findBTerm clk_core] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $root_net} {
+    lappend gates $inst
+  }
+}
+set x $centre_x
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set beside [list $gate]
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set logic [$driver getInst]
+    lappend beside $logic
+    foreach term [$logic getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set source [[$term getNet] getFirstOutput]
+      if {$source ne "NULL" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+        lappend beside [$source getInst]
+      }
+    }
+  }
+  set y $centre_y
+  foreach inst $beside {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set y [expr {$y + $row_height}]
+    puts "clock gate group: [plain_name $inst] at [microns $x] [microns [expr {$y - $row_height}]]"
+  }
+  set x [expr {$x + [[$gate getMaster] getWidth] + 4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+}
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+detailed_placement
+
+# BANK CLOCKS
+# The tree builder would put the banks on a macro tree of their own, clocked well before their
+# registers. Their clock pins are taken off the gated net here and joined to the register tree's leaf
+# nearest each pin once the tree is built.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set term [$inst findITerm clk]
+    dict set banks $inst [$term getNet]
+    $term disconnect
+  }
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, whose resistance is about a third of the platform's default.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+proc leaf_nets {pattern} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain_name $inst]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+  }
+  return $nets
+}
+
+dict for {bank gated} $banks {
+  regexp {gen_bank\[(\d+)\]} [plain_name $bank] -> index
+  set pin [[$bank findITerm clk] getBBox]
+  set best ""
+  foreach net [leaf_nets "u_solver.gen_bank\\\[$index\\\].u_bank.rd_data_q*"] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of the read register of bank $index"
+  }
+  [$bank findITerm clk] connect $best
+  puts [format "bank %d clock on %s, driver %.1f um from the pin" $index [$best getName] [microns $best_distance]]
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# The scripted register columns may not change size, since they are packed and fixed.
+set columns {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend columns $inst
+    $inst setDoNotTouch 1
+  }
+}
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# Hold is repaired with scan_en free, so that the shift paths from each QN to the next SI get their
+# hold buffers too. The columns are released first, because hold repair stops (RSZ-3009) where the
+# only load to buffer is untouchable. A column flop that hold repair resizes gets its size back.
+foreach inst $columns {
+  $inst setDoNotTouch 0
+  dict set column_masters $inst [$inst getMaster]
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+dict for {inst master} $column_masters {
+  if {[$inst getMaster] ne $master} {
+    puts "column flop [plain_name $inst] resized by hold repair, restored"
+    $inst swapMaster $master
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $out/reports
+report_clock_skew -setup > $out/reports/5_cts_skew.rpt
+report_clock_skew -hold >> $out/reports/5_cts_skew.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/5_cts_setup.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -digits 1 > $out/reports/5_cts_hold_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/reports/5_cts_hold_ff.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $out/5_cts.odb

@@ -1,0 +1,87 @@
+# CORNERS
+# As in the clock tree stage: slow libraries for setup, their fast twins for hold.
+define_corners ss ff
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+  read_liberty_file -corner ss $file
+  read_liberty_file -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/platform.tcl
+source flow/common.tcl
+set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
+set ::clock_tree_built 1
+load_design $out/5_cts.odb
+file mkdir $out/reports
+
+# ROUTING LAYERS
+# Signals and clocks use M2 to M7. M1 holds the rails and the cell pins, and M8 and M9 the grid.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_congestion.rpt -verbose
+
+# TIMING ON ROUTED WIRES
+# Repair again with the global routes' parasitics. Cells that the repairs add are legalized and their
+# nets routed again incrementally. Legalizing and rerouting cost a few picoseconds, so a second pass
+# repairs what the first one left.
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend columns $inst
+  }
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+foreach pass {1 2} {
+  global_route -start_incremental
+  foreach inst $columns {
+    $inst setDoNotTouch 1
+  }
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+
+  # As after the tree, hold is repaired with scan_en free and the columns released (RSZ-3009), and a
+  # column flop keeps its size.
+  foreach inst $columns {
+    $inst setDoNotTouch 0
+    dict set column_masters $inst [$inst getMaster]
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 8
+  set_case_analysis 0 [get_ports scan_en]
+  dict for {inst master} $column_masters {
+    if {[$inst getMaster] ne $master} {
+      puts "column flop [plain_name $inst] resized by hold repair, restored"
+      $inst swapMaster $master
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "global route repair pass $pass:"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# ANTENNAS
+# The kit has no antenna rules, so the check is expected to find nothing.
+check_antennas -report_file $out/reports/5_global_route_antennas.rpt
+
+# REPORTS
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/5_global_route_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/reports/5_global_route_hold_ff.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $out/5_global_route.odb
