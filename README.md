@@ -12,9 +12,10 @@ chip places four copies.
 The picture is the placed design of run place-3 (flops by unit: banks blue, solver lanes red,
 correlator green, clock recovery dark blue; combinational cells grey).
 
-**Status: not signed off.** The design is placed and meets setup at placement. The clock
-tree, routing, GDS and the full sign-off run are not done yet. The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The design is placed and meets setup at placement. Scan
+chains, the clock tree and global routing have run once (runs/backend_first.rst); detailed
+routing, GDS, the hand-off views and the full sign-off run are not done yet. The open items
+are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -30,7 +31,8 @@ tree, routing, GDS and the full sign-off run are not done yet. The open items ar
 | idle over full-load cell power at TT | at most 15% | 12.5% (0.930 over 7.467 mW) on the synthesized netlist, no clock tree or parasitics | `make check-power_ratio`, e149d75 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
-| hold at SS and FF, routing, static IR drop, DRC, LVS | sign-off | not run yet | |
+| setup and hold after global route | 0 ps | setup -27.7 ps, hold -4.6 ps on global-route parasitics, no overflow | route-1, e149d75 |
+| routing, static IR drop, DRC, LVS, sign-off timing | sign-off | not run yet | |
 
 Bench figures come from `signoff run signoff/wadmal_acq.toml --only lock,design,bench`
 on the RTL. The slack comes from the flow's placement stage and is not a sign-off figure.
@@ -44,7 +46,7 @@ on the RTL. The slack comes from the flow's placement stage and is not a sign-of
 | `rtl/` | Verilog, one module per file |
 | `tb/` | self-checking top-level testbench, a player of the cases in `tests/cases/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
 | `scripts/` | floorplan check and its fault case |
 | `checks/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, pending items |
@@ -75,7 +77,9 @@ its inputs changes.
   block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
   stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
 - Idle power is measured only on the synthesized netlist, without clock tree or parasitics.
-- Clock tree, scan chain stitching, routing, GDS, hand-off views and the full sign-off run
-  are not done. `make signoff` does not exist yet.
+- Detailed routing, fill, GDS, hand-off views and the full sign-off run are not done.
+  `make cts`, `make route`, `make final` and `make views` exist (`flow/backend.mk`), but
+  only the stages through global route have completed a run. `make signoff` does not exist
+  yet.
 - The scripted register places are held only at placement; the 0.5 um check after routing
   cannot run until there is a routed database.
