@@ -13,7 +13,6 @@ source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
 load_design $out/4_chains.odb
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
