@@ -6,7 +6,7 @@ BACKEND_OUT ?= $(or $(FLOW_OUT),build/flow)
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := SS TT FF
 
-BACKEND_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc
+BACKEND_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/func_scan.sdc
 BACKEND_RUN = BACKEND_OUT=$(BACKEND_OUT) VIEWS_OUT=$(VIEWS_OUT) THREADS=$(THREADS) \
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 

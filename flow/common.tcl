@@ -16,6 +16,41 @@ proc load_design {database} {
   setup_timing
 }
 
+# The functional constraints of a design whose scan chains are stitched: the scan ports get their
+# budgets too.
+proc read_stitched_constraints {} {
+  read_constraints constraints/func.sdc
+  read_constraints constraints/func_scan.sdc
+}
+
+# Stages after scan stitching.
+proc load_stitched_design {database} {
+  read_db $database
+  setup_timing
+  read_constraints constraints/func_scan.sdc
+}
+
+# Hold repair with scan_en free, so that the shift paths from each QN to the next SI get their hold
+# buffers too. The scripted register columns are released first, because hold repair stops
+# (RSZ-3009) where the only load to buffer is untouchable; a column flop that it resizes gets its
+# size back.
+proc repair_hold_with_columns {columns margin} {
+  set masters {}
+  foreach inst $columns {
+    $inst setDoNotTouch 0
+    dict set masters $inst [$inst getMaster]
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+  dict for {inst master} $masters {
+    if {[$inst getMaster] ne $master} {
+      puts "column flop [plain_name $inst] resized by hold repair, restored"
+      $inst swapMaster $master
+    }
+  }
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

@@ -11,7 +11,7 @@ proc read_liberty {file} {
 source flow/platform.tcl
 source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
-load_design $out/4_chains.odb
+load_stitched_design $out/4_chains.odb
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -115,7 +115,7 @@ global_connect
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_stitched_constraints
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
@@ -133,22 +133,8 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
-# Hold is repaired with scan_en free, so that the shift paths from each QN to the next SI get their
-# hold buffers too. The columns are released first, because hold repair stops (RSZ-3009) where the
-# only load to buffer is untouchable. A column flop that hold repair resizes gets its size back.
-foreach inst $columns {
-  $inst setDoNotTouch 0
-  dict set column_masters $inst [$inst getMaster]
-}
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
-dict for {inst master} $column_masters {
-  if {[$inst getMaster] ne $master} {
-    puts "column flop [plain_name $inst] resized by hold repair, restored"
-    $inst swapMaster $master
-  }
-}
+# Hold is repaired with scan_en free and the columns released (flow/common.tcl).
+repair_hold_with_columns $columns 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

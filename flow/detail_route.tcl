@@ -2,7 +2,7 @@ source flow/platform.tcl
 source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
 set ::clock_tree_built 1
-load_design $out/5_global_route.odb
+load_stitched_design $out/5_global_route.odb
 if {![grt::have_routes]} {
   error "$out/5_global_route.odb holds no global routes"
 }

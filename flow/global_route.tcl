@@ -10,13 +10,18 @@ source flow/platform.tcl
 source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
 set ::clock_tree_built 1
-load_design $out/5_cts.odb
+load_stitched_design $out/5_cts.odb
 file mkdir $out/reports
 
 # ROUTING LAYERS
 # Signals and clocks use M2 to M7. M1 holds the rails and the cell pins, and M8 and M9 the grid.
+# The first detailed route after a uniform adjustment of 0.25 (runs/backend_first.rst) left 78,293
+# markers after its first pass, nine in ten of them on M2 and M3, where the cells' pin vias land too,
+# while M5 to M7 carried under a fifth of their capacity. M2 and M3 are therefore held to a lower
+# share, which moves global routes up.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # GLOBAL ROUTE
 pin_access
@@ -44,21 +49,8 @@ foreach pass {1 2} {
   repair_design
   repair_timing -setup -setup_margin 5 -skip_pin_swap
 
-  # As after the tree, hold is repaired with scan_en free and the columns released (RSZ-3009), and a
-  # column flop keeps its size.
-  foreach inst $columns {
-    $inst setDoNotTouch 0
-    dict set column_masters $inst [$inst getMaster]
-  }
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 8
-  set_case_analysis 0 [get_ports scan_en]
-  dict for {inst master} $column_masters {
-    if {[$inst getMaster] ne $master} {
-      puts "column flop [plain_name $inst] resized by hold repair, restored"
-      $inst swapMaster $master
-    }
-  }
+  # As after the tree, hold is repaired with scan_en free and the columns released.
+  repair_hold_with_columns $columns 8
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
   estimate_parasitics -global_routing
