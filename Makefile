@@ -37,7 +37,19 @@ early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench mutants place check-floorplan early
+ci: model-test bench mutants coverage place check-floorplan early
+
+# SIGN-OFF
+# Every stage that its inputs call for, the hand-off views, the whole sign-off run in both modes at
+# both corners, and the project's own checks with their fault cases. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: final views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -8,22 +8,28 @@ MAC on the north edge. This note lists what the chip's top level must provide.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into ``build/views``.
+``make views`` writes the hand-off views from the routed database into ``build/views``, and
+``make final`` streams the layout to ``build/flow/6_final.gds``.
 
-=====================  ==================================================
-view                   content
-=====================  ==================================================
-``wadmal_acq.gds``     layout, streamed with the platform's layer map
-``wadmal_acq.lef``     abstract with pins on M4 to M7 and M9 supply straps
-``wadmal_acq_*.lib``   timing models at SS, TT and FF, one session each
-``wadmal_acq.v``       final netlist
-``wadmal_acq_*.spef``  extracted parasitics at each corner
-``func.sdc``           functional constraints, also for the top's budgets
-``shift.sdc``          scan shift constraints
-=====================  ==================================================
+========================  ========================================================
+view                      content
+========================  ========================================================
+``6_final.gds``           layout, streamed with the platform's layer map
+``wadmal_acq.lef``        abstract with pins on M4 to M7 and M9 supply straps
+``wadmal_acq_*.lib``      timing models at SS, TT and FF, one session each
+``wadmal_acq.v``          final netlist
+``wadmal_acq_*.spef``     extracted parasitics at each corner
+``wadmal_acq_func.sdc``   functional constraints with the scan ports' budgets
+``wadmal_acq_shift.sdc``  scan shift constraints
+========================  ========================================================
 
 The banks have only a typical view. Every timing figure through them is an estimate
 with a 10% derate.
+
+The block is flat, with no hardened partition inside it, so there is no timing across an
+inner hierarchy to close. Each Liberty view comes from a session that loads its corner
+alone, because with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses at the top.
 
 Clocks and resets
 -----------------

@@ -10,12 +10,14 @@ BACKEND_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constra
 BACKEND_RUN = BACKEND_OUT=$(BACKEND_OUT) VIEWS_OUT=$(VIEWS_OUT) THREADS=$(THREADS) \
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: scan-chains cts route final views
+.PHONY: scan-chains cts route eco final views routed-image
 
 scan-chains: $(BACKEND_OUT)/4_chains.odb
 cts: $(BACKEND_OUT)/5_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
+eco: $(BACKEND_OUT)/5_eco.odb
 final: $(BACKEND_OUT)/6_final.odb
+routed-image: $(BACKEND_OUT)/images/6_final.png
 views: $(VIEWS_OUT)/wadmal_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wadmal_acq_$(corner).lib)
 
 # $(call backend_run,tool command,log)
@@ -36,7 +38,9 @@ $(BACKEND_OUT)/stamps/global_route: $(BACKEND_OUT)/5_cts.odb flow-force
 	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/detail_route: $(BACKEND_OUT)/5_global_route.odb flow-force
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON))
-$(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_route.odb flow-force
+$(BACKEND_OUT)/stamps/eco: $(BACKEND_OUT)/5_route.odb flow-force
+	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
+$(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_eco.odb flow-force
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb flow-force
 	$(call stamp,$< flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc)
@@ -50,6 +54,8 @@ $(BACKEND_OUT)/5_global_route.odb: $(BACKEND_OUT)/stamps/global_route
 	$(call backend_run,$(BACKEND_RUN) flow/global_route.tcl,$(BACKEND_OUT)/logs/5_global_route.log)
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/detail_route
 	$(call backend_run,$(BACKEND_RUN) flow/detail_route.tcl,$(BACKEND_OUT)/logs/5_route.log)
+$(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/eco
+	$(call backend_run,$(BACKEND_RUN) flow/eco.tcl,$(BACKEND_OUT)/logs/5_eco.log)
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/finish
 	$(call backend_run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)
 
@@ -59,3 +65,8 @@ $(VIEWS_OUT)/wadmal_acq.lef: $(BACKEND_OUT)/stamps/views
 	$(call backend_run,$(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views.log)
 $(VIEWS_OUT)/wadmal_acq_%.lib: $(BACKEND_OUT)/stamps/views
 	$(call backend_run,VIEW_CORNER=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
+
+# PICTURE
+$(BACKEND_OUT)/images/6_final.png: $(BACKEND_OUT)/6_final.odb
+	@mkdir -p $(dir $@)
+	IMAGE_GDS=$(BACKEND_OUT)/6_final.gds IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py

@@ -26,7 +26,13 @@ if {$corner eq ""} {
     lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
   write_verilog -remove_cells $physical $views/wadmal_acq.v
-  file copy -force constraints/func.sdc $views/wadmal_acq_func.sdc
+  set channel [open $views/wadmal_acq_func.sdc w]
+  foreach file {constraints/func.sdc constraints/func_scan.sdc} {
+    set source [open $file]
+    puts -nonewline $channel [read $source]
+    close $source
+  }
+  close $channel
   file copy -force constraints/shift.sdc $views/wadmal_acq_shift.sdc
   puts "views: abstract, netlist and constraints in $views"
 } else {
@@ -47,6 +53,7 @@ if {$corner eq ""} {
   puts -nonewline $channel $text
   close $channel
   read_constraints $model_constraints
+  read_constraints constraints/func_scan.sdc
 
   # PARASITICS
   # The kit has one set of extraction rules, which serves every corner.

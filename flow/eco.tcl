@@ -1,0 +1,114 @@
+# CORNERS
+# As in the clock tree stage: slow libraries for setup, their fast twins for hold.
+define_corners ss ff
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+  read_liberty_file -corner ss $file
+  read_liberty_file -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/platform.tcl
+source flow/common.tcl
+set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
+set ::clock_tree_built 1
+load_stitched_design $out/5_route.odb
+file mkdir $out/reports
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, which serves both corners.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_routed $out/5_route.spef
+puts "routed timing before repair:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: no violation on the routed database, nothing changed"
+  write_db $out/5_eco.odb
+  exit
+}
+
+# REPAIR
+# Cells that exist now stay where they are, and only new or resized cells are legalized. The nets on
+# every such cell lose their wires and are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst [list [$inst getMaster] [$inst getLocation]]
+}
+set columns {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend columns $inst
+    $inst setDoNotTouch 1
+  }
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_hold_with_columns $columns 8
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $inst] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched $net 1
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} {
+  error "some nets are not routed after the ECO"
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+extract_routed $out/5_eco.spef
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/5_eco_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/reports/5_eco_hold_ff.rpt
+puts "routed timing after repair:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $out/5_eco.odb
