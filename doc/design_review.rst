@@ -119,4 +119,5 @@ design.json.
      - medium
      - The other domain's copy of each reset asserts asynchronously, so ``mac_in_tready``
        falls with the pin.
-     - not yet covered by a project bench run (listed in signoff/pending)
+     - ``reset_core``: a configuration packet, a descriptor and three starts offered from
+       the first edges after ``rst_core_n`` falls; the bench's input ready checker

@@ -277,7 +277,16 @@ def run_reset_core():
     cfg = run.config(after, lock_threshold=640, lock_count=16, window=128, tap_shift=2)
     run.descriptor(after + 40, 0xB4, 0x3333)
     third = run.burst(after + 300, 0x3333, 44, PLAIN, cfg)
-    run.event(solve_bound(third) + 100, 4)
+    t = solve_bound(third) + 100
+
+    # beats and starts offered as the core reset asserts
+    run.event(t, 1, 64)
+    cfg = run.config(t, lock_threshold=640, lock_count=16, window=96, load=7, tap_shift=2)
+    run.descriptor(t, 0xB5, 0x4545)
+    for cycle in range(t, t + 3):
+        run.lone_start(cycle)
+    fourth = run.burst(t + 64 + 300, 0x4545, 7, SKEWED, cfg)
+    run.event(solve_bound(fourth) + 100, 4)
     return run
 
 
@@ -427,7 +436,7 @@ INTENT = {
     'rate25': ['L'] * 2,
     'correlated': ['L', 'LSP', 'LSP', 'L'],
     'config_queue': ['L'] * 3,
-    'reset_core': ['L'] * 3,
+    'reset_core': ['L'] * 4,
     'reset_mac': ['L', 'L', 'L1', 'L'],
     'no_descriptor': ['N', 'L', 'L'],
     'errors': ['TS', 'LB'],

@@ -235,6 +235,20 @@ def schedule_one_access_per_bank():
 # CASE FILES
 
 @test
+def reset_core_needs_prompt_input_close():
+    run = gen_cases.run_reset_core()
+    prompt = acq.TIMINGS[0]
+    result = acq.Block(run.dsp, run.mac, run.events, gen_cases.CORR_LANES, prompt).run()
+    tags = [acq.status_fields(word)['tag'] for word in result['status']]
+    assert tags == [0xB1, 0xB2, 0xB4, 0xB5], tags
+
+    # a MAC input that closes two cycles after rst_core_n falls loses the packets offered then
+    late = acq.Timing(**dict(prompt.__dict__, reset_to_mac=2))
+    spoiled = acq.Block(run.dsp, run.mac, run.events, gen_cases.CORR_LANES, late).run()
+    assert spoiled['status'] != result['status']
+
+
+@test
 def case_files_current():
     files, _ = gen_cases.generate()
     stale = []

@@ -8,7 +8,7 @@ gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -16,3 +16,91 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x21"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mac_in_tdata[48]", "mac_in_tdata[49]", "mac_in_tdata[50]", "mac_in_tdata[51]", "mac_in_tdata[52]", "mac_in_tdata[53]", "mac_in_tdata[54]", "mac_in_tdata[55]", "mac_in_tdata[56]", "mac_in_tdata[57]", "mac_in_tdata[58]", "mac_in_tdata[59]"]
+reason = "Bits 59 to 48 are reserved and ignored in every packet type (Wadmal-ACQ interface, Stream packets), so their FIFO bits and input pins load nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["mac_out_tdata[32]", "mac_out_tdata[33]", "mac_out_tdata[34]", "mac_out_tdata[60]", "mac_out_tdata[61]", "mac_out_tdata[62]"]
+reason = "The status word's type bits 62 to 60 (type 4'h8) and bits 34 to 32 are always 0 (Wadmal-ACQ interface, Status word)"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage", "u_reset_core_mac.stage"]
+modes = ["func"]
+reason = "The core reset pin reaches only the set pins of its two reset synchronizers, the clk_core one and the copy on clk_mac"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mac_n"]
+to = ["u_reset_mac.stage", "u_reset_mac_core.stage"]
+modes = ["func"]
+reason = "The MAC reset pin reaches only the set pins of its two reset synchronizers, the clk_mac one and the copy on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage[1]", "u_reset_mac.stage[1]"]
+to = ["u_reset_core_mac.stage", "u_reset_mac_core.stage"]
+modes = ["func"]
+reason = "Each domain's synchronized reset holds the set pins of its copy in the other domain, so the copy releases only after the own domain has left reset, and its two flops take the release again on their clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_in.wr_gray", "u_fifo_in.wr_binary[3]", "u_fifo_in.rd_gray", "u_fifo_in.rd_binary[3]", "u_fifo_out.wr_gray", "u_fifo_out.wr_binary[2]", "u_fifo_out.rd_gray", "u_fifo_out.rd_binary[2]"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_in.rd_flush_q", "u_fifo_out.rd_flush_q"]
+reason = "The read side's flush is a level held through the whole reset and is taken by a two-flop synchronizer before the write pointer may return to zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_mac.stage[1]"]
+to = ["u_sync_reset_mac.stage_1"]
+reason = "The synchronized MAC reset, a level of at least 8 clk_mac cycles, passes two clk_core flops before it flushes the parser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_in.storage"]
+to = ["u_stream_rx.beat"]
+reason = "Input FIFO words are written on clk_mac and read on clk_core only once the write pointer has passed its synchronizer, which sets rd_valid and so the beat register's enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_out.storage"]
+to = ["u_status_tx.mac_out_tdata"]
+reason = "Status FIFO words are written on clk_core and read on clk_mac only once the write pointer has passed its synchronizer, which sets rd_valid and so the output register's enable"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after the power grid, and the 16 chains are stitched after placement, so the synthesised netlist has neither"
+
+# Scan ports in functional use keep the data budgets of their chain's clock. Chains 14 and 15 run on
+# clk_mac, the rest on clk_core.
+[[timing.port]]
+name = "scan_*[14]"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]

@@ -292,7 +292,6 @@ module wadmal_acq_tb;
   // and may act if it was low at any of the last three.
   logic [2:0] core_pins = 3'b111;
   logic [3:0] mac_pins = 4'b1111;
-  logic [3:0] core_seen = 4'b0000;   // core reset surely held, at each clk_mac edge
   int ready_wait = 0;
 
   always @(posedge clk_core)
@@ -300,7 +299,6 @@ module wadmal_acq_tb;
 
   always @(posedge clk_mac) begin
     mac_pins <= {mac_pins[2:0], rst_mac_n};
-    core_seen <= {core_seen[2:0], !core_pins[1]};
     if (rst_mac_n && (&mac_pins[1:0]) && rst_core_n && (&core_pins[1:0]))
       ready_wait <= ready_wait < 1000 ? ready_wait + 1 : ready_wait;
     else
@@ -544,11 +542,21 @@ module wadmal_acq_tb;
   endtask
 
   // INPUT READY
-  // tready must be low once either reset has surely acted for two clk_mac edges, and must rise by
-  // the fourth clk_mac edge after the later domain leaves reset, when the FIFO is empty.
+  // tready must be low once a MAC reset has surely acted for two clk_mac edges, and must rise by
+  // the fourth clk_mac edge after the later domain leaves reset, when the FIFO is empty. The
+  // clk_mac copy of the core reset asserts with the pin, so tready must be low at every clk_mac
+  // edge from the fall of rst_core_n until the core leaves reset on the second clk_core edge after
+  // the pin rises.
+  logic core_in_reset;
+
+  assign core_in_reset = !rst_core_n || !(&core_pins[1:0]);
+
   always @(posedge clk_mac) begin
-    if (mac_in_tready && ((!mac_pins[3] && !mac_pins[2]) || (core_seen[3] && core_seen[2])))
-      fail("input ready", $sformatf("mac_in_tready high in reset (rst_core_n %b, rst_mac_n %b)", rst_core_n, rst_mac_n));
+    if (mac_in_tready && !mac_pins[3] && !mac_pins[2])
+      fail("input ready", $sformatf("mac_in_tready high in MAC reset (rst_mac_n %b)", rst_mac_n));
+    if (cycle >= 0 && mac_in_tready && core_in_reset)
+      fail("input ready", $sformatf("mac_in_tready high in core reset (rst_core_n %b)%s", rst_core_n,
+                                    mac_in_tvalid ? ", beat taken" : ""));
     if (ready_wait == READY_RISE && !mac_in_tready)
       fail("input ready", $sformatf("mac_in_tready still low %0d clk_mac cycles after reset", READY_RISE));
   end
