@@ -46,11 +46,11 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getMaster] [$inst getLocation]]
 }
+# A scripted column flop that a repair resizes gets its size back, as in global routing.
 set columns {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
     lappend columns $inst
-    $inst setDoNotTouch 1
   }
 }
 
@@ -58,6 +58,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold_with_columns $columns 8
+foreach inst $columns {
+  set master [lindex [dict get $before $inst] 0]
+  if {[$inst getMaster] ne $master} {
+    puts "column flop [plain_name $inst] resized by setup repair, restored"
+    $inst swapMaster $master
+  }
+}
 
 set placed {}
 foreach inst [$block getInsts] {
