@@ -104,3 +104,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.400]
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/late_core_reset_at_mac.patch"
+fails = "bench"
