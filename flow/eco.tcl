@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef

@@ -57,6 +57,7 @@ if {$corner eq ""} {
 
   # PARASITICS
   # The kit has one set of extraction rules, which serves every corner.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/wadmal_acq_$corner.spef
   read_spef $views/wadmal_acq_$corner.spef

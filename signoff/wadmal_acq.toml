@@ -1,5 +1,7 @@
 include = "signoff/wadmal_acq.limits.toml"
 design = "design.json"
+# About 100,000 cells with scan: the deck runs and gate-level simulations need longer than the defaults.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
