@@ -59,11 +59,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold_with_columns $columns 8
+# A column flop keeps its footprint, so one that a repair made wider takes the SLVT cell of its old
+# size instead, which is faster and fits the packed column.
 foreach inst $columns {
   set master [lindex [dict get $before $inst] 0]
-  if {[$inst getMaster] ne $master} {
-    puts "column flop [plain_name $inst] resized by setup repair, restored"
-    $inst swapMaster $master
+  if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+    set fast [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [$master getName] _SL]]
+    puts "column flop [plain_name $inst] resized by repair, set to [$fast getName]"
+    $inst swapMaster $fast
   }
 }
 
