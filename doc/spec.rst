@@ -357,8 +357,9 @@ Streams and crossings
 ---------------------
 
 Both streams cross to ``clk_core`` through asynchronous FIFOs (``acq_async_fifo``) with
-Gray pointers and two-flop synchronizers: 8 words of 65 bits inward and 4 words of 64
-bits outward. With ``mac_out_tready`` low, five status words wait (four in the FIFO and
+Gray pointers and two-flop synchronizers: 8 words of 65 bits inward and 4 words of 57
+bits outward. The status word's type field and its bits 34 to 32 are constants, so they are
+added by the output register and not stored. With ``mac_out_tready`` low, five status words wait (four in the FIFO and
 one in the output register), and the sixth is dropped. No other signal crosses. The crossing paths are bounded by
 ``set_max_delay`` and ``set_false_path -hold``.
 

@@ -42,6 +42,10 @@ setattr -unset init
 hierarchy -check -top wadmal_acq
 yosys proc
 
+# The sequencer loads its gate enables from the next state, so fsm_extract would keep the binary state
+# as three unnamed flops beside a one-hot copy. The state stays binary and keeps its name.
+setattr -set fsm_encoding {"none"} acq_sequencer*/w:state
+
 # Register outputs are held until the flops are named after them. Without this, flattening keeps the
 # name of a port that the register drives (rd_data for rd_data_q), and the column placement finds nothing.
 setattr -set keep 1 -set register_output 1 t:\$*dff* %co:+\[Q\] w:* %i

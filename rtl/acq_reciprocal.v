@@ -114,14 +114,17 @@ module acq_reciprocal (
     end
 
     // STAGE 2: SEED LOOKUP AND BOOTH RECODING OF THE SEED
+    // Every seed lies in [2^15, 2^16), so digit 8 is always +1 and digit 7 always negative. Those
+    // digit bits are constants here and not flops, because synthesis removes a flop without reset
+    // that only ever loads a constant.
     wire [15:0] seed = seed_rom[mant_q[16:11]];
     wire [17:0] seed_ext = {2'b00, seed};
     reg  [15:0] seed_q;
     reg  [17:0] mant2_q;
     reg  [4:0]  shift2_q;
-    reg  [8:0]  one_q;
-    reg  [8:0]  two_q;
-    reg  [8:0]  neg_q;
+    reg  [7:0]  one_q;
+    reg  [7:0]  two_q;
+    reg  [6:0]  neg_q;
     integer k;
 
     always @(posedge clk) begin
@@ -129,14 +132,19 @@ module acq_reciprocal (
             seed_q <= seed;
             mant2_q <= mant_q;
             shift2_q <= shift1_q;
-            for (k = 0; k < 9; k = k + 1) begin
+            for (k = 0; k < 8; k = k + 1) begin
                 one_q[k] <= seed_ext[2*k] ^ ((k == 0) ? 1'b0 : seed_ext[2*k-1]);
                 two_q[k] <= (seed_ext[2*k+1] & ~seed_ext[2*k] & ~((k == 0) ? 1'b0 : seed_ext[2*k-1]))
                           | (~seed_ext[2*k+1] & seed_ext[2*k] & ((k == 0) ? 1'b0 : seed_ext[2*k-1]));
-                neg_q[k] <= seed_ext[2*k+1];
             end
+            for (k = 0; k < 7; k = k + 1)
+                neg_q[k] <= seed_ext[2*k+1];
         end
     end
+
+    wire [8:0] one_digit = {1'b1, one_q};
+    wire [8:0] two_digit = {1'b0, two_q};
+    wire [8:0] neg_digit = {2'b01, neg_q};
 
     // STAGE 3: m * seed + 2^16 IN CARRY-SAVE FORM
     // The top seed digit is never negative, so no correction bit follows row 8.
@@ -146,12 +154,12 @@ module acq_reciprocal (
 
     always @(*) begin
         for (r = 0; r < 9; r = r + 1) begin
-            mag = one_q[r] ? {{(W-18){1'b0}}, mant2_q}
-                : two_q[r] ? {{(W-19){1'b0}}, mant2_q, 1'b0}
+            mag = one_digit[r] ? {{(W-18){1'b0}}, mant2_q}
+                : two_digit[r] ? {{(W-19){1'b0}}, mant2_q, 1'b0}
                 : {W{1'b0}};
-            rows1[r] = (mag ^ {W{neg_q[r]}}) << (2 * r);
+            rows1[r] = (mag ^ {W{neg_digit[r]}}) << (2 * r);
             if (r > 0)
-                rows1[r][2*r-2] = neg_q[r-1];
+                rows1[r][2*r-2] = neg_digit[r-1];
         end
         rows1[9] = {{(W-17){1'b0}}, 1'b1, 16'd0};
     end
@@ -179,9 +187,9 @@ module acq_reciprocal (
     reg [W-1:0] carry1_q;
     reg [15:0]  seed3_q;
     reg [4:0]   shift3_q;
-    reg [8:0]   one3_q;
-    reg [8:0]   two3_q;
-    reg [8:0]   neg3_q;
+    reg [7:0]   one3_q;
+    reg [7:0]   two3_q;
+    reg [6:0]   neg3_q;
 
     always @(posedge clk) begin
         if (valid_q[1]) begin
@@ -201,9 +209,9 @@ module acq_reciprocal (
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0]  seed4_q;
     reg  [4:0]   shift4_q;
-    reg  [8:0]   one4_q;
-    reg  [8:0]   two4_q;
-    reg  [8:0]   pos4_q;
+    reg  [7:0]   one4_q;
+    reg  [7:0]   two4_q;
+    reg  [6:0]   pos4_q;
 
     always @(posedge clk) begin
         if (valid_q[2]) begin
@@ -212,12 +220,15 @@ module acq_reciprocal (
             shift4_q <= shift3_q;
             one4_q <= one3_q;
             two4_q <= two3_q;
-            pos4_q <= (one3_q | two3_q) & ~neg3_q;
+            pos4_q <= (one3_q[6:0] | two3_q[6:0]) & ~neg3_q;
         end
     end
 
     // STAGE 5: seed * (2^17 - t) + 2^15 IN CARRY-SAVE FORM
     wire [16:0] t = product1_q[33:17];
+    wire [8:0]  one4_digit = {1'b1, one4_q};
+    wire [8:0]  two4_digit = {1'b0, two4_q};
+    wire [8:0]  pos4_digit = {2'b10, pos4_q};
 
     // The Booth digits of the seed multiply -t, so a row is inverted when its digit is positive.
     reg [W-1:0] rows2 [0:9];
@@ -226,14 +237,14 @@ module acq_reciprocal (
 
     always @(*) begin
         for (q = 0; q < 9; q = q + 1) begin
-            mag2 = one4_q[q] ? {{(W-17){1'b0}}, t}
-                 : two4_q[q] ? {{(W-18){1'b0}}, t, 1'b0}
+            mag2 = one4_digit[q] ? {{(W-17){1'b0}}, t}
+                 : two4_digit[q] ? {{(W-18){1'b0}}, t, 1'b0}
                  : {W{1'b0}};
-            rows2[q] = (mag2 ^ {W{pos4_q[q]}}) << (2 * q);
+            rows2[q] = (mag2 ^ {W{pos4_digit[q]}}) << (2 * q);
             if (q > 0)
-                rows2[q][2*q-2] = pos4_q[q-1];
+                rows2[q][2*q-2] = pos4_digit[q-1];
         end
-        rows2[9] = {{(W-33){1'b0}}, seed4_q, pos4_q[8], 1'b1, 15'd0};
+        rows2[9] = {{(W-33){1'b0}}, seed4_q, pos4_digit[8], 1'b1, 15'd0};
     end
 
     wire [W-1:0] u1a = csa_sum  (rows2[0], rows2[1], rows2[2]);

@@ -6,18 +6,20 @@ module acq_status_tx (
   input             clk,
   input             reset,
   input             report,
+  /* verilator lint_off UNUSEDSIGNAL */
   input      [47:0] report_fields,   // status word bits 63 to 16
+  /* verilator lint_on UNUSEDSIGNAL */
   input      [3:0]  bad_count,
   output            bad_clear,
   input             fifo_wr_ready,
   output            fifo_wr_en,
-  output     [63:0] fifo_wr_data,
+  output     [56:0] fifo_wr_data,
 
   // MAC SIDE
   input             clk_mac,
   input             reset_mac,
   input             fifo_rd_valid,
-  input      [63:0] fifo_rd_data,
+  input      [56:0] fifo_rd_data,
   output            fifo_rd_en,
   input             mac_out_tready,
   output reg [63:0] mac_out_tdata,
@@ -29,12 +31,15 @@ module acq_status_tx (
   // A word that finds the FIFO full or flushing is dropped. The sequence
   // number advances for it all the same, and the next word queued carries
   // the count of dropped words.
+  // The type field and bits 34 to 32 are constant. They are added on the MAC
+  // side and not stored, because synthesis would drop their FIFO lanes and
+  // renumber the storage flops.
   reg  [3:0] dropped;
   reg  [7:0] sequence_number;
   wire       word_clk;
 
   assign fifo_wr_en   = report;
-  assign fifo_wr_data = {report_fields, dropped, bad_count, sequence_number};
+  assign fifo_wr_data = {report_fields[43:19], report_fields[15:0], dropped, bad_count, sequence_number};
   assign bad_clear    = report & fifo_wr_ready;
 
   acq_clock_gate u_gate_word (
@@ -77,7 +82,7 @@ module acq_status_tx (
     end else if (fifo_rd_en) begin
       mac_out_tvalid <= fifo_rd_valid;
       if (fifo_rd_valid)
-        mac_out_tdata <= fifo_rd_data;
+        mac_out_tdata <= {4'h8, fifo_rd_data[56:32], 3'd0, fifo_rd_data[31:0]};
     end
   end
 

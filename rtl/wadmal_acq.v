@@ -375,10 +375,10 @@ module wadmal_acq #(
 
   // STATUS STREAM
   wire        fifo_out_wr_en;
-  wire [63:0] fifo_out_wr_data;
+  wire [56:0] fifo_out_wr_data;
   wire        fifo_out_wr_ready;
   wire        fifo_out_rd_en;
-  wire [63:0] fifo_out_rd_data;
+  wire [56:0] fifo_out_rd_data;
   wire        fifo_out_rd_valid;
 
   acq_status_tx u_status_tx (
@@ -404,7 +404,7 @@ module wadmal_acq #(
   );
 
   acq_async_fifo #(
-    .WIDTH      (64),
+    .WIDTH      (57),
     .DEPTH_LOG2 (2)
   ) u_fifo_out (
     .test_mode     (test_mode),
