@@ -31,22 +31,32 @@ proc load_stitched_design {database} {
 }
 
 # Hold repair with scan_en free, so that the shift paths from each QN to the next SI get their hold
-# buffers too. The scripted register columns are released first, because hold repair stops
-# (RSZ-3009) where the only load to buffer is untouchable; a column flop that it resizes gets its
-# size back.
-proc repair_hold_with_columns {columns margin} {
-  set masters {}
-  foreach inst $columns {
-    $inst setDoNotTouch 0
-    dict set masters $inst [$inst getMaster]
-  }
+# buffers too.
+proc repair_hold_free_scan {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# The scripted register columns are packed and fixed, so their flops keep their footprints. They are
+# not made untouchable, because the repairs then stop (RSZ-3006, RSZ-3009) where a buffer would go
+# beside a column flop's pin. A column flop that a repair made wider takes the SLVT cell of its old
+# size instead, which is faster and fits the column; one resized within its footprint keeps the new
+# cell.
+proc column_masters {columns} {
+  set masters {}
+  foreach inst $columns {
+    dict set masters $inst [$inst getMaster]
+  }
+  return $masters
+}
+
+proc fit_columns {masters} {
   dict for {inst master} $masters {
-    if {[$inst getMaster] ne $master} {
-      puts "column flop [plain_name $inst] resized by hold repair, restored"
-      $inst swapMaster $master
+    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+      set fast [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [$master getName] _SL]]
+      puts "column flop [plain_name $inst] widened by repair, set to [$fast getName]"
+      $inst swapMaster $fast
     }
   }
 }

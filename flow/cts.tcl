@@ -123,18 +123,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# The scripted register columns may not change size, since they are packed and fixed.
 set columns {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
     lappend columns $inst
-    $inst setDoNotTouch 1
   }
 }
+set masters [column_masters $columns]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-
-# Hold is repaired with scan_en free and the columns released (flow/common.tcl).
-repair_hold_with_columns $columns 10
+repair_hold_free_scan 10
+fit_columns $masters
 detailed_placement
 optimize_mirroring
 check_placement -verbose

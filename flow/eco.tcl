@@ -47,28 +47,19 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getMaster] [$inst getLocation]]
 }
-# A scripted column flop that a repair resizes gets its size back, as in global routing.
 set columns {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
     lappend columns $inst
   }
 }
+set masters [column_masters $columns]
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_hold_with_columns $columns 8
-# A column flop keeps its footprint, so one that a repair made wider takes the SLVT cell of its old
-# size instead, which is faster and fits the packed column.
-foreach inst $columns {
-  set master [lindex [dict get $before $inst] 0]
-  if {[[$inst getMaster] getWidth] != [$master getWidth]} {
-    set fast [[ord::get_db] findMaster [regsub {_(L|R|SL)$} [$master getName] _SL]]
-    puts "column flop [plain_name $inst] resized by repair, set to [$fast getName]"
-    $inst swapMaster $fast
-  }
-}
+repair_hold_free_scan 8
+fit_columns $masters
 
 set placed {}
 foreach inst [$block getInsts] {

@@ -41,24 +41,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The scripted register columns are packed and fixed, so a column flop that a repair resizes gets its
-# size back. They are not made untouchable, because setup repair then stops (RSZ-3006) where a
-# buffer would go ahead of a column flop's pin.
 foreach pass {1 2} {
   global_route -start_incremental
-  set column_masters {}
-  foreach inst $columns {
-    dict set column_masters $inst [$inst getMaster]
-  }
+  set masters [column_masters $columns]
   repair_design
   repair_timing -setup -setup_margin 5 -skip_pin_swap
-  repair_hold_with_columns $columns 8
-  dict for {inst master} $column_masters {
-    if {[$inst getMaster] ne $master} {
-      puts "column flop [plain_name $inst] resized by setup repair, restored"
-      $inst swapMaster $master
-    }
-  }
+  repair_hold_free_scan 8
+  fit_columns $masters
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -37,6 +37,17 @@ are listed in `signoff/pending` and below.
 Bench figures come from `signoff run signoff/wadmal_acq.toml --only lock,design,bench`
 on the RTL. The slack comes from the flow's placement stage and is not a sign-off figure.
 
+## RTL freeze
+
+The RTL is frozen at commit f20eaa0. From there on, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message. The last change
+before the freeze came from the sign-off `rtl` check run on the stitched placement: the
+status FIFO now stores only its 57 varying bits, the reciprocal's constant Booth digits
+are logic instead of flops, and synthesis keeps the sequencer's state binary. With these,
+`rtl` and `equiv` pass on the synthesized netlist (one compare point,
+`u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). The layout of run full-1
+predates this change and must be rebuilt from it.
+
 ## Layout of the repository
 
 | folder | content |
