@@ -56,6 +56,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set x [expr {$x + [[$gate getMaster] getWidth] + 4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 }
+set_placement_padding -global -left 1 -right 1
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 detailed_placement

@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 set masters [column_masters $columns]
 
+set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap

@@ -41,6 +41,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+set_placement_padding -global -left 1 -right 1
 foreach pass {1 2} {
   global_route -start_incremental
   set masters [column_masters $columns]
