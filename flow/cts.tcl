@@ -136,6 +136,7 @@ repair_hold_free_scan 10
 fit_columns $masters
 detailed_placement
 optimize_mirroring
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies

@@ -99,6 +99,7 @@ detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -
 if {![design_is_routed]} {
   error "some nets are not routed after the ECO"
 }
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies

@@ -62,6 +62,7 @@ foreach pass {1 2} {
 check_antennas -report_file $out/reports/5_global_route_antennas.rpt
 
 # REPORTS
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies
