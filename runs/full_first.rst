@@ -1,0 +1,97 @@
+First full pass: detailed routing does not converge in time
+============================================================
+
+Run full-1 takes the RTL of commit e149d75 (with the flow scripts of commit 2b8cc43) from
+synthesis through scan stitching, the clock tree and global routing into detailed routing,
+all through ``make`` into ``build/flow`` with ``THREADS=8``. The router was still working
+when the run was stopped, so there is no routed database, ECO, fill, GDS, hand-off view or
+whole sign-off run from it. The logic checks that need no layout were run on the stitched
+placement (``build/flow/4_chains.odb``) through a scratch configuration.
+
+Clock tree and global route
+---------------------------
+
+Placement, scan stitching and the clock tree repeat route-1 exactly (same database, same
+thread count): 16 chains of 929/928 and 258 flops, 3,085 hold buffers, setup +11.8 ps and
+hold +8.6 ps after the tree on placement parasitics.
+
+Global routing now holds M2 and M3 at an adjustment of 0.45 (0.25 above), since nine in
+ten of route-1's first-pass markers were on M2 and M3. It routed without overflow:
+
+========  ==========  ========
+layer     usage       overflow
+========  ==========  ========
+M2        62.0%       0
+M3        53.9%       0
+M4        42.0%       0
+M5        29.5%       0
+M6        24.8%       0
+M7        4.1%        0
+========  ==========  ========
+
+Wire length is 841,396 um. The first repair pass stopped (RSZ-3006) where setup repair
+wanted a buffer ahead of an untouchable column flop, so the columns are no longer made
+untouchable. Two repair passes then gave, on global-route parasitics:
+
+.. code-block:: text
+
+   worst slack max -69.22      (before repair)
+   worst slack min -16.81
+   global route repair pass 1:
+   worst slack max -39.39
+   worst slack min -9.97
+   global route repair pass 2:
+   worst slack max -24.36
+   tns max -819.08
+   worst slack min 7.52
+
+The worst path starts at ``u_solver.gen_lane[1].u_lane.product_q[16]``, a scripted column
+flop that setup repair had upsized and the script had set back to SDFHx1 (136 ps
+clock-to-QN at a 180 ps slew). Its launch clock also arrives 53 ps after the capture clock
+of the accumulator. From commit 2f4ac22 a widened column flop takes the SLVT cell of its old
+size instead.
+
+Detailed route
+--------------
+
+=========  ==========  =========  =========
+iteration  markers     minutes    peak GB
+=========  ==========  =========  =========
+0          71,029      21.7       32.6
+1          23,948      24.3       34.9
+2          23,055      24.1       34.9
+3          10,438      25.8       34.9
+4          7,976       17.0       34.9
+5          6,753       13.9       34.9
+=========  ==========  =========  =========
+
+ITERATIONS_TAIL
+
+Logic checks on the stitched placement
+--------------------------------------
+
+=============  ========  =============================================================
+check          verdict   what it said
+=============  ========  =============================================================
+structure      pass      after the reserved input bits and constant status bits were listed
+crossings      pass      681 crossings, none unlisted, after eight entries were written
+equiv          pass      13,527 registers, 244 outputs, 240 bank inputs proved
+gatesim        pass      all 16 runs on both netlists, three random starts and all ones
+rtl            fail      3 outputs and 199 registers differ from the RTL
+=============  ========  =============================================================
+
+The ``rtl`` failure was traced to synthesis optimizations that hold only from reachable
+states: the status FIFO's constant lanes were dropped and the remaining flops renumbered,
+the reciprocal's constant Booth digit flops were removed, and ``fsm_extract`` kept the
+sequencer's binary state as three unnamed flops beside a one-hot copy. None is a
+functional difference. Commit f20eaa0 moves the constants into logic and keeps the
+sequencer binary; ``rtl`` and ``equiv`` then pass on the synthesized netlist, with one
+compare point (``u_solver.u_matrix_loader.shift_q[5]``) resting on 20,000 random cycles.
+
+Not reached
+-----------
+
+ECO, fill, GDS, hand-off views, the whole sign-off run (``make signoff``), and the own
+checks on the final netlist (scan shift, four-state, idle power with parasitics, SLVT share,
+column places after routing, latency figures). The timing, layout, deck, power and IR
+checks of the sign-off have therefore not been run on this design.
