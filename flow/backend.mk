@@ -33,13 +33,13 @@ endef
 $(BACKEND_OUT)/stamps/scan_chains: $(BACKEND_OUT)/4_place.odb flow-force
 	$(call stamp,$< flow/scan_chains.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/cts: $(BACKEND_OUT)/4_chains.odb flow-force
-	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/global_route: $(BACKEND_OUT)/5_cts.odb flow-force
-	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/global_route.tcl flow/corners.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/detail_route: $(BACKEND_OUT)/5_global_route.odb flow-force
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/eco: $(BACKEND_OUT)/5_route.odb flow-force
-	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/eco.tcl flow/corners.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_eco.odb flow-force
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb flow-force

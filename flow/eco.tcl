@@ -1,11 +1,4 @@
-# CORNERS
-# As in the clock tree stage: slow libraries for setup, their fast twins for hold.
-define_corners ss ff
-rename read_liberty read_liberty_file
-proc read_liberty {file} {
-  read_liberty_file -corner ss $file
-  read_liberty_file -corner ff [string map {_SS_ _FF_} $file]
-}
+source flow/corners.tcl
 source flow/platform.tcl
 source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]

@@ -1,4 +1,5 @@
 import os
+import re
 import klayout.db as db
 import klayout.lay as lay
 
@@ -22,6 +23,13 @@ colours = {
     "other": 0xdcdcdc,
 }
 
+# With IMAGE_MARKERS, a detailed-route report is drawn over the cells in red, and every unit but the
+# banks is grey. A marker is drawn at least 1 um wide, so that a single one shows.
+markers_file = os.environ.get("IMAGE_MARKERS")
+if markers_file:
+    colours = {unit: (colour if unit == "u_solver.gen_bank" else 0xd8d8d8) for unit, colour in colours.items()}
+    colours["marker"] = 0xe00000
+
 # BOXES
 layout = db.Layout()
 layout.dbu = 0.001
@@ -39,6 +47,14 @@ with open(os.environ["IMAGE_BOXES"]) as boxes:
             continue
         x0, y0, x1, y1 = map(float, fields[1:])
         top.shapes(layers[fields[0]][1]).insert(db.DBox(x0, y0, x1, y1))
+if markers_file:
+    with open(markers_file) as report:
+        corners = re.findall(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)", report.read())
+    for corner in corners:
+        x0, y0, x1, y1 = map(float, corner)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        top.shapes(layers["marker"][1]).insert(db.DBox(min(x0, x - 0.5), min(y0, y - 0.5), max(x1, x + 0.5), max(y1, y + 0.5)))
+    print(f"{len(corners)} markers drawn")
 
 # PICTURE
 view = lay.LayoutView()
