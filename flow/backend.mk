@@ -20,15 +20,6 @@ final: $(BACKEND_OUT)/6_final.odb
 routed-image: $(BACKEND_OUT)/images/6_final.png
 views: $(VIEWS_OUT)/wadmal_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wadmal_acq_$(corner).lib)
 
-# $(call backend_run,tool command,log)
-define backend_run
-	@mkdir -p $(dir $(2))
-	@echo "$(notdir $(2:.log=)) ..."
-	@start=$$(date +%s); \
-	if $(1) > $(2) 2>&1; then echo "$(notdir $(2:.log=)) done in $$(( $$(date +%s) - start )) s"; \
-	else tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; fi
-endef
-
 # STAMPS
 $(BACKEND_OUT)/stamps/scan_chains: $(BACKEND_OUT)/4_place.odb flow-force
 	$(call stamp,$< flow/scan_chains.tcl $(BACKEND_COMMON))
@@ -47,24 +38,24 @@ $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb flow-force
 
 # STAGES
 $(BACKEND_OUT)/4_chains.odb: $(BACKEND_OUT)/stamps/scan_chains
-	$(call backend_run,$(BACKEND_RUN) flow/scan_chains.tcl,$(BACKEND_OUT)/logs/4_chains.log)
+	$(call run,$(BACKEND_RUN) flow/scan_chains.tcl,$(BACKEND_OUT)/logs/4_chains.log)
 $(BACKEND_OUT)/5_cts.odb: $(BACKEND_OUT)/stamps/cts
-	$(call backend_run,$(BACKEND_RUN) flow/cts.tcl,$(BACKEND_OUT)/logs/5_cts.log)
+	$(call run,$(BACKEND_RUN) flow/cts.tcl,$(BACKEND_OUT)/logs/5_cts.log)
 $(BACKEND_OUT)/5_global_route.odb: $(BACKEND_OUT)/stamps/global_route
-	$(call backend_run,$(BACKEND_RUN) flow/global_route.tcl,$(BACKEND_OUT)/logs/5_global_route.log)
+	$(call run,$(BACKEND_RUN) flow/global_route.tcl,$(BACKEND_OUT)/logs/5_global_route.log)
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/detail_route
-	$(call backend_run,$(BACKEND_RUN) flow/detail_route.tcl,$(BACKEND_OUT)/logs/5_route.log)
+	$(call run,$(BACKEND_RUN) flow/detail_route.tcl,$(BACKEND_OUT)/logs/5_route.log)
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/eco
-	$(call backend_run,$(BACKEND_RUN) flow/eco.tcl,$(BACKEND_OUT)/logs/5_eco.log)
+	$(call run,$(BACKEND_RUN) flow/eco.tcl,$(BACKEND_OUT)/logs/5_eco.log)
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/finish
-	$(call backend_run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)
+	$(call run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)
 
 # VIEWS
 # Each corner's Liberty and parasitics come from a session that loads that corner alone.
 $(VIEWS_OUT)/wadmal_acq.lef: $(BACKEND_OUT)/stamps/views
-	$(call backend_run,$(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views.log)
+	$(call run,$(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views.log)
 $(VIEWS_OUT)/wadmal_acq_%.lib: $(BACKEND_OUT)/stamps/views
-	$(call backend_run,VIEW_CORNER=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
+	$(call run,VIEW_CORNER=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
 
 # PICTURE
 $(BACKEND_OUT)/images/6_final.png: $(BACKEND_OUT)/6_final.odb

@@ -33,7 +33,7 @@ endef
 
 # $(call run,tool command,log)
 define run
-	@mkdir -p $(FLOW_OUT)/logs
+	@mkdir -p $(dir $(2))
 	@echo "$(notdir $(2:.log=)) ..."
 	@start=$$(date +%s); \
 	if $(1) > $(2) 2>&1; then echo "$(notdir $(2:.log=)) done in $$(( $$(date +%s) - start )) s"; \
