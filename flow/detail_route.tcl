@@ -11,7 +11,7 @@ file mkdir $out/reports
 # DETAILED ROUTE
 # Signals and clocks on M2 to M7, as in global routing.
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 10 -save_guide_updates -verbose 1
+detailed_route -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1
 
 # CHECKS
 # The router's own markers after its last pass are counted here. The kit has no antenna rules.
