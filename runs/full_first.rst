@@ -63,9 +63,26 @@ iteration  markers     minutes    peak GB
 3          10,438      25.8       34.9
 4          7,976       17.0       34.9
 5          6,753       13.9       34.9
+6          6,018       about 10   34.9
+7          5,476       about 10   34.9
 =========  ==========  =========  =========
 
-ITERATIONS_TAIL
+The run was stopped in iteration 8 (5,350 markers at 80%), since at this rate the 64 passes
+would not end in the session. After iteration 5, 5,995 of the 6,753 markers were M3 shorts
+and 583 M3 spacing markers, so what is left is not pin access on M2 but crowding on M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     M5
+   CutSpcTbl            0      0      0      5      0      0
+   EOL                  0      2     23      0      1      1
+   Metal Spacing       22      1    583      0      1      0
+   Recheck              0     30     39      0      9      0
+   Short                0      4   5995      0      0      0
+   eolKeepOut           0     15     13      0      6      3
+
+The router wrote no marker report before iteration 10, so where the shorts lie was not seen.
+From commit b6856b7 it writes one after every pass.
 
 Logic checks on the stitched placement
 --------------------------------------

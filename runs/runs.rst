@@ -51,11 +51,11 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - backend_first.rst
    * - full-1
      - e149d75
-     - detailed route, pass 7 of 64 (stopped)
+     - detailed route, pass 9 of 64 (stopped)
      - -24.4 (global route)
      - -819 (global route)
      - +7.5 (global route)
      - 0
-     - 6,018 router markers after pass 6
+     - 5,476 router markers after pass 8
      - 14,638 (global route)
      - full_first.rst

@@ -33,7 +33,7 @@ database, GDS, hand-off view or whole sign-off run yet. The open items are liste
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
 | setup and hold after global route | 0 ps | setup -24.4 ps (TNS -819 ps), hold +7.5 ps on global-route parasitics, no overflow | full-1, e149d75 |
-| detailed routing | no marker | 6,018 markers after 7 of 64 passes (71,029 after the first), not finished | full-1, e149d75 |
+| detailed routing | no marker | 5,476 markers after 8 of 64 passes (71,029 after the first), stopped | full-1, e149d75 |
 | sign-off `rtl` and `equiv` | pass | both pass on the synthesized netlist of f20eaa0; `rtl` failed on full-1's netlist (RTL freeze) | f20eaa0 |
 | routing, static IR drop, DRC, LVS, sign-off timing | sign-off | not run yet | |
 
@@ -95,7 +95,7 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
   stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
 - Idle power is measured only on the synthesized netlist, without clock tree or parasitics.
 - Detailed routing does not converge in a working session: full-1 needed 14 to 26 minutes
-  a pass over the whole die and still had 6,018 markers after seven passes, nine in ten of
+  a pass over the whole die and still had 5,476 markers after eight passes, nine in ten of
   them M3 shorts. Fill, GDS, hand-off views and `make signoff` have therefore not run on
   this design. `make signoff` builds every stage (`flow/backend.mk`: scan chains, clock
   tree, global route, detailed route, ECO, finish, views), runs the whole sign-off and the
