@@ -47,7 +47,6 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set x [expr {$x + [[$gate getMaster] getWidth] + 4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 }
-set_placement_padding -global -left 1 -right 1
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 detailed_placement
@@ -127,7 +126,6 @@ repair_hold_free_scan 10
 fit_columns $masters
 detailed_placement
 optimize_mirroring
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies

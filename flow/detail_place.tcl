@@ -4,16 +4,10 @@ load_design build/flow/4_global.odb
 check_constrained
 
 # DETAILED PLACEMENT
-# One free site on each side of every cell, as in global placement. Without it the first detailed
-# route of run full-1 left 71,029 markers after its first pass, 87% of them on M2 and M3, and needed
-# 25 minutes a pass. The scripted columns are fixed and stay packed, so the cells beside them and
-# beside the taps keep no free site, and the check runs without the padding.
-set_placement_padding -global -left 1 -right 1
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 detailed_placement
 optimize_mirroring
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies

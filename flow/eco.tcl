@@ -48,7 +48,6 @@ foreach inst [$block getInsts] {
 }
 set masters [column_masters $columns]
 
-set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
@@ -92,7 +91,6 @@ detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -
 if {![design_is_routed]} {
   error "some nets are not routed after the ECO"
 }
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies

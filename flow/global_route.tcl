@@ -34,7 +34,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-set_placement_padding -global -left 1 -right 1
 foreach pass {1 2} {
   global_route -start_incremental
   set masters [column_masters $columns]
@@ -55,7 +54,6 @@ foreach pass {1 2} {
 check_antennas -report_file $out/reports/5_global_route_antennas.rpt
 
 # REPORTS
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 check_supplies
