@@ -84,6 +84,49 @@ and 583 M3 spacing markers, so what is left is not pin access on M2 but crowding
 The router wrote no marker report before iteration 10, so where the shorts lie was not seen.
 From commit b6856b7 it writes one after every pass.
 
+Second start (full-2)
+---------------------
+
+Run full-2 rebuilt the frozen RTL (f20eaa0) with the flow of commit 841ae29: one free site
+beside every cell in detailed placement, and a widened column flop set to the SLVT cell of
+its old size instead of back to its old cell. Detailed routing ran with the router's marker
+report after every pass (the script of b6856b7), outside make, as an experiment.
+
+========================================  ==============  ==============
+figure                                    full-1          full-2
+========================================  ==============  ==============
+cells after synthesis                     98,904          98,869
+setup at placement (ideal clocks)         +11.8 ps        +14.1 ps
+hold buffers after the tree               3,085           3,150
+setup after global route repair           -24.4 ps        -6.0 ps
+setup TNS after global route repair       -819 ps         -13 ps
+hold after global route repair            +7.5 ps         +8.1 ps
+global route wire length                  841,396 um      845,659 um
+markers after detailed-route pass 1       71,029          71,529
+========================================  ==============  ==============
+
+Setup after global route improved from -24.4 to -6.0 ps, mostly because the upsized column
+flops on the worst paths were no longer set back. The padding did not help the router:
+after its first pass it left 71,529 markers, 20,276 of them M3 shorts (full-1: 71,029 and
+20,349), so it was withdrawn again (commit d7e5941). The shorts on M3 are therefore not a
+matter of pin access between abutting cells.
+
+The likely cause is the grid. Each M2 rail joins the M9 strap of its net by a stacked via at
+every crossing, and pdngen draws each level of the stack as wide as the 1.6 um strap. The
+database of full-2 holds 3,768 such stacks on VDD alone (``VIA23_1_44_36_36``, 44 cuts in a
+row, then ``VIA34_1_31_58_52`` and up), so under every strap each M3 track is cut every
+0.54 um, and M5 and M7 are cut too. Global routing sees this only as a small loss of area in
+each 0.57 um gcell (its M3 capacity falls by about 8% beyond the adjustment), so it still
+sends M3 wires through the strap columns, which cover about a quarter of the core's width,
+and the router can only resolve them with detours that meet other wires. The next pass
+should narrow the stacks (``add_pdn_connect -max_columns``) so that most M3 tracks under a
+strap stay free, or tell global routing about the columns by a region adjustment, and judge
+the change by the first pass's marker count and the marker picture.
+
+The detailed route of full-2 was stopped in its second pass. Its marker report after the
+first pass was not written (the router seems to write none after pass 0), so the picture of
+where the markers lie is still missing.
+
 Logic checks on the stitched placement
 --------------------------------------
 

@@ -59,3 +59,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 5,476 router markers after pass 8
      - 14,638 (global route)
      - full_first.rst
+   * - full-2
+     - f20eaa0
+     - detailed route, pass 2 of 64 (stopped)
+     - -6.0 (global route)
+     - -13 (global route)
+     - +8.1 (global route)
+     - 0
+     - 71,529 router markers after pass 1
+     - 14,572 (global route)
+     - full_first.rst

@@ -12,27 +12,29 @@ chip places four copies.
 The picture is the placed design of run place-3 (flops by unit: banks blue, solver lanes red,
 correlator green, clock recovery dark blue; combinational cells grey).
 
-**Status: not signed off.** The design is placed and meets setup at placement. Run full-1
-took it through scan stitching, the clock tree and global routing into detailed routing, which
-had not converged when the run was stopped (runs/full_first.rst). There is no routed
-database, GDS, hand-off view or whole sign-off run yet. The open items are listed in
+**Status: not signed off.** The design is placed and meets setup at placement. Runs full-1
+and full-2 took it through scan stitching, the clock tree and global routing into detailed
+routing, which does not converge in a working session: after a first pass of 71,000 markers,
+most of them M3 shorts that the power grid's wide via stacks under the M9 straps probably
+cause, full-1 still had 5,476 markers after eight passes (runs/full_first.rst). There is no
+routed database, GDS, hand-off view or whole sign-off run yet. The open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 888.889 ps | WNS +11.8 ps, TNS 0 at placement, ideal clocks | place-3, e149d75 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 888.889 ps | WNS +14.1 ps, TNS 0 at placement, ideal clocks | full-2, f20eaa0 |
 | burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles (`bench_burst_cycles`, workload) | RTL bench, e149d75 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles (`bench_solve_cycles`) | RTL bench, e149d75 |
 | sample pins to phase pins | 7 cycles | 7 cycles (`bench_phase_cycles`) | RTL bench, e149d75 |
-| placed cells | about 50,000 | 98,904 cells after synthesis at `CORR_LANES` = 2 (miss) | place-3, e149d75 |
+| placed cells | about 50,000 | 98,869 cells after synthesis at `CORR_LANES` = 2 (miss) | full-2, f20eaa0 |
 | outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% | place-3, e149d75 |
 | SLVT share | at most 35% of cells | 8.7% at placement | place-3, e149d75 |
 | idle over full-load cell power at TT | at most 15% | 12.5% (0.930 over 7.467 mW) on the synthesized netlist, no clock tree or parasitics | `make check-power_ratio`, e149d75 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
-| setup and hold after global route | 0 ps | setup -24.4 ps (TNS -819 ps), hold +7.5 ps on global-route parasitics, no overflow | full-1, e149d75 |
+| setup and hold after global route | 0 ps | setup -6.0 ps (TNS -13 ps), hold +8.1 ps on global-route parasitics, no overflow (full-1: -24.4 ps) | full-2, f20eaa0 |
 | detailed routing | no marker | 5,476 markers after 8 of 64 passes (71,029 after the first), stopped | full-1, e149d75 |
 | sign-off `rtl` and `equiv` | pass | both pass on the synthesized netlist of f20eaa0; `rtl` failed on full-1's netlist (RTL freeze) | f20eaa0 |
 | routing, static IR drop, DRC, LVS, sign-off timing | sign-off | not run yet | |
@@ -96,9 +98,11 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 - Idle power is measured only on the synthesized netlist, without clock tree or parasitics.
 - Detailed routing does not converge in a working session: full-1 needed 14 to 26 minutes
   a pass over the whole die and still had 5,476 markers after eight passes, nine in ten of
-  them M3 shorts. Fill, GDS, hand-off views and `make signoff` have therefore not run on
-  this design. `make signoff` builds every stage (`flow/backend.mk`: scan chains, clock
-  tree, global route, detailed route, ECO, finish, views), runs the whole sign-off and the
-  own checks with their fault cases.
+  them M3 shorts. The grid's rail-to-strap via stacks, as wide as the 1.6 um M9 straps, cut
+  every M3 track under a strap every 0.54 um, which global routing does not see. Narrower
+  stacks or a region adjustment are the next step. Fill, GDS, hand-off views and
+  `make signoff` have therefore not run on this design. `make signoff` builds every stage
+  (`flow/backend.mk`: scan chains, clock tree, global route, detailed route, ECO, finish,
+  views), runs the whole sign-off and the own checks with their fault cases.
 - The scripted register places are held only at placement; the 0.5 um check after routing
   cannot run until there is a routed database.
