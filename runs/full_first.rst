@@ -111,7 +111,7 @@ after its first pass it left 71,529 markers, 20,276 of them M3 shorts (full-1: 7
 20,349), so it was withdrawn again (commit d7e5941). The shorts on M3 are therefore not a
 matter of pin access between abutting cells.
 
-The likely cause is the grid. Each M2 rail joins the M9 strap of its net by a stacked via at
+The cause is the grid. Each M2 rail joins the M9 strap of its net by a stacked via at
 every crossing, and pdngen draws each level of the stack as wide as the 1.6 um strap. The
 database of full-2 holds 3,768 such stacks on VDD alone (``VIA23_1_44_36_36``, 44 cuts in a
 row, then ``VIA34_1_31_58_52`` and up), so under every strap each M3 track is cut every
@@ -121,11 +121,17 @@ sends M3 wires through the strap columns, which cover about a quarter of the cor
 and the router can only resolve them with detours that meet other wires. The next pass
 should narrow the stacks (``add_pdn_connect -max_columns``) so that most M3 tracks under a
 strap stay free, or tell global routing about the columns by a region adjustment, and judge
-the change by the first pass's marker count and the marker picture.
+the change by the first passes' marker counts and the marker picture.
 
-The detailed route of full-2 was stopped in its second pass. Its marker report after the
-first pass was not written (the router seems to write none after pass 0), so the picture of
-where the markers lie is still missing.
+The router writes no marker report after pass 0, but it wrote one after pass 1 (23,139
+markers; full-1 had 23,948), and the picture confirms the cause: the markers stand in
+vertical stripes at the pitch of the M9 straps, across the whole core.
+
+.. image:: images/route_markers_full2.png
+
+Markers of full-2 after detailed-route pass 1 in red (each drawn at least 1 um wide), the
+banks and their registers in blue, other cells grey. 10,000 of the 15,240 markers in the
+report are shorts. The run was stopped in its third pass.
 
 Logic checks on the stitched placement
 --------------------------------------

@@ -61,11 +61,11 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - full_first.rst
    * - full-2
      - f20eaa0
-     - detailed route, pass 2 of 64 (stopped)
+     - detailed route, pass 3 of 64 (stopped)
      - -6.0 (global route)
      - -13 (global route)
      - +8.1 (global route)
      - 0
-     - 71,529 router markers after pass 1
+     - 23,139 router markers after pass 2
      - 14,572 (global route)
      - full_first.rst

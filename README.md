@@ -14,11 +14,11 @@ correlator green, clock recovery dark blue; combinational cells grey).
 
 **Status: not signed off.** The design is placed and meets setup at placement. Runs full-1
 and full-2 took it through scan stitching, the clock tree and global routing into detailed
-routing, which does not converge in a working session: after a first pass of 71,000 markers,
-most of them M3 shorts that the power grid's wide via stacks under the M9 straps probably
-cause, full-1 still had 5,476 markers after eight passes (runs/full_first.rst). There is no
-routed database, GDS, hand-off view or whole sign-off run yet. The open items are listed in
-`signoff/pending` and below.
+routing, which does not converge in a working session. Its first pass leaves about 71,000
+markers, most of them M3 shorts in stripes at the pitch of the M9 straps, where the power
+grid's wide via stacks cut every M3 track. Full-1 still had 5,476 markers after eight passes
+(runs/full_first.rst). There is no routed database, GDS, hand-off view or whole sign-off run
+yet. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
