@@ -82,7 +82,7 @@ and 583 M3 spacing markers, so what is left is not pin access on M2 but crowding
    eolKeepOut           0     15     13      0      6      3
 
 The router wrote no marker report before iteration 10, so where the shorts lie was not seen.
-From commit b6856b7 it writes one after every pass.
+From commit b6856b7 it writes one after every iteration but the first.
 
 Second start (full-2)
 ---------------------
@@ -102,7 +102,7 @@ setup after global route repair           -24.4 ps        -6.0 ps
 setup TNS after global route repair       -819 ps         -13 ps
 hold after global route repair            +7.5 ps         +8.1 ps
 global route wire length                  841,396 um      845,659 um
-markers after detailed-route pass 1       71,029          71,529
+markers after detailed-route iteration 0  71,029          71,529
 ========================================  ==============  ==============
 
 Setup after global route improved from -24.4 to -6.0 ps, mostly because the upsized column
@@ -123,15 +123,15 @@ should narrow the stacks (``add_pdn_connect -max_columns``) so that most M3 trac
 strap stay free, or tell global routing about the columns by a region adjustment, and judge
 the change by the first passes' marker counts and the marker picture.
 
-The router writes no marker report after pass 0, but it wrote one after pass 1 (23,139
+The router writes no marker report after iteration 0, but it wrote one after iteration 1 (23,139
 markers; full-1 had 23,948), and the picture confirms the cause: the markers stand in
 vertical stripes at the pitch of the M9 straps, across the whole core.
 
 .. image:: images/route_markers_full2.png
 
-Markers of full-2 after detailed-route pass 1 in red (each drawn at least 1 um wide), the
+Markers of full-2 after detailed-route iteration 1 in red (each drawn at least 1 um wide), the
 banks and their registers in blue, other cells grey. 10,000 of the 15,240 markers in the
-report are shorts. The run was stopped in its third pass.
+report are shorts. The run was stopped in iteration 2.
 
 Logic checks on the stitched placement
 --------------------------------------
