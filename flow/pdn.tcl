@@ -45,13 +45,16 @@ set horizontal_offset [expr {0.27 - $rail_width / 2}]
 # CORE GRID
 # Rails on M1 and M2, straps on M8 and M9 only, and stacked vias from the rails straight to M9, so
 # M3 to M7 stay free for signals. The M9 straps are the block's supply pins.
+# Each stack has two cut columns. A stack as wide as the 1.6 um strap (44 cuts on VIA23) cuts every
+# M3, M5 and M7 track under the strap at each rail, which the global router counts as a small loss
+# of capacity; in run full-1 the detailed router's shorts stood in stripes at the strap pitch.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $vertical_pitch -offset $vertical_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 
 # BANK GRID
