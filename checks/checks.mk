@@ -52,7 +52,7 @@ check-power_ratio:
 check-slvt_share:
 	$(call check,slvt_share,SLVT_DESIGN=$(SLVT_DESIGN) $(OPENROAD) -no_splash -exit checks/slvt_share.tcl)
 
-check-scripted_places:
+check-scripted_places: $(PLACES_TABLE)
 	$(call check,scripted_places,PLACES_DESIGN=$(PLACES_DESIGN) PLACES_TABLE=$(PLACES_TABLE) $(OPENROAD) -no_splash -exit checks/scripted_places.tcl)
 
 check-latency:

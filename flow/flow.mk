@@ -72,6 +72,10 @@ $(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/stamps/global_place
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/detail_place
 	$(call run,$(OPENROAD_RUN) flow/detail_place.tcl,$(FLOW_OUT)/logs/4_place.log)
 
+# The scripted locations of the register columns, for the check after routing.
+$(FLOW_OUT)/columns.tsv: $(FLOW_OUT)/3_columns.odb flow/columns_table.tcl
+	$(call run,FLOW_OUT=$(FLOW_OUT) $(OPENROAD_RUN) flow/columns_table.tcl,$(FLOW_OUT)/logs/columns_table.log)
+
 # FLOORPLAN CHECK
 # The check must pass on the placed design and fail on a copy with a mirrored bank and a pin on the
 # wrong edge.
