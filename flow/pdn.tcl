@@ -45,21 +45,24 @@ set horizontal_offset [expr {0.27 - $rail_width / 2}]
 # CORE GRID
 # Rails on M1 and M2, straps on M8 and M9 only, and stacked vias from the rails straight to M9, so
 # M3 to M7 stay free for signals. The M9 straps are the block's supply pins.
-# Each stack has two cut columns. A stack as wide as the 1.6 um strap (44 cuts on VIA23) cuts every
-# M3, M5 and M7 track under the strap at each rail, which the global router counts as a small loss
-# of capacity; in run full-1 the detailed router's shorts stood in stripes at the strap pitch.
+# Each stack has one cut a layer, so it takes one M3 track and its cuts sit on wires of their own
+# width. A stack as wide as the 1.6 um strap (44 cuts on VIA23) cuts every M3, M5 and M7 track under
+# the strap at each rail, which the global router counts as a small loss of capacity; in run full-1
+# the detailed router's shorts stood in stripes at the strap pitch. Two cuts side by side put V6
+# cuts 34 nm apart, below the kit's 45 nm (V6.S.1-2-3).
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $vertical_pitch -offset $vertical_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 
 # BANK GRID
 define_pdn_grid -name banks -macro -cells fakeram7_64x21 -voltage_domains Core -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid banks -layers {M4 M9}
+# Over the banks the via arrays keep a cut pitch of 80 nm, so that V6 cuts stand 48 nm apart.
+add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch {0.08 0.08}
 
 pdngen
 
