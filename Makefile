@@ -7,7 +7,7 @@ CONFIG := signoff/wadmal_acq.toml
 
 export CORR_LANES THREADS
 
-.PHONY: all model-test cases bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all model-test cases bench mutants coverage early check-floorplan ci signoff views-commit clean
 
 all: place
 
@@ -50,6 +50,11 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
+
+# Copies the hand-off views that signoff's rebuilt check compares into views/.
+COMMITTED_VIEWS := wadmal_acq.lef $(foreach corner,SS TT FF,wadmal_acq_$(corner).lib) wadmal_acq_func.sdc wadmal_acq_shift.sdc
+views-commit: views
+	cp $(addprefix build/views/,$(COMMITTED_VIEWS)) views/
 
 clean:
 	rm -rf build/flow build/signoff

@@ -111,3 +111,17 @@ output_ns = [0.0, 0.400]
 [[fault]]
 patch = "tests/faults/late_core_reset_at_mac.patch"
 fails = "bench"
+
+# HAND-OFF VIEWS
+# The committed copies in views/ (make views-commit) equal the ones that make views just built.
+[[rebuilt]]
+committed = "views/wadmal_acq.lef"
+built = "build/views/wadmal_acq.lef"
+
+[[rebuilt]]
+committed = "views/wadmal_acq_*.lib"
+built = "build/views/wadmal_acq_*.lib"
+
+[[rebuilt]]
+committed = "views/wadmal_acq_*.sdc"
+built = "build/views/wadmal_acq_*.sdc"

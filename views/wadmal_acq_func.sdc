@@ -1,0 +1,111 @@
+# CLOCKS
+create_clock -name clk_core -period 888.889 [get_ports clk_core]
+create_clock -name clk_mac -period 3215.02 [get_ports clk_mac]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The banks have only a typical view, so they carry twice the derate of the kit's cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+
+# MODE
+# Scan shift is off in functional use.
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates follow their enables and the reset synchronizers are in circuit in functional use.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [get_ports {dsp_phase[*] dsp_tap[*] dsp_tap_load}]
+set_load 10 [get_ports {mac_in_tready mac_out_tdata[*] mac_out_tvalid mac_out_tlast scan_out[*]}]
+
+# DSP INTERFACE (clk_core)
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set dsp_inputs [get_ports {dsp_sample[*] dsp_valid dsp_start dsp_start_position[*]}]
+set dsp_outputs [get_ports {dsp_phase[*] dsp_tap[*] dsp_tap_load}]
+set_input_delay {*}$core_outside -max 355 $dsp_inputs
+set_input_delay {*}$core_outside -min 0 $dsp_inputs
+set_output_delay {*}$core_outside -max 400 $dsp_outputs
+set_output_delay {*}$core_outside -min 0 $dsp_outputs
+
+# MAC STREAMS (clk_mac)
+set mac_outside [at_mean_arrival clk_mac]
+set mac_inputs [get_ports {mac_in_tdata[*] mac_in_tvalid mac_in_tlast mac_out_tready}]
+set mac_outputs [get_ports {mac_in_tready mac_out_tdata[*] mac_out_tvalid mac_out_tlast}]
+set_input_delay {*}$mac_outside -max 1600 $mac_inputs
+set_input_delay {*}$mac_outside -min 0 $mac_inputs
+set_output_delay {*}$mac_outside -max 1600 $mac_outputs
+set_output_delay {*}$mac_outside -min 0 $mac_outputs
+
+# RESETS
+# Both resets are asynchronous at the pins and, in functional use, reach only the set pins of the
+# reset synchronizers: their own domain's, and the copy clocked by the other domain, which asserts
+# at once so that no port takes a transfer while the other side is in reset. The paths are bounded
+# to one core period. Removal is not checked, because the release is taken again by each
+# synchronizer's second flop.
+set reset_core_pins [get_pins {u_reset_core.stage*/SETN u_reset_core_mac.stage*/SETN}]
+set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN u_reset_mac_core.stage*/SETN}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_core_pins
+set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
+set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
+
+# The other domain's copy also holds its set pins while the own synchronizer's output is asserted,
+# so its release waits for the own domain to leave reset. That path crosses clocks and is bounded
+# like the pin.
+set core_copy_pins [get_pins {u_reset_core_mac.stage*/SETN}]
+set mac_copy_pins [get_pins {u_reset_mac_core.stage*/SETN}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $core_copy_pins
+set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_copy_pins
+set_false_path -hold -from [get_clocks clk_mac] -to $mac_copy_pins
+
+# CLOCK CROSSINGS
+# Only the two-flop synchronizers take signals from the other clock: both FIFOs' Gray pointers and
+# flush handshakes, and each domain's synchronized reset. Every path into a first stage is bounded
+# to one core period, which keeps a Gray pointer's bits within one period of either clock. Hold is
+# not checked, because the second stage takes the change a cycle later.
+set first_stages [get_pins {*u_sync_*.stage_1*/D}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $first_stages
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_mac] -to $first_stages
+set_false_path -hold -from [get_clocks clk_mac] -to $first_stages
+
+# Each FIFO's storage is written on one clock and read out on the other. A word is read only after
+# its write pointer has passed both synchronizer stages, so the read path is bounded like the
+# pointers and its hold is not checked.
+set_max_delay 888.889 -ignore_clock_latency -from [get_cells {u_fifo_in.storage*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_fifo_in.storage*}] -to [get_clocks clk_core]
+set_max_delay 888.889 -ignore_clock_latency -from [get_cells {u_fifo_out.storage*}] -to [get_clocks clk_mac]
+set_false_path -hold -from [get_cells {u_fifo_out.storage*}] -to [get_clocks clk_mac]
+# SCAN PORTS IN FUNCTIONAL USE
+# Read after constraints/func.sdc. The chains are stitched after placement (flow/scan_chains.tcl), so
+# only the back-end stages and sign-off read this file. With scan_en held at 0 the scan inputs reach
+# only the first flops' SI pins and the scan outputs follow the last flops of the chains. They get
+# the budgets of the data ports of their chain's clock: chains 0 to 13 run on clk_core, chains 14
+# and 15 on clk_mac (doc/interface.rst, Ports).
+source /opt/signoff/sdc.tcl
+set scan_core_outside [at_mean_arrival clk_core]
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$scan_core_outside -max 355 $scan_core_inputs
+set_input_delay {*}$scan_core_outside -min 0 $scan_core_inputs
+set_output_delay {*}$scan_core_outside -max 400 $scan_core_outputs
+set_output_delay {*}$scan_core_outside -min 0 $scan_core_outputs
+
+set scan_mac_outside [at_mean_arrival clk_mac]
+set scan_mac_inputs [get_ports {scan_in[14] scan_in[15]}]
+set scan_mac_outputs [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$scan_mac_outside -max 1600 $scan_mac_inputs
+set_input_delay {*}$scan_mac_outside -min 0 $scan_mac_inputs
+set_output_delay {*}$scan_mac_outside -max 1600 $scan_mac_outputs
+set_output_delay {*}$scan_mac_outside -min 0 $scan_mac_outputs

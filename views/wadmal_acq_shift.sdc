@@ -1,0 +1,50 @@
+# CLOCKS
+# Both clocks come from the tester at the shift rate and in phase.
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+create_clock -name clk_mac -period 5000 [get_ports clk_mac]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The banks have only a typical view, so they carry twice the derate of the kit's cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+
+# MODE
+# Every scan flop shifts from SI.
+set_case_analysis 1 [get_ports scan_en]
+# Clock gates are held open and both reset synchronizers pass their pins straight through.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# TESTER PORTS
+# Chains 0 to 13 run on clk_core and chains 14 and 15 on clk_mac. Every other port is timed on the
+# clock of its own domain.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set core_inputs [get_ports {dsp_sample[*] dsp_valid dsp_start dsp_start_position[*] rst_core_n scan_en test_mode
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+  scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_outputs [get_ports {dsp_phase[*] dsp_tap[*] dsp_tap_load
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+  scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set mac_outside [at_mean_arrival clk_mac]
+set mac_inputs [get_ports {mac_in_tdata[*] mac_in_tvalid mac_in_tlast mac_out_tready rst_mac_n scan_in[14] scan_in[15]}]
+set mac_outputs [get_ports {mac_in_tready mac_out_tdata[*] mac_out_tvalid mac_out_tlast scan_out[14] scan_out[15]}]
+set_input_delay {*}$mac_outside -max 2000 $mac_inputs
+set_input_delay {*}$mac_outside -min 0 $mac_inputs
+set_output_delay {*}$mac_outside -max 2000 $mac_outputs
+set_output_delay {*}$mac_outside -min 0 $mac_outputs
