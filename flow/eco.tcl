@@ -26,8 +26,16 @@ report_worst_slack -min
 report_tns -min
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+# Slew and capacitance against Liberty's limits at both corners: the routed wires are longer than
+# the global router's estimate, and in run full-3 eleven pins (clock-gate test enables among them)
+# went over the 320 ps slew limit only after routing.
+proc electrical_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+lassign [electrical_violations] slews caps
+puts "routed slew violations: $slews, capacitance violations: $caps"
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: no violation on the routed database, nothing changed"
   write_db $out/5_eco.odb
   exit
@@ -49,7 +57,7 @@ foreach inst [$block getInsts] {
 set masters [column_masters $columns]
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold_free_scan 8
 fit_columns $masters
@@ -104,6 +112,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+lassign [electrical_violations] slews caps
+puts "routed slew violations after repair: $slews, capacitance violations: $caps"
 report_design_area
 
 write_db $out/5_eco.odb
