@@ -30,7 +30,7 @@ $(BACKEND_OUT)/stamps/global_route: $(BACKEND_OUT)/5_cts.odb flow-force
 $(BACKEND_OUT)/stamps/detail_route: $(BACKEND_OUT)/5_global_route.odb flow-force
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/eco: $(BACKEND_OUT)/5_route.odb flow-force
-	$(call stamp,$< flow/eco.tcl flow/corners.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/extract.tcl flow/eco.tcl flow/corners.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_eco.odb flow-force
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb flow-force
@@ -46,6 +46,7 @@ $(BACKEND_OUT)/5_global_route.odb: $(BACKEND_OUT)/stamps/global_route
 $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/detail_route
 	$(call run,$(BACKEND_RUN) flow/detail_route.tcl,$(BACKEND_OUT)/logs/5_route.log)
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/eco
+	$(call run,EXTRACT_STAGE=5_route $(BACKEND_RUN) flow/extract.tcl,$(BACKEND_OUT)/logs/5_route_extract.log)
 	$(call run,$(BACKEND_RUN) flow/eco.tcl,$(BACKEND_OUT)/logs/5_eco.log)
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/finish
 	$(call run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)

@@ -8,17 +8,12 @@ file mkdir $out/reports
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+# flow/extract.tcl wrote them in a session of its own, since a database written after
+# extract_parasitics reads back with broken wires. The kit has one set of extraction rules, which
+# serves both corners.
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route.spef
 }
-
-extract_routed $out/5_route.spef
 puts "routed timing before repair:"
 report_worst_slack -max
 report_tns -max
@@ -37,7 +32,7 @@ puts "routed slew violations: $slews, capacitance violations: $caps"
 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: no violation on the routed database, nothing changed"
-  write_db $out/5_eco.odb
+  file copy -force $out/5_route.odb $out/5_eco.odb
   exit
 }
 
@@ -104,16 +99,8 @@ global_connect
 check_supplies
 
 # REPORTS
-extract_routed $out/5_eco.spef
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/5_eco_setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/reports/5_eco_hold_ff.rpt
-puts "routed timing after repair:"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-lassign [electrical_violations] slews caps
-puts "routed slew violations after repair: $slews, capacitance violations: $caps"
+# Timing on the repaired database is taken from extracted parasitics by sign-off and by the
+# sessions that write the views; this session has SPEF only for the nets as routed before.
 report_design_area
 
 write_db $out/5_eco.odb
