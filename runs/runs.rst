@@ -69,3 +69,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 23,139 router markers after pass 2
      - 14,572 (global route)
      - full_first.rst
+   * - full-3
+     - f20eaa0
+     - GDS and whole sign-off (SIGNOFF FAIL)
+     - +0.2 (sign-off, SS)
+     - 0
+     - +4.1 func (sign-off, FF); -112.5 shift
+     - 0
+     - 0 router markers; 31,151 in sign-off's routing check, 23,426 beyond stock in the deck
+     - 13,994 (sign-off)
+     - signoff_first.rst
