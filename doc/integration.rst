@@ -9,7 +9,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into ``build/views``, and
-``make final`` streams the layout to ``build/flow/6_final.gds``.
+``make final`` streams the layout to ``build/flow/6_final.gds``. The abstract, the three
+timing models and both SDCs are also committed in ``views/`` (``make views-commit``), and
+the sign-off check ``rebuilt`` holds them equal to the ones just built. They come from the
+last run recorded in ``runs/runs.rst``, which has not signed off.
 
 ========================  ========================================================
 view                      content

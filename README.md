@@ -12,35 +12,36 @@ chip places four copies.
 The picture is the placed design of run place-3 (flops by unit: banks blue, solver lanes red,
 correlator green, clock recovery dark blue; combinational cells grey).
 
-**Status: not signed off.** The design is placed and meets setup at placement. Runs full-1
-and full-2 took it through scan stitching, the clock tree and global routing into detailed
-routing, which does not converge in a working session. Its first pass leaves about 71,000
-markers, most of them M3 shorts in stripes at the pitch of the M9 straps, where the power
-grid's wide via stacks cut every M3 track. Full-1 still had 5,476 markers after eight passes
-(runs/full_first.rst). There is no routed database, GDS, hand-off view or whole sign-off run
-yet. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Run full-3 took the design from synthesis to GDS and through the
+whole sign-off in both modes at SS, TT and FF (runs/signoff_first.rst). The verdict is
+SIGNOFF FAIL: 24 checks pass, and routing, drc, lvs, slack (shift mode only), clocks and
+electrical fail. Each miss stands in `signoff/pending` with its figure. Functional timing
+meets setup and hold at all three corners; the own checks all pass on the final database.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 888.889 ps | WNS +14.1 ps, TNS 0 at placement, ideal clocks | full-2, f20eaa0 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles (`bench_burst_cycles`, workload) | RTL bench, e149d75 |
-| solve: last window beat to tap load | 640 cycles | 530 cycles (`bench_solve_cycles`) | RTL bench, e149d75 |
-| sample pins to phase pins | 7 cycles | 7 cycles (`bench_phase_cycles`) | RTL bench, e149d75 |
-| placed cells | about 50,000 | 98,869 cells after synthesis at `CORR_LANES` = 2 (miss) | full-2, f20eaa0 |
-| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% | place-3, e149d75 |
-| SLVT share | at most 35% of cells | 8.7% at placement | place-3, e149d75 |
-| idle over full-load cell power at TT | at most 15% | 12.5% (0.930 over 7.467 mW) on the synthesized netlist, no clock tree or parasitics | `make check-power_ratio`, e149d75 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, e149d75 |
-| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff coverage, e149d75 |
-| setup and hold after global route | 0 ps | setup -6.0 ps (TNS -13 ps), hold +8.1 ps on global-route parasitics, no overflow (full-1: -24.4 ps) | full-2, f20eaa0 |
-| detailed routing | no marker | 5,476 markers after 8 of 64 passes (71,029 after the first), stopped | full-1, e149d75 |
-| sign-off `rtl` and `equiv` | pass | both pass on the synthesized netlist of f20eaa0; `rtl` failed on full-1's netlist (RTL freeze) | f20eaa0 |
-| routing, static IR drop, DRC, LVS, sign-off timing | sign-off | not run yet | |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +0.158 ps at SS (+245 at TT, +324 at FF), `func` | sign-off, full-3, f20eaa0 |
+| hold, extracted | 0 ps | `func` +13.0 / +8.3 / +4.1 ps at SS / TT / FF; `shift` -112.5 ps at SS (miss, constraints changed after the run) | sign-off, full-3 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-3 |
+| solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
+| sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
+| placed cells | about 50,000 | 98,861 cells after synthesis at `CORR_LANES` = 2 (miss) | full-3, f20eaa0 |
+| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% at the start, 58.1% routed | full-3 |
+| SLVT share | at most 35% of cells | 9.2% (9,272 of 100,346) | `make check-slvt_share`, full-3 |
+| idle over full-load cell power at TT | at most 15% | 12.3% (2.227 over 18.153 mW), routed, extracted | `make check-power_ratio`, full-3 |
+| static IR drop | 3% | 0.91% (6.4 mV) at 28.5 mW | sign-off, full-3 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% | sign-off, full-3 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-3 |
+| detailed routing | no marker | router: 0 after 5 passes; sign-off's routing check: 31,151 (broken write after extraction, fixed in 83cf11e) | full-3 |
+| DRC, LVS | no marker beyond the stock blocks' | DRC 23,426 beyond stock; LVS 6 M2 wires missing from the GDS | sign-off, full-3 |
+| slew, clock slew | Liberty's, 60 ps on clocks | 11 pins over 320 ps at SS; one clock pin at 90.9 ps at TT | sign-off, full-3 |
+| scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database | `make own-checks`, full-3 |
 
-Bench figures come from `signoff run signoff/wadmal_acq.toml --only lock,design,bench`
-on the RTL. The slack comes from the flow's placement stage and is not a sign-off figure.
+Figures marked sign-off come from `make signoff` of run full-3 (`runs/signoff.csv` holds its
+recorded figures); the bank timing and power in them rest on the banks' typical-only view and
+are estimates.
 
 ## RTL freeze
 
@@ -68,6 +69,7 @@ predates this change and must be rebuilt from it.
 | `checks/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records and layout pictures |
+| `views/` | hand-off views (LEF, Liberty at SS, TT and FF, SDCs), generated by `make views-commit` |
 
 ## Tools
 
@@ -95,14 +97,14 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 - Size: the solver alone is about 71,000 cells, against a plan of about 50,000 for the whole
   block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
   stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
-- Idle power is measured only on the synthesized netlist, without clock tree or parasitics.
-- Detailed routing does not converge in a working session: full-1 needed 14 to 26 minutes
-  a pass over the whole die and still had 5,476 markers after eight passes, nine in ten of
-  them M3 shorts. The grid's rail-to-strap via stacks, as wide as the 1.6 um M9 straps, cut
-  every M3 track under a strap every 0.54 um, which global routing does not see. Narrower
-  stacks or a region adjustment are the next step. Fill, GDS, hand-off views and
-  `make signoff` have therefore not run on this design. `make signoff` builds every stage
-  (`flow/backend.mk`: scan chains, clock tree, global route, detailed route, ECO, finish,
-  views), runs the whole sign-off and the own checks with their fault cases.
-- The scripted register places are held only at placement; the 0.5 um check after routing
-  cannot run until there is a routed database.
+- The sign-off misses of run full-3 (runs/signoff_first.rst, `signoff/pending`): the router's
+  own rules on the final database, DRC beyond the stock blocks' rules, 6 M2 wires missing
+  from the GDS, shift-mode hold and removal, slew on 11 pins and on one clock pin.
+- The bank arrays of the grid draw M7 pads 1.55 um wide, against the deck's 640 nm
+  (M7.W.2); a limit on their cut columns is the next change to `flow/pdn.tcl`.
+- Known weaknesses, each listed in doc/design_review.rst where a finding covers it: the
+  clock gates' enables reach the gates about 250 ps after the gated clock's root; seven
+  mutants survive; the specification gives no delay limit from `rst_core_n` to
+  `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n` takes effect;
+  sign-off does not search shift-mode crossings; `make -n signoff` runs the recipe, since it
+  calls `$(MAKE)`; `checks/xprop_tb.v` repeats the bench's instance of the block.
