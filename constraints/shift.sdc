@@ -73,3 +73,12 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to $first_
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_mac] -to $first_stages
 set_false_path -hold -from [get_clocks clk_mac] -to $first_stages
+
+# Each FIFO's storage is written on one clock and read by registers on the other, which are scan
+# flops and take SI throughout the shift. Those paths are bounded to one shift period and their hold
+# is not checked: in run full-4 the input FIFO's read into u_stream_rx.beat missed hold by up to
+# 48 ps.
+set_max_delay 5000 -ignore_clock_latency -from [get_cells {u_fifo_in.storage*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_fifo_in.storage*}] -to [get_clocks clk_core]
+set_max_delay 5000 -ignore_clock_latency -from [get_cells {u_fifo_out.storage*}] -to [get_clocks clk_mac]
+set_false_path -hold -from [get_cells {u_fifo_out.storage*}] -to [get_clocks clk_mac]
