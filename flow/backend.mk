@@ -10,7 +10,7 @@ BACKEND_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constra
 BACKEND_RUN = BACKEND_OUT=$(BACKEND_OUT) VIEWS_OUT=$(VIEWS_OUT) THREADS=$(THREADS) \
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: scan-chains cts route eco final views routed-image
+.PHONY: scan-chains cts route eco final views routed-image readme-image
 
 scan-chains: $(BACKEND_OUT)/4_chains.odb
 cts: $(BACKEND_OUT)/5_cts.odb
@@ -58,7 +58,12 @@ $(VIEWS_OUT)/wadmal_acq.lef: $(BACKEND_OUT)/stamps/views
 $(VIEWS_OUT)/wadmal_acq_%.lib: $(BACKEND_OUT)/stamps/views
 	$(call run,VIEW_CORNER=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
 
-# PICTURE
+# PICTURES
+# The routed layout for the run records, and a small copy of it for the README.
 $(BACKEND_OUT)/images/6_final.png: $(BACKEND_OUT)/6_final.odb
 	@mkdir -p $(dir $@)
 	IMAGE_GDS=$(BACKEND_OUT)/6_final.gds IMAGE_FILE=$@ klayout -zz -r flow/routed_image.py
+
+readme-image: $(BACKEND_OUT)/6_final.odb
+	IMAGE_GDS=$(BACKEND_OUT)/6_final.gds IMAGE_FILE=runs/images/route_small.png IMAGE_SIZE="640 460" \
+	  klayout -zz -r flow/routed_image.py

@@ -22,4 +22,6 @@ for number, colour in colours.items():
     view.insert_layer(view.end_layers(), layer)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["IMAGE_FILE"], 1600, 1150)
+# IMAGE_SIZE sets width and height in pixels, for example "640 460" for the README's picture.
+width, height = (int(value) for value in os.environ.get("IMAGE_SIZE", "1600 1150").split())
+view.save_image(os.environ["IMAGE_FILE"], width, height)
