@@ -79,3 +79,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 router markers; 31,151 in sign-off's routing check, 23,426 beyond stock in the deck
      - 13,994 (sign-off)
      - signoff_first.rst
+   * - full-4
+     - f20eaa0
+     - GDS and whole sign-off (SIGNOFF FAIL)
+     - +9.0 (sign-off, SS)
+     - 0
+     - +7.1 func (sign-off, FF); -48.3 shift
+     - 0
+     - 0 router markers, 0 in sign-off's routing check; 560 beyond stock in the deck
+     - 14,001 (sign-off)
+     - signoff_first.rst

@@ -7,6 +7,8 @@ Run full-3 takes the RTL of commit f20eaa0 from synthesis to GDS with the flow o
 THREADS=6`` then ran the whole sign-off in both modes at SS, TT and FF with the configuration
 of commit 1d89532, and the own checks with their fault cases. The sign-off verdict is
 SIGNOFF FAIL: 24 checks pass, and routing, drc, lvs, slack, clocks and electrical fail.
+Run full-4, at the end of this record, repeats it from the grid on with the fixes that
+full-3 called for; routing and LVS are clean there.
 
 Grid via stacks
 ---------------
@@ -162,3 +164,115 @@ SLVT 9.2% (9,272 of 100,346 cells), 2,220 scripted registers within 0.5 um, burs
 solve 530 and phase 7 cycles on the final netlist. Each fault case is rejected for its
 reason. These ran on the database whose wires the ECO's write had broken; none of them reads
 the wires but the power check's extraction.
+
+Run full-4: single-cut grid stacks and the ECO's own extraction
+---------------------------------------------------------------
+
+Run full-4 repeats full-3 from the grid on, with commit eb7dc39: each rail-to-M9 stack has
+one cut a layer (an 18 nm M3 pad on one track), and the bank arrays keep an 80 nm cut pitch,
+so no two V6 cuts stand closer than 45 nm. The ECO extracts in ``flow/extract.tcl``, a
+session that writes no database, and now repairs slew and capacitance too. Placement, scan
+stitching and the clock tree came out as in full-3 (setup +15.5 ps at placement, 3,229 hold
+buffers), since the grid's rails did not change.
+
+========================  =========  ==================================================
+stage                     seconds    result
+========================  =========  ==================================================
+grid                      107
+global route              1,120      0 overflow, 780,284 um, setup +5.2 ps, hold +8.1 ps
+detailed route            3,241      0 markers after pass 6, 618,699 um, 1,060,750 vias
+extraction                64         ``5_route.spef``
+ECO                       1,749      repaired, 53 nets routed again, 0 markers
+finish                    149
+views                     about 90   one session a corner
+========================  =========  ==================================================
+
+Detailed route passes, eight threads: 27,783, 2,818, 1,623, 33, 4, 4 and 0 markers (17.0,
+18.5, 9.2, 3.1, 0.2, 0.1 and 0.3 minutes, 28.6 GB at the most).
+
+The ECO, on the SPEF of ``5_route.odb`` at the SS and FF libraries:
+
+.. code-block:: text
+
+   routed timing before repair:
+   worst slack max 0.74
+   worst slack min 3.51
+   routed slew violations: 9, capacitance violations: 0
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO RSZ-0046] Found 23 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   eco: 53 nets routed again
+   [INFO DRT-0199]   Number of violations = 150.
+   [INFO DRT-0199]   Number of violations = 76.
+   [INFO DRT-0199]   Number of violations = 72.
+   [INFO DRT-0199]   Number of violations = 0.
+
+All nine slew violators (at SS, on ``5_route.odb``) are on the net of the ``test_mode``
+port, which has no input buffer: the port drives eleven pins across the die, among them the
+test enables of six clock gates, from the SDC's BUFx4 driver. The ECO's ``repair_design``
+reported one slew violation, buffered another net and left these nine. That a net driven by
+a port is not repaired is the likely reason, not yet confirmed; ``buffer_ports`` at global
+placement (352 input buffers) left this port without a buffer, for a reason not yet known.
+
+.. image:: images/route_full4.png
+
+Sign-off of full-4 (``make signoff SIGNOFF_ARGS=--record THREADS=10``, with the pending
+list of full-3):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 698 s
+           fail pending/*: nothing fails under the pending row wadmal_acq:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 326 s
+           fail pending/*: nothing fails under the pending row wadmal_acq:lvs: remove the row
+   OPEN  drc          3 of 5 items passed, 748 s
+           fail rule/M7.W.2: 28 of 'Max. horizontal width of M7 : 640nm' ...
+           fail rule/V8.S.1-2: 532 of 'Min. spacing between V8 : 57.nm' ...
+   OPEN  slack        39 of 42 items passed, 340 s
+           fail hold/shift/FF: -0.048337 ns (at least 0), u_fifo_in.storage[2][14]$_DFFE_PP_/QN
+                to u_stream_rx.beat[14]$_DFFE_PP_/D; 53 of 27241 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 897 s
+           fail slew/func/TT: 80.493 ps (at most 60), u_sequencer.dsp_tap_load$_SDFF_PP0_/CLK
+   OPEN  electrical   9 of 13 items passed, 338 s
+           fail slew/func/SS: 9 pins over; worst u_status_tx.u_gate_output.u_cell/SE 0.3486 ns
+   SIGNOFF FAIL wadmal_acq (not signed off): 24 passed; failed: routing, lvs; open: drc,
+   slack, clocks, electrical; not applicable: frozen, antenna, levels, record
+
+The routing check and LVS are clean: the markers of full-3 came from the ECO's write after
+extraction, as the window check had shown, and with them went every DRC rule at the
+routed wires (V1.M2.EN.2, M2.S.6, M3.S.6, V1.S.3) and the 6 M2 wires missing from the GDS.
+Their pending rows were removed after the run. The single-cut stacks removed V6.S.1-2-3.
+
+Figures: setup slack in ``func`` +8.98 ps at SS, +247 ps at TT and +324 ps at FF; hold in
+``func`` +26.4, +15.4 and +7.1 ps; power 28.5 mW (macros 10.3 mW, an estimate from the
+banks' typical view; clock 4.3 mW); static drop 1.15% (8.1 mV), against 0.91% with the
+two-cut stacks; cell area 14,001 um2, utilization 58.1%, 100,438 placed cells;
+mutants 86.7% and 85.0%, coverage 100% of lines and 99.1% of branches.
+``runs/signoff.csv`` is this run's ``--record``.
+
+What is left:
+
+* **drc**: both rules are in the grid's arrays over the banks. Their M7 pads are 1.55 um
+  wide (M7.W.2, at most 640 nm), and the 80 nm cut pitch that full-4 gave them for V6 puts
+  V8 cuts 40 nm apart (V8.S.1-2, at least 57 nm). The next grid gives the bank arrays a
+  100 nm cut pitch and at most six columns; six columns at 80 nm drew 432 nm M7 pads on the
+  floorplan database.
+* **slack**, ``shift`` only: the input FIFO's storage (``clk_mac``) into
+  ``u_stream_rx.beat`` (``clk_core``), -48 ps at FF. The readers are scan flops that take SI
+  throughout the shift; ``constraints/shift.sdc`` now bounds the FIFO read paths of both
+  FIFOs as ``func.sdc`` does. ``signoff run --only slack,sdc,exceptions,constrained`` on
+  the same database with the changed constraints: slack passes in both modes at all three
+  corners (42 of 43 items; the one failing item is the pending row for slack, which was
+  then removed). sdc, exceptions and constrained pass too (32 exceptions over
+  546 endpoints, each with its reason), and hold is then +7.1 ps at the worst corner.
+* **electrical**: the ``test_mode`` net (above), 9 pins at SS and 4 at TT.
+* **clocks**: ``u_sequencer.dsp_tap_load``'s clock pin at 80.5 ps at TT, against 60 ps.
+  Not yet diagnosed.
+
+The own checks on full-4's final database and netlist all pass, and each fails on its fault
+case: scan shift through all 16 chains (13,511 flops); no unknown output over 400 cycles
+after reset on the RTL, the synthesized and the final netlist; idle power 12.3% of workload
+power (2.228 over 18.149 mW, extracted); SLVT 9.2% (9,263 of 100,438 cells); 0 of 2,220
+scripted registers beyond 0.5 um; burst 1,118, solve 530 and phase 7 cycles on the final
+netlist.

@@ -7,39 +7,42 @@ squares (LDL^T on eight single-port SRAM banks) against the known preamble patte
 flat block, `wadmal_acq`, on ASAP7 at 1.125 GHz, delivered as a hard macro of which the OLT
 chip places four copies.
 
-![placed design](runs/images/place_small.png)
+![routed design](runs/images/route_small.png)
 
-The picture is the placed design of run place-3 (flops by unit: banks blue, solver lanes red,
-correlator green, clock recovery dark blue; combinational cells grey).
+The picture is the routed design of run full-4 (`make readme-image`: M2 blue, M3 green, M4
+yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight banks
+stand in two columns near the east edge).
 
-**Status: not signed off.** Run full-3 took the design from synthesis to GDS and through the
+**Status: not signed off.** Run full-4 took the design from synthesis to GDS and through the
 whole sign-off in both modes at SS, TT and FF (runs/signoff_first.rst). The verdict is
-SIGNOFF FAIL: 24 checks pass, and routing, drc, lvs, slack (shift mode only), clocks and
-electrical fail. Each miss stands in `signoff/pending` with its figure. Functional timing
-meets setup and hold at all three corners; the own checks all pass on the final database.
+SIGNOFF FAIL. Routing, LVS, IR drop, power, gate-level simulation, equivalence and
+functional timing at all three corners pass; the misses are 560 DRC markers in the grid's
+arrays over the banks, shift-mode hold on the input FIFO's read (constrained since the run),
+slew on the unbuffered `test_mode` net and one clock pin's slew. Each stands in
+`signoff/pending` with its figure. The own checks all pass on the final database.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +0.158 ps at SS (+245 at TT, +324 at FF), `func` | sign-off, full-3, f20eaa0 |
-| hold, extracted | 0 ps | `func` +13.0 / +8.3 / +4.1 ps at SS / TT / FF; `shift` -112.5 ps at SS (miss, constraints changed after the run) | sign-off, full-3 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-3 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +8.98 ps at SS (+247 at TT, +324 at FF), `func` | sign-off, full-4, f20eaa0 |
+| hold, extracted | 0 ps | `func` +26.4 / +15.4 / +7.1 ps at SS / TT / FF; `shift` -48.3 ps at FF in the run; with the shift constraints of 3e7ae69, +7.1 ps worst over both modes (`signoff run --only slack`) | sign-off, full-4 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-4 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| placed cells | about 50,000 | 98,861 cells after synthesis at `CORR_LANES` = 2 (miss) | full-3, f20eaa0 |
-| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% at the start, 58.1% routed | full-3 |
-| SLVT share | at most 35% of cells | 9.2% (9,272 of 100,346) | `make check-slvt_share`, full-3 |
-| idle over full-load cell power at TT | at most 15% | 12.3% (2.227 over 18.153 mW), routed, extracted | `make check-power_ratio`, full-3 |
-| static IR drop | 3% | 0.91% (6.4 mV) at 28.5 mW | sign-off, full-3 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% | sign-off, full-3 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-3 |
-| detailed routing | no marker | router: 0 after 5 passes; sign-off's routing check: 31,151 (broken write after extraction, fixed in 83cf11e) | full-3 |
-| DRC, LVS | no marker beyond the stock blocks' | DRC 23,426 beyond stock; LVS 6 M2 wires missing from the GDS | sign-off, full-3 |
-| slew, clock slew | Liberty's, 60 ps on clocks | 11 pins over 320 ps at SS; one clock pin at 90.9 ps at TT | sign-off, full-3 |
-| scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database | `make own-checks`, full-3 |
+| placed cells | about 50,000 | 98,861 cells after synthesis at `CORR_LANES` = 2 (miss) | full-4, f20eaa0 |
+| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% at the start, 58.1% routed | full-4 |
+| SLVT share | at most 35% of cells | 9.2% (9,263 of 100,438) | `make check-slvt_share`, full-4 |
+| idle over full-load cell power at TT | at most 15% | 12.3% (2.228 over 18.149 mW), routed, extracted | `make check-power_ratio`, full-4 |
+| static IR drop | 3% | 1.15% (8.1 mV) at 28.5 mW | sign-off, full-4 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% | sign-off, full-4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-4 |
+| routing | no marker | 0 after the router's 7 passes and in sign-off's routing check | full-4 |
+| DRC, LVS | no marker beyond the stock blocks' | DRC 560 beyond stock, all in the grid's arrays over the banks; LVS clean | sign-off, full-4 |
+| slew, clock slew | Liberty's, 60 ps on clocks | 9 pins over 320 ps at SS (`test_mode` net); one clock pin at 80.5 ps at TT | sign-off, full-4 |
+| scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database; each check fails on its fault case | `make own-checks`, full-4 |
 
-Figures marked sign-off come from `make signoff` of run full-3 (`runs/signoff.csv` holds its
+Figures marked sign-off come from `make signoff` of run full-4 (`runs/signoff.csv` holds its
 recorded figures); the bank timing and power in them rest on the banks' typical-only view and
 are estimates.
 
@@ -51,8 +54,8 @@ before the freeze came from the sign-off `rtl` check run on the stitched placeme
 status FIFO now stores only its 57 varying bits, the reciprocal's constant Booth digits
 are logic instead of flops, and synthesis keeps the sequencer's state binary. With these,
 `rtl` and `equiv` pass on the synthesized netlist (one compare point,
-`u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). The layout of run full-1
-predates this change and must be rebuilt from it.
+`u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). Runs full-3 and full-4 are
+built from this commit.
 
 ## Layout of the repository
 
@@ -97,14 +100,20 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 - Size: the solver alone is about 71,000 cells, against a plan of about 50,000 for the whole
   block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
   stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
-- The sign-off misses of run full-3 (runs/signoff_first.rst, `signoff/pending`): the router's
-  own rules on the final database, DRC beyond the stock blocks' rules, 6 M2 wires missing
-  from the GDS, shift-mode hold and removal, slew on 11 pins and on one clock pin.
-- The bank arrays of the grid draw M7 pads 1.55 um wide, against the deck's 640 nm
-  (M7.W.2); a limit on their cut columns is the next change to `flow/pdn.tcl`.
-- Known weaknesses, each listed in doc/design_review.rst where a finding covers it: the
-  clock gates' enables reach the gates about 250 ps after the gated clock's root; seven
-  mutants survive; the specification gives no delay limit from `rst_core_n` to
-  `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n` takes effect;
-  sign-off does not search shift-mode crossings; `make -n signoff` runs the recipe, since it
-  calls `$(MAKE)`; `checks/xprop_tb.v` repeats the bench's instance of the block.
+- The sign-off misses of run full-4 (runs/signoff_first.rst, `signoff/pending`):
+  - DRC: the grid's via arrays over the banks draw M7 pads 1.55 um wide (M7.W.2) and, at
+    the 80 nm cut pitch, V8 cuts 40 nm apart (V8.S.1-2). The next change to `flow/pdn.tcl`
+    gives them `-cut_pitch {0.1 0.1} -max_columns 6`, which drew 532 nm M7 pads on the
+    floorplan database; it needs a run from the grid on.
+  - Slew: the `test_mode` port has no input buffer and drives eleven pins across the die,
+    so nine are over 320 ps at SS; `buffer_ports` at global placement left this port out.
+  - One clock pin, `u_sequencer.dsp_tap_load`, has an 80.5 ps clock slew at TT (60 ps).
+- The shift-mode hold misses of full-4 are constrained since the run (`constraints/shift.sdc`);
+  slack was checked again with `signoff run --only`, not in a whole run.
+- Known weaknesses: the clock gates' enables reach the gates about 250 ps after the gated
+  clock's root; seven mutants survive; the specification gives no delay limit from
+  `rst_core_n` to `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n`
+  takes effect; sign-off does not search shift-mode crossings; `make -n signoff` runs the
+  recipe, since it calls `$(MAKE)`; `checks/xprop_tb.v` repeats the bench's instance of
+  the block; the ECO's repair path ran once (full-4) and its own timing after repair is not
+  extracted (sign-off and the views' sessions extract).
