@@ -30,6 +30,16 @@ proc load_stitched_design {database} {
   read_constraints constraints/func_scan.sdc
 }
 
+# scan_en and test_mode are constants in both modes, so port buffering and electrical repair would
+# pass them by. In run full-4 the test_mode net was left without an input buffer and nine of its pins
+# went over the 320 ps slew limit at SS. The script runs with both ports free, and the functional
+# values are read again afterwards.
+proc with_test_ports_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # Hold repair with scan_en free, so that the shift paths from each QN to the next SI get their hold
 # buffers too.
 proc repair_hold_free_scan {margin} {

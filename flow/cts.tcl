@@ -99,6 +99,32 @@ dict for {bank gated} $banks {
   puts [format "bank %d clock on %s, driver %.1f um from the pin" $index [$best getName] [microns $best_distance]]
 }
 
+# FAR CLOCK SINKS
+# The tree builder joins a sink that lies apart from the others to the nearest leaf, however far. In
+# run full-4 the flop driving dsp_tap_load, beside its port at the south edge, hung 104 um from its
+# leaf buffer and saw an 80.5 ps clock slew at TT against 60 ps. A sink farther than 60 um from its
+# driver gets a clock buffer of its own halfway along.
+set far_sinks 0
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach term [$net getITerms] {
+    if {$term eq $driver} continue
+    lassign [[$term getInst] getLocation] x y
+    set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance <= 60} continue
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+      -load_pins [list "[[$term getInst] getName]/[[$term getMTerm] getName]"] \
+      -location [list [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]] \
+      -buffer_name far_clock_$far_sinks
+    puts [format "far clock sink: %s %.1f um from %s, buffered halfway" [plain_name [$term getInst]] \
+      $distance [plain_name [$driver getInst]]]
+    incr far_sinks
+  }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 global_connect

@@ -25,7 +25,10 @@ set hold_slack [sta::worst_slack_cmd min]
 # the global router's estimate, and in run full-3 eleven pins (clock-gate test enables among them)
 # went over the 320 ps slew limit only after routing.
 proc electrical_violations {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  with_test_ports_free {
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+  return $counts
 }
 lassign [electrical_violations] slews caps
 puts "routed slew violations: $slews, capacitance violations: $caps"
@@ -52,7 +55,9 @@ foreach inst [$block getInsts] {
 set masters [column_masters $columns]
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+with_test_ports_free {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold_free_scan 8
 fit_columns $masters

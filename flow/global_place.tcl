@@ -23,10 +23,13 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -routability_driven -density 0.64 -pad_left 1 -pad_right 1
 
 # DESIGN REPAIR
-# Ports get buffers of their own, then slew, capacitance and fanout are repaired on the placed wires.
+# Ports get buffers of their own, then slew, capacitance and fanout are repaired on the placed wires,
+# with the test ports free.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
+with_test_ports_free {
+  buffer_ports -inputs -outputs
+  repair_design
+}
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10 -skip_pin_swap

@@ -61,8 +61,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # BANK GRID
 define_pdn_grid -name banks -macro -cells fakeram7_64x21 -voltage_domains Core -halo {1.08 1.08 1.08 1.08}
-# Over the banks the via arrays keep a cut pitch of 80 nm, so that V6 cuts stand 48 nm apart.
-add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch {0.08 0.08}
+# Over the banks the via arrays keep a cut pitch of 100 nm and at most six columns. In run full-4 the
+# 80 nm pitch put V8 cuts 40 nm apart against the kit's 57 nm (V8.S.1-2, 532 markers), and the full
+# arrays drew M7 pads 1.55 um wide against at most 640 nm (M7.W.2, 28 markers). At 100 nm the V6
+# cuts stand 68 nm apart (at least 45 nm) and six columns keep the M7 pads near 530 nm.
+add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch {0.1 0.1} -max_columns 6
 
 pdngen
 

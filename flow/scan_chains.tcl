@@ -194,17 +194,16 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# scan_en is held at a constant in both modes, so repair would skip it. It is released here so that
-# its fanout and the long scan port nets get buffer trees, then the case analysis is read again.
-unset_case_analysis [get_ports scan_en]
+# With the test ports free, the scan_en fanout and the long scan port nets get buffer trees.
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
 detailed_placement
 estimate_parasitics -placement
-repair_design
+with_test_ports_free {
+  repair_design
+}
 detailed_placement
 optimize_mirroring
-set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # CHAIN TABLE
