@@ -23,13 +23,14 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -routability_driven -density 0.64 -pad_left 1 -pad_right 1
 
 # DESIGN REPAIR
-# Ports get buffers of their own, then slew, capacitance and fanout are repaired on the placed wires,
-# with the test ports free.
+# Ports get buffers of their own, then slew, capacitance and fanout are repaired on the placed wires.
 estimate_parasitics -placement
-with_test_ports_free {
-  buffer_ports -inputs -outputs
-  repair_design
-}
+# test_mode is released for the buffering and the repair, since a constant port is passed by. scan_en
+# stays held here because its loads include the fixed column flops; the scan stage repairs it.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10 -skip_pin_swap
