@@ -10,6 +10,7 @@ module wadmal_acq_tb;
   localparam int TAP_MAX = 1024;
   localparam int CYCLE_MAX = 262144;
   localparam int PHASE_LATENCY = 7;
+  localparam int SOLVE_LIMIT = 640;  // cycles from the last window beat to dsp_tap_load
   localparam int PHASE_SEARCH = 16;  // cycles after a beat in which its phase change is looked for
   localparam int READY_RISE = 4;     // clk_mac cycles from the later domain leaving reset to tready
   localparam int ERRORS_SHOWN = 20;
@@ -433,6 +434,9 @@ module wadmal_acq_tb;
         burst_worst = cycle - start;
       if (cycle - last > solve_worst)
         solve_worst = cycle - last;
+      if (cycle - last > SOLVE_LIMIT)
+        fail("solve latency", $sformatf("load %0d: taps %0d cycles after the last window beat, over %0d",
+                                        tap_next, cycle - last, SOLVE_LIMIT));
     end
     tap_next++;
   endtask
