@@ -60,32 +60,11 @@ module wadmal_acq_tb;
   wire mac_out_tvalid;
   wire mac_out_tlast;
   wire [15:0] scan_out;
+  wire [15:0] scan_in = 16'd0;
+  wire scan_en = 1'b0;
+  wire test_mode = 1'b0;
 
-  wadmal_acq dut (
-    .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
-    .clk_mac(clk_mac),
-    .rst_mac_n(rst_mac_n),
-    .dsp_sample(dsp_sample),
-    .dsp_valid(dsp_valid),
-    .dsp_start(dsp_start),
-    .dsp_start_position(dsp_start_position),
-    .dsp_phase(dsp_phase),
-    .dsp_tap(dsp_tap),
-    .dsp_tap_load(dsp_tap_load),
-    .mac_in_tdata(mac_in_tdata),
-    .mac_in_tvalid(mac_in_tvalid),
-    .mac_in_tlast(mac_in_tlast),
-    .mac_in_tready(mac_in_tready),
-    .mac_out_tdata(mac_out_tdata),
-    .mac_out_tvalid(mac_out_tvalid),
-    .mac_out_tlast(mac_out_tlast),
-    .mac_out_tready(mac_out_tready),
-    .scan_in(16'd0),
-    .scan_out(scan_out),
-    .scan_en(1'b0),
-    .test_mode(1'b0)
-  );
+  wadmal_acq dut (.*);
 
   // cycle is the number of the clk_core edge that comes next. Edge 0 is the second edge after
   // rst_core_n rises, where the core leaves reset.
