@@ -1,0 +1,55 @@
+Surviving mutants
+=================
+
+The sign-off mutation check of run full-4 (RTL f20eaa0, default draw) passed both bars, with 26
+of 30 mutants caught over all modules and 17 of 20 in control logic. Seven mutants survived. We
+went through each of them against the RTL and the specification, looking for an input sequence
+that shows it at the ports. None was found, and the draw and the RTL were left as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - effect
+   * - 7
+     - ``acq_reciprocal.v:41``, bit 5 of ``u3a`` inverted in ``x ^ y``
+     - Never changes the reciprocal. A scratch simulation of the real and the mutated
+       reciprocal over every pivot from 1,024 to 2^20 - 1 gave no difference, and the same
+       harness gave 2,069 differences with bit 9 inverted instead.
+   * - 10
+     - ``acq_bank.v:38``, ``read_done_q`` of bank 7 stuck at 1
+     - Bank read data is always used in the cycle after the read, and the solver's schedule does
+       not depend on the data. A scratch copy that loaded random data into all eight read
+       registers in every cycle without a read passed all 12 bench runs.
+   * - 11
+     - ``acq_clock_gate.v:13``, the correlator gate's enable stuck at 1
+     - Costs power only. Outside window beats the products are zero and the window flags are low,
+       so the lags hold, and every window starts with a clear.
+   * - 21
+     - ``acq_solver.v:114``, bit 0 of a constant inverted in ``row_of(lane, x[1:0]) < limit``
+     - Lane 0 scales row 0 once more in slot 1. The result goes to a bank word and a lane
+       register that nothing reads afterwards, and the solve still takes 530 cycles.
+   * - 102
+     - ``acq_sequencer.v:163``, ``in_idle`` inverted in the drain count
+     - Costs power only. The ingress gate stays open in IDLE and closes two edges earlier after
+       REPORT, and every burst reloads from its start beat the registers that idle clocking
+       touches.
+   * - 108
+     - ``acq_solver.v:826``, ``op_uses_hold_q`` of lane 3 inverted
+     - Timing only. The solve takes 567 cycles instead of 530, inside the 640-cycle limit, with
+       the same taps.
+   * - 110
+     - ``acq_mac_lane.v:419``, ``do_last && acc3_q == i[3:0]`` stuck at 0
+     - Lane 2 no longer clears one diagonal sum after its only read. Every solve clears all sums
+       at its start.
+
+Mutants 11 and 102 raise idle power, which only the idle power check (``make
+check-power_ratio``) can see, and the mutation check does not run it. Mutants 7, 21 and 110 sit
+in logic whose effect nothing reads, and 108 changes only the solve time. A solve bound
+tighter than 640 cycles would catch 108, but it would hold the bench to the present schedule
+rather than to the specification, so the bench checks the 640-cycle limit in every run instead
+(commit 246a731; the check was seen to fail on a scratch copy of the RTL whose solve took 645
+cycles).
+
+The scratch harnesses named above were run once and are not kept in the repository.
