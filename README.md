@@ -9,40 +9,38 @@ chip places four copies.
 
 ![routed design](runs/images/route_small.png)
 
-The picture is the routed design of run full-4 (`make readme-image`: M2 blue, M3 green, M4
+The picture is the routed design of run full-5 (`make readme-image`: M2 blue, M3 green, M4
 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight banks
 stand in two columns near the east edge).
 
-**Status: not signed off.** Run full-4 took the design from synthesis to GDS and through the
-whole sign-off in both modes at SS, TT and FF (runs/signoff_first.rst). The verdict is
-SIGNOFF FAIL. Routing, LVS, IR drop, power, gate-level simulation, equivalence and
-functional timing at all three corners pass; the misses are 560 DRC markers in the grid's
-arrays over the banks, shift-mode hold on the input FIFO's read (constrained since the run),
-slew on the unbuffered `test_mode` net and one clock pin's slew. Each stands in
-`signoff/pending` with its figure. The own checks all pass on the final database.
+**Status: signed off, with the size open.** Run full-5 took the design from synthesis to
+GDS, and the whole sign-off in both modes at SS, TT and FF gave SIGNOFF PASS
+(runs/signoff_full5.rst). The own checks pass on the final database and netlist. The one
+open item is the size: 98,861 cells after synthesis against about 50,000, listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +8.98 ps at SS (+247 at TT, +324 at FF), `func` | sign-off, full-4, f20eaa0 |
-| hold, extracted | 0 ps | `func` +26.4 / +15.4 / +7.1 ps at SS / TT / FF; `shift` -48.3 ps at FF in the run; with the shift constraints of 3e7ae69, +7.1 ps worst over both modes (`signoff run --only slack`) | sign-off, full-4 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-4 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +3.2 ps at SS (+239 at TT, +353 at FF), `func` | sign-off, full-5, f20eaa0 |
+| hold, extracted | 0 ps | +22.5 / +14.7 / +6.7 ps at SS / TT / FF, the same in `func` and `shift` | sign-off, full-5 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-5 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| placed cells | about 50,000 | 98,861 cells after synthesis at `CORR_LANES` = 2 (miss) | full-4, f20eaa0 |
-| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% at the start, 58.1% routed | full-4 |
-| SLVT share | at most 35% of cells | 9.2% (9,263 of 100,438) | `make check-slvt_share`, full-4 |
-| idle over full-load cell power at TT | at most 15% | 12.3% (2.228 over 18.149 mW), routed, extracted | `make check-power_ratio`, full-4 |
-| static IR drop | 3% | 1.15% (8.1 mV) at 28.5 mW | sign-off, full-4 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0% | sign-off, full-4 |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-4 |
-| routing | no marker | 0 after the router's 7 passes and in sign-off's routing check | full-4 |
-| DRC, LVS | no marker beyond the stock blocks' | DRC 560 beyond stock, all in the grid's arrays over the banks; LVS clean | sign-off, full-4 |
-| slew, clock slew | Liberty's, 60 ps on clocks | 9 pins over 320 ps at SS (`test_mode` net); one clock pin at 80.5 ps at TT | sign-off, full-4 |
-| scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database; each check fails on its fault case | `make own-checks`, full-4 |
+| placed cells | about 50,000 | 98,861 cells after synthesis at `CORR_LANES` = 2 (miss) | full-5, f20eaa0 |
+| outline | 1.4:1, 54% starting utilization | 187.488 um x 133.920 um core, 54% at the start, 58% routed | full-5 |
+| SLVT share | at most 35% of cells | 9.3% (9,292 of 100,420) | `make check-slvt_share`, full-5 |
+| idle over full-load cell power at TT | at most 15% | 12.3% (2.232 over 18.151 mW), routed, extracted | `make check-power_ratio`, full-5 |
+| static IR drop | 3% | 1.15% (8.1 mV) at 28.5 mW | sign-off, full-5 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0%; the seven survivors are analysed in runs/mutants.rst | sign-off, full-5 |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-5 |
+| routing | no marker | 0 after the router's 7 passes and in sign-off's routing check | full-5 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows; LVS clean | sign-off, full-5 |
+| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 52.5 ps at TT | sign-off, full-5 |
+| scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database; each check fails on its fault case | `make own-checks`, full-5 |
 
-Figures marked sign-off come from `make signoff` of run full-4 (`runs/signoff.csv` holds its
+Figures marked sign-off come from the sign-off of run full-5 (`runs/signoff.csv` holds its
 recorded figures); the bank timing and power in them rest on the banks' typical-only view and
 are estimates.
 
@@ -54,7 +52,7 @@ before the freeze came from the sign-off `rtl` check run on the stitched placeme
 status FIFO now stores only its 57 varying bits, the reciprocal's constant Booth digits
 are logic instead of flops, and synthesis keeps the sequencer's state binary. With these,
 `rtl` and `equiv` pass on the synthesized netlist (one compare point,
-`u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). Runs full-3 and full-4 are
+`u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). Runs full-3 to full-5 are
 built from this commit.
 
 ## Layout of the repository
@@ -100,20 +98,17 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 - Size: the solver alone is about 71,000 cells, against a plan of about 50,000 for the whole
   block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
   stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
-- The sign-off misses of run full-4 (runs/signoff_first.rst, `signoff/pending`):
-  - DRC: the grid's via arrays over the banks draw M7 pads 1.55 um wide (M7.W.2) and, at
-    the 80 nm cut pitch, V8 cuts 40 nm apart (V8.S.1-2). The next change to `flow/pdn.tcl`
-    gives them `-cut_pitch {0.1 0.1} -max_columns 6`, which drew 532 nm M7 pads on the
-    floorplan database; it needs a run from the grid on.
-  - Slew: the `test_mode` port has no input buffer and drives eleven pins across the die,
-    so nine are over 320 ps at SS; `buffer_ports` at global placement left this port out.
-  - One clock pin, `u_sequencer.dsp_tap_load`, has an 80.5 ps clock slew at TT (60 ps).
-- The shift-mode hold misses of full-4 are constrained since the run (`constraints/shift.sdc`);
-  slack was checked again with `signoff run --only`, not in a whole run.
+  Sign-off's size check passes, because the locked limits plan 100,000 cells (90,388 counted
+  in full-5, buffers and ties aside); the requirements' figure is about 50,000, and that is
+  the one we hold the design to.
+- The DRC deck of each sign-off run covers 56 of the die's 280 windows. Run full-5 was
+  checked on two more draws (runs/signoff_full5.rst).
+- The ECO's `repair_design` runs inside incremental global routing without parasitic
+  estimates, so it works on wire load models (EST-0027). In full-5 it buffered four nets and
+  sign-off found no slew violation, but the repair does not see the routed wires.
 - Known weaknesses: the clock gates' enables reach the gates about 250 ps after the gated
-  clock's root; seven mutants survive; the specification gives no delay limit from
+  clock's root; seven mutants survive, and none of them shows at the ports within the
+  specification's limits (runs/mutants.rst); the specification gives no delay limit from
   `rst_core_n` to `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n`
   takes effect; sign-off does not search shift-mode crossings; `make -n signoff` runs the
-  recipe, since it calls `$(MAKE)`; `checks/xprop_tb.v` repeats the bench's instance of
-  the block; the ECO's repair path ran once (full-4) and its own timing after repair is not
-  extracted (sign-off and the views' sessions extract).
+  recipe, since it calls `$(MAKE)`.
