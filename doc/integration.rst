@@ -12,7 +12,7 @@ Views
 ``make final`` streams the layout to ``build/flow/6_final.gds``. The abstract, the three
 timing models and both SDCs are also committed in ``views/`` (``make views-commit``), and
 the sign-off check ``rebuilt`` holds them equal to the ones just built. They come from the
-last run recorded in ``runs/runs.rst``, which has not signed off.
+last run recorded in ``runs/runs.rst`` (full-5, SIGNOFF PASS).
 
 ========================  ========================================================
 view                      content
