@@ -123,9 +123,11 @@ on the final netlist.
 Not checked or still open
 -------------------------
 
-* The DRC deck runs on a sample of 56 of the die's 280 windows in each sign-off run. Two
-  more draws were run on the same GDS (``signoff run --only drc --seed 2`` and ``--seed
-  3``); their results are given below.
+* The DRC deck runs on a sample of 56 of the die's 280 windows in each sign-off run. The
+  default draw is the one that found full-4's 560 markers over the banks. Two more draws
+  on the same GDS (``signoff run --only drc --seed 2`` and ``--seed 3``) pass too, with
+  18,005 and 17,022 markers in rules that stock blocks break as well. Windows that none of
+  the three draws took were not checked.
 * The ECO's ``repair_design`` reported ``EST-0027 no estimated parasitics. Using wire load
   models``, because it runs inside incremental global routing without an estimate. It found
   and buffered four nets, and sign-off's extracted check then had no pin over the limit, but

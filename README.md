@@ -101,8 +101,9 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
   Sign-off's size check passes, because the locked limits plan 100,000 cells (90,388 counted
   in full-5, buffers and ties aside); the requirements' figure is about 50,000, and that is
   the one we hold the design to.
-- The DRC deck of each sign-off run covers 56 of the die's 280 windows. Run full-5 was
-  checked on two more draws (runs/signoff_full5.rst).
+- The DRC deck of each sign-off run covers 56 of the die's 280 windows. Run full-5 also
+  passes on two more draws (`--seed 2` and `--seed 3`); the windows that no draw took are
+  unchecked (runs/signoff_full5.rst).
 - The ECO's `repair_design` runs inside incremental global routing without parasitic
   estimates, so it works on wire load models (EST-0027). In full-5 it buffered four nets and
   sign-off found no slew violation, but the repair does not see the routed wires.
