@@ -8,7 +8,9 @@ full-4's misses: the three pending rows for DRC, clock slew and slew had nothing
 them, the committed views were full-4's, and the recorded figures were full-4's. We removed the
 rows, committed the views (``make views-commit``, commit 482d193) and ran the sign-off again on
 the same build with ``signoff run signoff/wadmal_acq.toml --record -j 8``. Its verdict is
-SIGNOFF PASS, and ``runs/signoff.csv`` is its record.
+SIGNOFF PASS, and ``runs/signoff.csv`` is its record. ``make signoff THREADS=7`` on commit
+d7a6755 then found every stage up to date and gave SIGNOFF PASS again (31 checks passed,
+the recorded figures compared), and the own checks passed with their fault cases rejected.
 
 Fixes
 -----
