@@ -20,3 +20,40 @@ come nearest, but with one lane a lag-0 sum can reach 2^19 only when every refer
 sample is -32, so the normalization's right shift and its rounding would become practically
 unreachable logic. We keep two lanes, the plan's figure, until the solver's area is
 reduced, and list the size in signoff/pending.
+
+Cells by unit
+-------------
+
+To see where the cells go, we synthesized the frozen RTL (f20eaa0) once more with
+``flow/synth.tcl``, the only change being that ``-flatten`` was taken out of both ``synth``
+calls, so that Yosys reports each module. Kept apart, the modules give 110,598 cells, 12%
+more than the flat netlist (98,869 cells in the synthesis of run full-6), because nothing is
+shared or removed across module boundaries. The shares are therefore close to, but not exactly,
+those of the flat netlist.
+
+===============================================  ==========  =========
+unit                                             cells       flops
+===============================================  ==========  =========
+solver control, broadcast file, operand select   19,900      2,431
+four solver lanes (``acq_mac_lane``)             35,737      4,668
+matrix loader                                    9,001       704
+reciprocal                                       4,414       313
+tap rounding                                     1,782       351
+eight bank wrappers                              1,704       408
+two correlator lanes                             21,570      2,338
+timing recovery                                  6,972       518
+stream receiver, FIFOs, status, sequencer        7,554       1,511
+preamble generator, ingress                      1,827       345
+synchronizers, clock gates, top level            137         40
+===============================================  ==========  =========
+
+The solver takes 72,538 of the 110,598 cells. About 620 of each solver lane's 1,167 flops
+hold its sums and operands (twelve entry and diagonal sums and four forward sums of 29 bits,
+four u and four L values), and the rest are the pipeline registers of the multiply and
+accumulate stages. The solver's own
+2,431 flops include the 672 of the two-half pivot broadcast file and the per-lane operation
+programs. Registers are 12% of all cells, and the logic that feeds and selects them makes up
+most of the rest. A block near 50,000 cells needs the lanes' sums and the broadcast file
+moved out of flops, or fewer of them, which changes the plan's solver architecture and would
+need a design review of its own. The RTL is frozen and signed off as it is, so the size stays
+open.
