@@ -99,3 +99,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 router markers, 0 in sign-off's routing check, 0 beyond stock in the deck
      - 14,000 (sign-off)
      - signoff_full5.rst
+   * - full-6
+     - f20eaa0
+     - GDS and whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +3.2 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF, both modes)
+     - 0
+     - 0 router markers, 0 in sign-off's routing check, 0 beyond stock in the deck
+     - 14,000 (sign-off)
+     - signoff_full6.rst

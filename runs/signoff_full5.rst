@@ -102,7 +102,7 @@ figure                                     full-4               full-5
 DRC markers beyond stock blocks' rules     560                  0
 pins over 320 ps slew (SS / TT)            9 / 4                0 / 0
 worst clock pin slew at TT                 80.5 ps              52.5 ps
-setup slack ``func`` SS / TT / FF          +8.98 / +247 / +324  +3.25 / +239 / +353
+setup slack ``func`` SS / TT / FF          +8.98 / +247 / +324  +3.25 / +239 / +314
 hold slack ``func`` SS / TT / FF           +26.4 / +15.4 / +7.1 +22.5 / +14.7 / +6.7
 worst hold slack ``shift``                 -48.3 ps             +6.7 ps
 power at TT (workload)                     28.46 mW             28.46 mW

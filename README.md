@@ -15,15 +15,17 @@ stand in two columns near the east edge).
 
 **Status: signed off, with the size open.** Run full-5 took the design from synthesis to
 GDS, and the whole sign-off in both modes at SS, TT and FF gave SIGNOFF PASS
-(runs/signoff_full5.rst). The own checks pass on the final database and netlist. The one
-open item is the size: 98,861 cells after synthesis against about 50,000, listed in
-`signoff/pending`.
+(runs/signoff_full5.rst). Run full-6, `make signoff` on a clean clone of commit e0fdfe0 with
+an empty build folder, rebuilt every stage and gave SIGNOFF PASS again, with views and
+recorded figures equal to full-5's (runs/signoff_full6.rst). The own checks pass on the final
+database and netlist. The one open item is the size: 98,861 cells after synthesis against
+about 50,000, listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +3.2 ps at SS (+239 at TT, +353 at FF), `func` | sign-off, full-5, f20eaa0 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +3.2 ps at SS (+239 at TT, +314 at FF), `func` | sign-off, full-5, f20eaa0 |
 | hold, extracted | 0 ps | +22.5 / +14.7 / +6.7 ps at SS / TT / FF, the same in `func` and `shift` | sign-off, full-5 |
 | burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-5 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
@@ -41,8 +43,8 @@ open item is the size: 98,861 cells after synthesis against about 50,000, listed
 | scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database; each check fails on its fault case | `make own-checks`, full-5 |
 
 Figures marked sign-off come from the sign-off of run full-5 (`runs/signoff.csv` holds its
-recorded figures); the bank timing and power in them rest on the banks' typical-only view and
-are estimates.
+recorded figures), and run full-6 reproduced them. The bank timing and power in them rest on
+the banks' typical-only view and are estimates.
 
 ## RTL freeze
 
