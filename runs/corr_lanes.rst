@@ -55,5 +55,38 @@ accumulate stages. The solver's own
 programs. Registers are 12% of all cells, and the logic that feeds and selects them makes up
 most of the rest. A block near 50,000 cells needs the lanes' sums and the broadcast file
 moved out of flops, or fewer of them, which changes the plan's solver architecture and would
-need a design review of its own. The RTL is frozen and signed off as it is, so the size stays
-open.
+need a design review of its own. The RTL is frozen as it is, so the size stays open.
+
+Attempts at the size target
+---------------------------
+
+With the RTL frozen at f20eaa0, we tried three smaller netlists of the same RTL. Each was
+synthesized once with ``make synth`` in a scratch checkout, and its cells read from
+``synth_stat.txt`` less the eight banks. The area mapping extracts full adders into the
+platform's adder cells (``extract_fa`` and the ``cells_adders_L.v`` map, after the generic
+synthesis) and maps with ABC's area script in place of the speed script. None of these was
+taken further than synthesis, because none comes near 50,000.
+
+=================================================  ===========
+netlist                                            cells
+=================================================  ===========
+two lanes, flow's synthesis (run full-6)           98,861
+one lane, flow's synthesis                         87,205
+two lanes, area mapping (840 adder cells)          97,250
+one lane, area mapping                             86,203
+=================================================  ===========
+
+The mapping saves 1.6%, because the Booth trees are written as XOR and majority terms that
+ABC already maps well, and the flops and selects do not shrink. A second lane costs about
+11,650 cells.
+
+A lower bound for the specified units follows from the unit table above. A registered
+21x18 signed multiply alone, mapped by the same script, is 2,468 cells. The units outside
+the solver are about 39,800 cells with two lanes and 29,000 with one. With one lane, the four
+multipliers (9,900), the reciprocal (4,400) and the matrix loader (9,000) bring the block to
+about 52,000 before any lane sum, pivot register or solver control is counted, or about
+46,000 less the 12% that the kept hierarchy adds. That leaves some 4,000 cells for the lanes'
+2,480 sum and operand flops, the 672 flops of the pivot file and the solver's control. The
+specification's figure of about 50,000 cells cannot be reached with its own list of units at
+this clock, and the limits file plans 100,000 cells. We keep two lanes and list the size,
+with the best figure of 86,203 cells, in ``signoff/pending``.

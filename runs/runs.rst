@@ -109,3 +109,33 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 router markers, 0 in sign-off's routing check, 0 beyond stock in the deck
      - 14,000 (sign-off)
      - signoff_full6.rst
+   * - size-1
+     - f20eaa0, one correlator lane
+     - synthesis (87,205 cells)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 11,071 (synthesis)
+     - corr_lanes.rst
+   * - size-2
+     - f20eaa0, area mapping
+     - synthesis (97,250 cells)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12,120 (synthesis)
+     - corr_lanes.rst
+   * - size-3
+     - f20eaa0, one lane and area mapping
+     - synthesis (86,203 cells)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 10,756 (synthesis)
+     - corr_lanes.rst

@@ -13,13 +13,15 @@ The picture is the routed design of run full-5 (`make readme-image`: M2 blue, M3
 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight banks
 stand in two columns near the east edge).
 
-**Status: signed off, with the size open.** Run full-5 took the design from synthesis to
-GDS, and the whole sign-off in both modes at SS, TT and FF gave SIGNOFF PASS
+**Status: not signed off, because the size target is missed.** Run full-5 took the design
+from synthesis to GDS, and the whole sign-off in both modes at SS, TT and FF gave SIGNOFF PASS
 (runs/signoff_full5.rst). Run full-6, `make signoff` on a clean clone of commit e0fdfe0 with
 an empty build folder, rebuilt every stage and gave SIGNOFF PASS again, with views and
 recorded figures equal to full-5's (runs/signoff_full6.rst). The own checks pass on the final
 database and netlist. The one open item is the size: 98,861 cells after synthesis against
-about 50,000, listed in `signoff/pending`.
+about 50,000, listed in `signoff/pending`. Three attempts at a smaller netlist missed it
+(86,203 cells at best), and the specified units alone come to about 50,000
+(runs/corr_lanes.rst), so the hand-off views are those of the full-5 database.
 
 ## Targets and results
 
@@ -98,8 +100,9 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 ## Open items
 
 - Size: the solver alone is about 71,000 cells, against a plan of about 50,000 for the whole
-  block. With one correlator lane the block would still be 87,888 cells, so `CORR_LANES`
-  stays at 2 until the solver's area is reduced (runs/corr_lanes.rst, `signoff/pending`).
+  block. With one correlator lane the block would still be 87,205 cells, and with area
+  mapping as well 86,203, so `CORR_LANES` stays at 2 (runs/corr_lanes.rst, `signoff/pending`).
+  The specified units come to about 50,000 cells before the solver's sums and control.
   Sign-off's size check passes, because the locked limits plan 100,000 cells (90,388 counted
   in full-5, buffers and ties aside); the requirements' figure is about 50,000, and that is
   the one we hold the design to.
