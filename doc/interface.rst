@@ -40,7 +40,8 @@ port                       dir  width   clock       meaning
 
 ``dsp_tap`` holds the last loaded taps and changes only in the cycle in which
 ``dsp_tap_load`` is high. ``dsp_phase`` changes only after a loop beat. Both are 0 after a
-core reset. ``scan_en`` and ``test_mode`` are 0 in functional use. In functional use the
+core reset. ``dsp_tap_load`` rises exactly 530 ``clk_core`` cycles after the last beat of the
+correlation window, in every burst, because the solver's schedule does not depend on the data. ``scan_en`` and ``test_mode`` are 0 in functional use. In functional use the
 scan ports keep the budgets of the data ports of their chain's clock: 355 ps in and 400 ps
 out for chains 0 to 13 on ``clk_core``, 1.6 ns each way for chains 14 and 15 on ``clk_mac``.
 

@@ -123,8 +123,8 @@ Latency budget at 50G
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 1.6 us preamble is 1,800 core cycles. At 92% valid we plan lock within 560 cycles,
-the 512-beat window in 557 cycles, the solve within 640 cycles (about 425 in the plan
-below, 530 in the RTL) and the tap load in 4 cycles. The total is 1,761 cycles, with 39
+the 512-beat window in 557 cycles, the solve within the limit of 640 cycles (about 425 in
+the plan below, and a fixed 530 in the RTL) and the tap load in 4 cycles. The total is 1,761 cycles, with 39
 cycles of margin. At 25G the window alone takes 1,113 cycles, and the 1,800-cycle bound is
 not claimed there.
 

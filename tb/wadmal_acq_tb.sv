@@ -11,6 +11,7 @@ module wadmal_acq_tb;
   localparam int CYCLE_MAX = 262144;
   localparam int PHASE_LATENCY = 7;
   localparam int SOLVE_LIMIT = 640;  // cycles from the last window beat to dsp_tap_load
+  localparam int SOLVE_CYCLES = 530; // the solver's fixed schedule, inside that limit
   localparam int PHASE_SEARCH = 16;  // cycles after a beat in which its phase change is looked for
   localparam int READY_RISE = 4;     // clk_mac cycles from the later domain leaving reset to tready
   localparam int ERRORS_SHOWN = 20;
@@ -416,6 +417,9 @@ module wadmal_acq_tb;
       if (cycle - last > SOLVE_LIMIT)
         fail("solve latency", $sformatf("load %0d: taps %0d cycles after the last window beat, over %0d",
                                         tap_next, cycle - last, SOLVE_LIMIT));
+      else if (cycle - last != SOLVE_CYCLES)
+        fail("solve latency", $sformatf("load %0d: taps %0d cycles after the last window beat, not %0d",
+                                        tap_next, cycle - last, SOLVE_CYCLES));
     end
     tap_next++;
   endtask
