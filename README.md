@@ -37,7 +37,7 @@ about 50,000, listed in `signoff/pending`. Three attempts at a smaller netlist m
 | SLVT share | at most 35% of cells | 9.3% (9,292 of 100,420) | `make check-slvt_share`, full-5 |
 | idle over full-load cell power at TT | at most 15% | 12.3% (2.232 over 18.151 mW), routed, extracted | `make check-power_ratio`, full-5 |
 | static IR drop | 3% | 1.15% (8.1 mV) at 28.5 mW | sign-off, full-5 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% and 85.0%; the seven survivors are analysed in runs/mutants.rst | sign-off, full-5 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% and 90.0%; the six survivors are analysed in runs/mutants.rst | `make mutants`, bench of c881855 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-5 |
 | routing | no marker | 0 after the router's 7 passes and in sign-off's routing check | full-5 |
 | DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows; LVS clean | sign-off, full-5 |
@@ -113,7 +113,7 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
   estimates, so it works on wire load models (EST-0027). In full-5 it buffered four nets and
   sign-off found no slew violation, but the repair does not see the routed wires.
 - Known weaknesses: the clock gates' enables reach the gates about 250 ps after the gated
-  clock's root; seven mutants survive, and none of them shows at the ports within the
+  clock's root; six mutants survive, and none of them shows at the ports within the
   specification's limits (runs/mutants.rst); the specification gives no delay limit from
   `rst_core_n` to `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n`
   takes effect; sign-off does not search shift-mode crossings; `make -n signoff` runs the
