@@ -147,5 +147,7 @@ queue full                                          parser stops, ``mac_in_tread
                                                     edge)
 ==================================================  ===========================================
 
-After either reset ends, ``mac_in_tready`` rises within 4 ``clk_mac`` cycles of the later
-domain leaving reset, provided the FIFO has room.
+``mac_in_tready`` is low at every ``clk_mac`` edge after one at which ``rst_mac_n`` was low,
+and it falls with ``rst_core_n`` itself, so it is low at every ``clk_mac`` edge while the core
+is in reset. After either reset ends, ``mac_in_tready`` rises within 4 ``clk_mac`` cycles of
+the later domain leaving reset, provided the FIFO has room.

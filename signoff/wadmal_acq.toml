@@ -112,6 +112,10 @@ output_ns = [0.0, 0.400]
 patch = "tests/faults/late_core_reset_at_mac.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/late_mac_reset.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # The committed copies in views/ (make views-commit) equal the ones that make views just built.
 [[rebuilt]]

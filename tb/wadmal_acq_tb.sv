@@ -272,14 +272,14 @@ module wadmal_acq_tb;
   // through a two-flop synchronizer acts for certain at an edge if the pin was low two edges before,
   // and may act if it was low at any of the last three.
   logic [2:0] core_pins = 3'b111;
-  logic [3:0] mac_pins = 4'b1111;
+  logic [2:0] mac_pins = 3'b111;
   int ready_wait = 0;
 
   always @(posedge clk_core)
     core_pins <= {core_pins[1:0], rst_core_n};
 
   always @(posedge clk_mac) begin
-    mac_pins <= {mac_pins[2:0], rst_mac_n};
+    mac_pins <= {mac_pins[1:0], rst_mac_n};
     if (rst_mac_n && (&mac_pins[1:0]) && rst_core_n && (&core_pins[1:0]))
       ready_wait <= ready_wait < 1000 ? ready_wait + 1 : ready_wait;
     else
@@ -529,7 +529,7 @@ module wadmal_acq_tb;
   endtask
 
   // INPUT READY
-  // tready must be low once a MAC reset has surely acted for two clk_mac edges, and must rise by
+  // tready must be low at every clk_mac edge after one at which rst_mac_n was low, and must rise by
   // the fourth clk_mac edge after the later domain leaves reset, when the FIFO is empty. The
   // clk_mac copy of the core reset asserts with the pin, so tready must be low at every clk_mac
   // edge from the fall of rst_core_n until the core leaves reset on the second clk_core edge after
@@ -539,7 +539,7 @@ module wadmal_acq_tb;
   assign core_in_reset = !rst_core_n || !(&core_pins[1:0]);
 
   always @(posedge clk_mac) begin
-    if (mac_in_tready && !mac_pins[3] && !mac_pins[2])
+    if (mac_in_tready && !mac_pins[0])
       fail("input ready", $sformatf("mac_in_tready high in MAC reset (rst_mac_n %b)", rst_mac_n));
     if (cycle >= 0 && mac_in_tready && core_in_reset)
       fail("input ready", $sformatf("mac_in_tready high in core reset (rst_core_n %b)%s", rst_core_n,

@@ -115,6 +115,6 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
 - Known weaknesses: the clock gates' enables reach the gates about 250 ps after the gated
   clock's root; six mutants survive, and none of them shows at the ports within the
   specification's limits (runs/mutants.rst); the specification gives no delay limit from
-  `rst_core_n` to `mac_in_tready`; the bench allows two `clk_mac` edges before `rst_mac_n`
-  takes effect; sign-off does not search shift-mode crossings; `make -n signoff` runs the
+  `rst_core_n` to `mac_in_tready` in nanoseconds, and the set-to-output part of that path
+  is not timed; sign-off does not search shift-mode crossings; `make -n signoff` runs the
   recipe, since it calls `$(MAKE)`.
