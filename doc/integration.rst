@@ -57,4 +57,8 @@ Power
 -----
 
 Supply pins are the M9 straps of ``VDD`` and ``VSS``. The block's own static drop is
-part of the 3% rail budget, so the top's drop and the block's add.
+part of the 3% rail budget, so the top's drop and the block's add. Sign-off of run full-5
+measured 1.15% (8.1 mV) inside the block at 28.5 mW, with ideal supplies on all 16 pin
+shapes of each rail. The chip's grid must therefore deliver each copy's current to those
+pins with no more than 1.85% of drop, and it should reach every strap, since the block's
+figure assumes that all of them are fed.
