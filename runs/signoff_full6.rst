@@ -105,11 +105,62 @@ on its fault case. The whole ``make signoff`` took 3 hours 22 minutes and exited
    FAULT scripted_places rejected: CHECK scripted_places FAIL 1 of 3 scripted registers beyond 0.5 um, worst 0.540 um (rd_data_q[2]$_DFF_P_)
    FAULT latency rejected: CHECK latency FAIL burst_cycles 1912 (limit 1800), solve_cycles 702 (limit 640), phase_cycles 7 (limit 7) on latency_slow.txt
 
+Sign-off again with the stricter bench
+--------------------------------------
+
+The bench of commit c881855 checks that every tap load comes exactly 530 cycles after the
+last window beat, and that of 8f27d66 that ``mac_in_tready`` is low from the first
+``clk_mac`` edge of a MAC reset. The second change also added a planted fault, a MAC reset
+taken by a plain two-flop synchronizer, which the old bench passed. We ran the whole
+sign-off once more at commit d6d85bc on this run's database, with signoff 1.6d. It gave
+SIGNOFF PASS with 31 checks passed and the same 18 recorded figures. The mutation check
+caught 18 of 20 in control logic (17 in full-5; mutants.rst), and ``faults`` rejected both
+planted faults.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 395 s
+   PASS  gatesim      24 of 24 items passed, 403 s
+   PASS  faults       2 of 2 items passed, 85 s
+   SIGNOFF PASS wadmal_acq: 31 passed; not applicable: frozen, antenna, levels
+
+DRC on further draws
+--------------------
+
+Each sign-off run checks the DRC deck on 56 of the die's 280 windows of about 10 um, and
+``--seed`` draws others. To cover the rest of the die we ran ``signoff run --only drc --seed
+N`` on this run's GDS for N from 2 to 31, each into its own folder. Every draw passed with
+no marker beyond the stock blocks' rules, and between 15,373 and 18,005 markers in the rules
+that stock blocks break too. ``scripts/drc_windows.py`` places each draw's cut windows on
+the die from their GDS files:
+
+.. code-block:: text
+
+   275 of 280 windows checked in 31 runs
+   ####################
+   ###################.
+   ####################
+   ####################
+   ####################
+   ###################.
+   ####################
+   ####################
+   ###################.
+   ####################
+   ####################
+   ###################.
+   ###################.
+   ####################
+
+Each character is a window, north at the top. The default draw and the 30 others covered
+275 windows. Each draw took 7 to 14 minutes at five to seven threads.
+
 Not checked or still open
 -------------------------
 
-* The DRC deck took the default draw of 56 of the die's 280 windows, as in full-5. The two
-  further draws that full-5 passed were not repeated on this build.
+* Five windows of the east column (x from 183.9 um to the die's edge; y from 9.9 to 29.6,
+  49.4 to 59.2, 79.0 to 88.9 and 118.5 to 128.4 um) fell in none of the 31 draws, and the DRC
+  deck has not been run on them.
 * The ECO's ``repair_design`` still works on wire load models (EST-0027), as described in
   signoff_full5.rst.
 * The size stays open in ``signoff/pending``: 98,869 cells after synthesis (98,861 in

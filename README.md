@@ -17,8 +17,9 @@ stand in two columns near the east edge).
 from synthesis to GDS, and the whole sign-off in both modes at SS, TT and FF gave SIGNOFF PASS
 (runs/signoff_full5.rst). Run full-6, `make signoff` on a clean clone of commit e0fdfe0 with
 an empty build folder, rebuilt every stage and gave SIGNOFF PASS again, with views and
-recorded figures equal to full-5's (runs/signoff_full6.rst). The own checks pass on the final
-database and netlist. The one open item is the size: 98,861 cells after synthesis against
+recorded figures equal to full-5's (runs/signoff_full6.rst), and so did a whole sign-off run
+of commit d6d85bc, with a stricter bench, on the same database. The own checks pass on the
+final database and netlist. The one open item is the size: 98,861 cells after synthesis against
 about 50,000, listed in `signoff/pending`. Three attempts at a smaller netlist missed it
 (86,203 cells at best), and the specified units alone come to about 50,000
 (runs/corr_lanes.rst), so the hand-off views are those of the full-5 database.
@@ -40,7 +41,7 @@ about 50,000, listed in `signoff/pending`. Three attempts at a smaller netlist m
 | mutants | 26 of 30, 14 of 20 in control | 86.7% and 90.0%; the six survivors are analysed in runs/mutants.rst | `make mutants`, bench of c881855 |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | sign-off, full-5 |
 | routing | no marker | 0 after the router's 7 passes and in sign-off's routing check | full-5 |
-| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows; LVS clean | sign-off, full-5 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (275 of 280 over 31 draws); LVS clean | sign-off, full-5; drc draws on full-6 |
 | slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 52.5 ps at TT | sign-off, full-5 |
 | scan shift, four-state after reset, scripted places | pass | pass on the final netlist and database; each check fails on its fault case | `make own-checks`, full-5 |
 
@@ -106,9 +107,10 @@ its inputs changes. `make signoff` goes on through the back end and runs the who
   Sign-off's size check passes, because the locked limits plan 100,000 cells (90,388 counted
   in full-5, buffers and ties aside); the requirements' figure is about 50,000, and that is
   the one we hold the design to.
-- The DRC deck of each sign-off run covers 56 of the die's 280 windows. Run full-5 also
-  passes on two more draws (`--seed 2` and `--seed 3`); the windows that no draw took are
-  unchecked (runs/signoff_full5.rst).
+- The DRC deck of each sign-off run covers 56 of the die's 280 windows. On the full-6
+  layout, 30 more draws (`--seed 2` to `--seed 31`) passed too, and together the draws
+  covered 275 windows. Five windows at the east edge were in none of them and are
+  unchecked (runs/signoff_full6.rst).
 - The ECO's `repair_design` runs inside incremental global routing without parasitic
   estimates, so it works on wire load models (EST-0027). In full-5 it buffered four nets and
   sign-off found no slew violation, but the repair does not see the routed wires.
