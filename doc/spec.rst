@@ -409,6 +409,43 @@ on M8 (horizontal) and M9 (vertical), with stacked vias down to the rails and to
 banks' M4 supply pins, and no strap on M3 to M7. The block's supply pins are the M9
 straps. The static drop must stay under 3% per rail with 0.4 mW per bank.
 
+Planned size
+------------
+
+The first estimate for the block was about 50,000 placed cells. The synthesized netlist at
+``CORR_LANES`` = 2 has about 99,000 cells (98,861 in run full-6), and that is the planned
+size. The table gives the cells by unit from a synthesis that keeps the hierarchy, which
+counts about 12% more than the flat netlist (runs/corr_lanes.rst).
+
+===============================================  ==========
+unit                                             cells
+===============================================  ==========
+solver control, broadcast file, operand select   19,900
+four solver lanes                                35,737
+matrix loader                                    9,001
+reciprocal                                       4,414
+tap rounding                                     1,782
+eight bank wrappers                              1,704
+two correlator lanes                             21,570
+timing recovery                                  6,972
+stream receiver, FIFOs, status, sequencer        7,554
+preamble generator, ingress                      1,827
+synchronizers, clock gates, top level            137
+===============================================  ==========
+
+The estimate was low in the solver. It counted the four lanes' multipliers but not the
+2,480 flops that hold each lane's twelve entry and diagonal sums, four forward sums and
+operands, nor the 672 flops of the pivot broadcast file. It also left out the multiply and
+accumulate pipeline that 889 ps needs, whose registers and the selects that feed them are
+most of each lane's 1,167 flops and 8,900 cells. A registered 21x18 multiply alone maps to
+about 2,500 cells at this clock.
+
+``CORR_LANES`` stays at 2. One lane gives 87,205 cells, still far from the estimate, and it
+halves the products behind every lag sum. A lag-0 sum would then reach 2^19 only when every
+reference sample is -32, so the normalization's right shift and rounding would be all but
+unreachable. Area recovery in the solver would change its architecture and needs a design
+review of its own.
+
 Cells and corners
 -----------------
 

@@ -70,3 +70,7 @@ max = 640
 [[goal]]
 figure = "bench_phase_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 26755
