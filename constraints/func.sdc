@@ -67,6 +67,28 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_copy_pins
 set_false_path -hold -from [get_clocks clk_mac] -to $mac_copy_pins
 
+# RESET TO OUTPUT
+# rst_core_n falling clears mac_in_tready through the set pins of the clk_mac copy, with no clock edge,
+# and the MAC's registers must see the port low within one clk_mac period of the pin (doc/interface.rst,
+# Resets). The bound includes the port's 1.6 ns output budget, which leaves 1.585 ns from pin to pin
+# after the uncertainty. The timer follows set arcs only when asked. rst_mac_n reaches no output without
+# a clock edge.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay 3215.02 -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
+
+# With set arcs followed, clk_core paths also run through the clk_mac copy to the clk_mac registers.
+# They carry no event, because a clock edge only ever releases u_reset_core, and the release leaves the
+# copy's output as it is. They are bounded to the clk_mac period like the other crossings, and their
+# hold is not checked.
+set core_copy_outputs [get_pins {u_reset_core_mac.stage*/QN}]
+set_max_delay 3215.02 -ignore_clock_latency -from [get_clocks clk_core] -through $core_copy_outputs
+set_false_path -hold -from [get_clocks clk_core] -through $core_copy_outputs
+
+# The clk_core copy of the MAC reset leads to no output, so its set arcs stay off, as the timer has them
+# by default. They would only carry clk_mac paths of the same kind into the clk_core registers.
+set_disable_timing -from SETN -to QN [get_cells {u_reset_mac_core.stage*$_DFF_PN1_}]
+
 # CLOCK CROSSINGS
 # Only the two-flop synchronizers take signals from the other clock: both FIFOs' Gray pointers and
 # flush handshakes, and each domain's synchronized reset. Every path into a first stage is bounded

@@ -147,7 +147,17 @@ queue full                                          parser stops, ``mac_in_tread
                                                     edge)
 ==================================================  ===========================================
 
+Resets
+------
+
 ``mac_in_tready`` is low at every ``clk_mac`` edge after one at which ``rst_mac_n`` was low,
 and it falls with ``rst_core_n`` itself, so it is low at every ``clk_mac`` edge while the core
 is in reset. After either reset ends, ``mac_in_tready`` rises within 4 ``clk_mac`` cycles of
 the later domain leaving reset, provided the FIFO has room.
+
+``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
+between. The limit is the ``clk_mac`` period (3.215 ns) less the MAC's 1.6 ns input budget,
+so the MAC's registers see the port low at every edge that comes one period or more after
+the pin falls. It holds in ``func`` and in ``shift``. No other output follows a reset pin
+without a clock edge, because ``rst_mac_n`` reaches ``mac_in_tready`` only through a
+``clk_mac`` flop and every other output comes from a flop.
