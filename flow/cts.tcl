@@ -125,6 +125,84 @@ foreach net [$block getNets] {
   }
 }
 
+# SCAN ORDER BY CLOCK LEAF
+# Neighbouring flops of a chain often hang on different leaf buffers, and a shift from an early leaf
+# to a late one misses hold by up to the skew between them. On the database of run full-6, 1,102 shift
+# hops missed hold at FF before repair, every one between two leaves, and 962 of them under 5 um. Each chain
+# keeps its flops, but takes them leaf by leaf, the leaves in the order the chain first reaches them
+# and the flops of a leaf in their old order. A synchronizer's second stage stays behind its first.
+file mkdir $out/reports
+set table [open $out/reports/5_cts_scan_order.tsv w]
+puts $table "chain\tposition\tleaf\tinstance"
+set moved 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set buffer [$block findInst scan_in_buffer_$chain]
+  set first_net [[$buffer findITerm Y] getNet]
+  set order {}
+  set net $first_net
+  while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SI" && [$term isInputSignal]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  # The last flop reaches its scan_out buffer directly or through repair buffers.
+  set tail [[$block findInst scan_out_buffer_$chain] findITerm A]
+  while {[$tail getNet] ne $net} {
+    set driver [[$tail getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "chain $chain: traced [llength $order] flops but did not reach scan_out_buffer_$chain"
+    }
+    set tail [[$driver getInst] findITerm A]
+  }
+
+  set units {}
+  set leaves {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    set unit [list $inst]
+    if {[regexp {\.stage_1(\[\d+\])?\$} [plain_name $inst]]} {
+      incr index
+      lappend unit [lindex $order $index]
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ni $leaves} {
+      lappend leaves $leaf
+    }
+    dict lappend units $leaf $unit
+  }
+  set new_order {}
+  foreach leaf $leaves {
+    foreach unit [dict get $units $leaf] {
+      lappend new_order {*}$unit
+    }
+  }
+
+  set net $first_net
+  set position 0
+  foreach inst $new_order old $order {
+    if {$inst ne $old} {
+      incr moved
+    }
+    puts $table "$chain\t$position\t[[[$inst findITerm CLK] getNet] getName]\t[plain_name $inst]"
+    incr position
+    set term [$inst findITerm SI]
+    $term disconnect
+    $term connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $net
+  puts "scan chain $chain: [llength $new_order] flops on [llength $leaves] clock leaves"
+}
+close $table
+puts "scan order by clock leaf: $moved flops took a new place"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 global_connect
@@ -148,6 +226,41 @@ foreach inst [$block getInsts] {
 }
 set masters [column_masters $columns]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# HOLD ENDPOINTS BY CLASS
+# The endpoints that hold repair will buffer, with scan_en free, counted by path class at each corner.
+proc hold_class {path_end} {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[$start is_top_level_port]} {
+    return port_input
+  }
+  if {[string match */SI [get_full_name $end]]} {
+    return scan_shift
+  }
+  if {[string match fakeram* [get_property [$start instance] ref_name]]} {
+    return bank_output
+  }
+  if {[get_property $path_end startpoint_clock] ne [get_property $path_end endpoint_clock]} {
+    return crossing
+  }
+  return data
+}
+
+set report [open $out/reports/5_cts_hold_classes.rpt w]
+unset_case_analysis [get_ports scan_en]
+foreach scene {ss ff} {
+  set classes {}
+  set path_ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max 10]
+  foreach path_end $path_ends {
+    dict incr classes [hold_class $path_end]
+  }
+  puts $report "$scene: [llength $path_ends] endpoints under 10 ps of hold slack: $classes"
+}
+set_case_analysis 0 [get_ports scan_en]
+close $report
+puts [exec cat $out/reports/5_cts_hold_classes.rpt]
+
 repair_hold_free_scan 10
 fit_columns $masters
 detailed_placement
