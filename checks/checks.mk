@@ -15,12 +15,13 @@ LATENCY_NETLIST ?= $(CHECK_FINAL_NETLIST)
 SLVT_DESIGN ?= $(CHECK_FINAL_DB)
 PLACES_DESIGN ?= $(CHECK_FINAL_DB)
 PLACES_TABLE ?= build/flow/columns.tsv
+VIEWS_CHECKED ?= build/views
 # Until the routed database exists, power is taken on the synthesized netlist without parasitics,
 # and the figure says so.
 POWER_DESIGN ?= $(if $(wildcard $(CHECK_FINAL_DB)),$(CHECK_FINAL_DB),$(CHECK_SYNTH_NETLIST))
 POWER_NETLIST ?= $(if $(wildcard $(CHECK_FINAL_DB)),$(CHECK_FINAL_NETLIST),$(CHECK_SYNTH_NETLIST))
 
-OWN_CHECKS := scan_shift xprop power_ratio slvt_share scripted_places latency
+OWN_CHECKS := scan_shift xprop power_ratio slvt_share scripted_places latency views
 export CHECK_THREADS
 
 .PHONY: own-checks check-faults $(addprefix check-,$(OWN_CHECKS))
@@ -58,6 +59,9 @@ check-scripted_places: $(PLACES_TABLE)
 check-latency:
 	$(call check,latency,$(PYTHON) checks/latency.py --netlist $(LATENCY_NETLIST) --out $(CHECK_OUT)/bench)
 
+check-views:
+	$(call check,views,$(PYTHON) checks/views.py --views $(VIEWS_CHECKED) --out $(CHECK_OUT)/views --openroad $(OPENROAD))
+
 # FAULT CASES
 # Each check must fail on its own small bad input, for the reason given as the expected text.
 # $(call fault,name,expected text,command)
@@ -83,3 +87,7 @@ check-faults:
 	$(call fault,scripted_places,1 of 3 scripted registers,PLACES_DESIGN=$(FAULTS)/places_moved.def \
 	  PLACES_TABLE=$(FAULTS)/places_moved.tsv $(OPENROAD) -no_splash -exit checks/scripted_places.tcl)
 	$(call fault,latency,burst_cycles 1912,$(PYTHON) checks/latency.py --log $(FAULTS)/latency_slow.txt)
+	@rm -rf $(CHECK_OUT)/faults/views && mkdir -p $(CHECK_OUT)/faults/views
+	@cp $(VIEWS_CHECKED)/wadmal_acq.lef $(VIEWS_CHECKED)/wadmal_acq_*.lib $(VIEWS_CHECKED)/wadmal_acq_*.sdc $(CHECK_OUT)/faults/views/
+	@sed -i 's/timing_type : setup_rising;/timing_type : hold_rising;/' $(CHECK_OUT)/faults/views/wadmal_acq_SS.lib
+	$(call fault,views,no setup and hold arcs,$(PYTHON) checks/views.py --views $(CHECK_OUT)/faults/views --out $(CHECK_OUT)/faults/views_run)

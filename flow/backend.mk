@@ -5,6 +5,7 @@
 BACKEND_OUT ?= $(or $(FLOW_OUT),build/flow)
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
 BACKEND_COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/func_scan.sdc
 BACKEND_RUN = BACKEND_OUT=$(BACKEND_OUT) VIEWS_OUT=$(VIEWS_OUT) THREADS=$(THREADS) \
@@ -18,7 +19,8 @@ route: $(BACKEND_OUT)/5_route.odb
 eco: $(BACKEND_OUT)/5_eco.odb
 final: $(BACKEND_OUT)/6_final.odb
 routed-image: $(BACKEND_OUT)/images/6_final.png
-views: $(VIEWS_OUT)/wadmal_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wadmal_acq_$(corner).lib)
+views: $(VIEWS_OUT)/wadmal_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wadmal_acq_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/wadmal_acq_$(mode).sdc)
 
 # STAMPS
 $(BACKEND_OUT)/stamps/scan_chains: $(BACKEND_OUT)/4_place.odb flow-force
@@ -52,11 +54,14 @@ $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/finish
 	$(call run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)
 
 # VIEWS
-# Each corner's Liberty and parasitics come from a session that loads that corner alone.
+# Layout, abstract and netlist come from one session, each corner's Liberty and parasitics from a
+# session that loads that corner alone, and each mode's plain SDC from a session at SS.
 $(VIEWS_OUT)/wadmal_acq.lef: $(BACKEND_OUT)/stamps/views
 	$(call run,$(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views.log)
 $(VIEWS_OUT)/wadmal_acq_%.lib: $(BACKEND_OUT)/stamps/views
 	$(call run,VIEW_CORNER=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
+$(VIEWS_OUT)/wadmal_acq_%.sdc: $(VIEWS_OUT)/wadmal_acq_SS.lib
+	$(call run,VIEW_MODE=$* $(BACKEND_RUN) flow/views.tcl,$(BACKEND_OUT)/logs/views_$*.log)
 
 # PICTURES
 # The routed layout for the run records, and a small copy of it for the README.

@@ -1,6 +1,7 @@
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/views"}]
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 
 # ONE CORNER A SESSION
 # With several corners loaded, every timing model would take the slow corner's clock-to-output, so
@@ -18,23 +19,29 @@ set ::clock_tree_built 1
 read_db $out/6_final.odb
 file mkdir $views $out/reports
 
-if {$corner eq ""} {
-  # ABSTRACT, NETLIST AND CONSTRAINTS
+if {$mode ne ""} {
+  # HAND-OFF CONSTRAINTS
+  # The mode's constraints as the sign-off reads them, written back as plain SDC: every port budget
+  # names its clock and the register whose clock arrival it counts from, chosen with the SS
+  # parasitics. The set arcs that the functional reset bound follows are a timer setting, which the
+  # integration notes give.
+  set files [dict get {func {constraints/func.sdc constraints/func_scan.sdc} shift {constraints/shift.sdc}} $mode]
+  read_spef $views/wadmal_acq_SS.spef
+  foreach file $files {
+    read_constraints $file
+  }
+  write_sdc -no_timestamp -digits 4 $views/wadmal_acq_$mode.sdc
+  puts "views: $mode constraints in $views"
+} elseif {$corner eq ""} {
+  # ABSTRACT AND NETLIST
   write_abstract_lef -bloat_occupied_layers $views/wadmal_acq.lef
   set physical {TAPCELL_ASAP7_75t_L}
   foreach vt {L R SL} {
     lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
   write_verilog -remove_cells $physical $views/wadmal_acq.v
-  set channel [open $views/wadmal_acq_func.sdc w]
-  foreach file {constraints/func.sdc constraints/func_scan.sdc} {
-    set source [open $file]
-    puts -nonewline $channel [read $source]
-    close $source
-  }
-  close $channel
-  file copy -force constraints/shift.sdc $views/wadmal_acq_shift.sdc
-  puts "views: abstract, netlist and constraints in $views"
+  file copy -force $out/6_final.gds $views/wadmal_acq.gds
+  puts "views: layout, abstract and netlist in $views"
 } else {
   set_dont_use $::dont_use
 
