@@ -40,11 +40,18 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
 }
 
 # REPAIR
-# Cells that exist now stay where they are, and only new or resized cells are legalized. The nets on
-# every such cell lose their wires and are routed again.
+# The repairs time every net they leave alone from the routed parasitics and estimate the nets they
+# build or change from placement. The resizer otherwise falls back to wire load models (EST-0027).
+# Global routes can't serve: read back from a routed database they reach only some pins (RSZ-0074),
+# and with the detailed-routing source repair_design crashed in the global router's pin lookup.
+est::set_parasitics_src placement
 set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getMaster] [$inst getLocation]]
+}
+set old_nets {}
+foreach net [$block getNets] {
+  dict set old_nets $net 1
 }
 set columns {}
 foreach inst [$block getInsts] {
@@ -54,7 +61,6 @@ foreach inst [$block getInsts] {
 }
 set masters [column_masters $columns]
 
-global_route -start_incremental
 with_test_ports_free {
   repair_design -slew_margin 10 -cap_margin 10
 }
@@ -62,6 +68,19 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_hold_free_scan 8
 fit_columns $masters
 
+puts "after repair, routed parasitics and estimates for the changed nets:"
+report_worst_slack -max
+report_worst_slack -min
+lassign [electrical_violations] slews caps
+puts "slew violations: $slews, capacitance violations: $caps"
+report_parasitic_annotation
+
+# ECO ROUTING
+# Cells that exist now stay where they are, and only new or resized cells are legalized. Each net on
+# such a cell loses its wires, and one of its pins is connected again, so that incremental global
+# routing takes the net as changed. A net that the repairs made is made once more under its name,
+# because the global router routes no net that was made before it started.
+global_route -start_incremental
 set placed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"
@@ -81,14 +100,28 @@ foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched $net 1
+    dict set touched $net $term
   }
 }
-foreach net [dict keys $touched] {
+dict for {net term} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[dict exists $old_nets $net]} {
+    $term disconnect
+    $term connect $net
+    continue
+  }
+  set name [$net getName]
+  set terms [$net getITerms]
+  $net rename ${name}_repaired
+  set copy [odb::dbNet_create $block $name]
+  foreach pin $terms {
+    $pin disconnect
+    $pin connect $copy
+  }
+  odb::dbNet_destroy $net
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
