@@ -123,12 +123,69 @@ dict for {net term} $touched {
   }
   odb::dbNet_destroy $net
 }
-puts "eco: [dict size $touched] nets routed again"
+
+# The signal nets of the cells beside a new or moved cell lose their wires too, so that the detailed
+# router finds new access points to their pins. In the first attempt of run full-7 it stopped on an SI
+# pin without access point (DRT-1231), on a net that the repairs had not touched.
+proc reroute_nets_of {inst} {
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      $term disconnect
+      $term connect $net
+      incr count
+    }
+  }
+  return $count
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $row_height || [$other_box xMin] > [$box xMax] + $row_height} continue
+      incr neighbours [reroute_nets_of $other]
+    }
+  }
+}
+puts "eco: [dict size $touched] nets routed again, and $neighbours more beside new or moved cells"
 global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
 
 # DETAILED ROUTE
+# A pin that still has no access point has its cell's nets routed again, and the router runs once more.
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  set command [list detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  if {![catch {tee -variable route_log $command} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "detailed route of the ECO: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "detailed route of the ECO: no instance for pin $pin"
+    }
+    puts "eco: $pin has no access point, the nets of its cell are routed again ([reroute_nets_of $inst])"
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "some nets are not routed after the ECO"
 }
