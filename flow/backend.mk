@@ -16,7 +16,7 @@ BACKEND_RUN = BACKEND_OUT=$(BACKEND_OUT) VIEWS_OUT=$(VIEWS_OUT) THREADS=$(THREAD
 scan-chains: $(BACKEND_OUT)/4_chains.odb
 cts: $(BACKEND_OUT)/5_cts.odb
 route: $(BACKEND_OUT)/5_route.odb
-eco: $(BACKEND_OUT)/5_eco.odb
+eco: $(BACKEND_OUT)/5_eco_clean.odb
 final: $(BACKEND_OUT)/6_final.odb
 routed-image: $(BACKEND_OUT)/images/6_final.png
 views: $(VIEWS_OUT)/wadmal_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wadmal_acq_$(corner).lib) \
@@ -33,7 +33,9 @@ $(BACKEND_OUT)/stamps/detail_route: $(BACKEND_OUT)/5_global_route.odb flow-force
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/eco: $(BACKEND_OUT)/5_route.odb flow-force
 	$(call stamp,$< flow/extract.tcl flow/eco.tcl flow/corners.tcl $(BACKEND_COMMON))
-$(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_eco.odb flow-force
+$(BACKEND_OUT)/stamps/eco_clean: $(BACKEND_OUT)/5_eco.odb flow-force
+	$(call stamp,$< flow/eco_clean.tcl $(BACKEND_COMMON))
+$(BACKEND_OUT)/stamps/finish: $(BACKEND_OUT)/5_eco_clean.odb flow-force
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 $(BACKEND_OUT)/stamps/views: $(BACKEND_OUT)/6_final.odb flow-force
 	$(call stamp,$< flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc)
@@ -50,6 +52,8 @@ $(BACKEND_OUT)/5_route.odb: $(BACKEND_OUT)/stamps/detail_route
 $(BACKEND_OUT)/5_eco.odb: $(BACKEND_OUT)/stamps/eco
 	$(call run,EXTRACT_STAGE=5_route $(BACKEND_RUN) flow/extract.tcl,$(BACKEND_OUT)/logs/5_route_extract.log)
 	$(call run,$(BACKEND_RUN) flow/eco.tcl,$(BACKEND_OUT)/logs/5_eco.log)
+$(BACKEND_OUT)/5_eco_clean.odb: $(BACKEND_OUT)/stamps/eco_clean
+	$(call run,$(BACKEND_RUN) flow/eco_clean.tcl,$(BACKEND_OUT)/logs/5_eco_clean.log)
 $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/stamps/finish
 	$(call run,$(BACKEND_RUN) flow/finish.tcl,$(BACKEND_OUT)/logs/6_final.log)
 

@@ -2,7 +2,7 @@ source flow/platform.tcl
 source flow/common.tcl
 set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
 set ::clock_tree_built 1
-load_stitched_design $out/5_eco.odb
+load_stitched_design $out/5_eco_clean.odb
 file mkdir $out/reports
 
 set block [ord::get_db_block]

@@ -1,0 +1,39 @@
+source flow/platform.tcl
+source flow/common.tcl
+set out [expr {[info exists ::env(BACKEND_OUT)] ? $::env(BACKEND_OUT) : "build/flow"}]
+set ::clock_tree_built 1
+read_db $out/5_eco.odb
+file mkdir $out/reports
+
+# ROUTER MARKERS
+# The ECO's detailed route can end with markers that its own passes do not clear. In run full-7 a pin
+# without access point (DRT-1231) made the ECO run the router a second time in the same session, which
+# routed every net again and stopped at 128 markers. A detailed route in a session of its own starts
+# from those wires and clears them.
+proc markers {report} {
+  if {![file exists $report]} {
+    error "$report does not exist"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+set before [markers $out/reports/5_eco_drc.rpt]
+if {$before == 0} {
+  puts "eco clean: no router marker after the ECO, nothing changed"
+  file copy -force $out/5_eco.odb $out/5_eco_clean.odb
+  exit
+}
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $out/reports/5_eco_clean_drc.rpt -drc_report_iter_step 1 -verbose 1
+set after [markers $out/reports/5_eco_clean_drc.rpt]
+puts "eco clean: $before router markers before, $after after"
+if {$after > 0} {
+  error "$after router markers left after the ECO"
+}
+if {![design_is_routed]} {
+  error "some nets are not routed after the ECO"
+}
+write_db $out/5_eco_clean.odb
