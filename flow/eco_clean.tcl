@@ -8,8 +8,9 @@ file mkdir $out/reports
 # ROUTER MARKERS
 # The ECO's detailed route can end with markers that its own passes do not clear. In run full-7 a pin
 # without access point (DRT-1231) made the ECO run the router a second time in the same session, which
-# routed every net again and stopped at 128 markers. A detailed route in a session of its own starts
-# from those wires and clears them.
+# routed every net again and stopped at 128 markers, and a detailed route of those wires in a session
+# of its own stopped on another pin without access point. Every signal and clock wire is therefore
+# removed, and the router starts afresh from the global routes, as the detailed route stage does.
 proc markers {report} {
   if {![file exists $report]} {
     error "$report does not exist"
@@ -26,6 +27,16 @@ if {$before == 0} {
   file copy -force $out/5_eco.odb $out/5_eco_clean.odb
   exit
 }
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco clean: wires of $removed nets removed"
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $out/reports/5_eco_clean_drc.rpt -drc_report_iter_step 1 -verbose 1
 set after [markers $out/reports/5_eco_clean_drc.rpt]
