@@ -120,4 +120,6 @@ design.json.
      - The other domain's copy of each reset asserts asynchronously, so ``mac_in_tready``
        falls with the pin.
      - ``reset_core``: a configuration packet, a descriptor and three starts offered from
-       the first edges after ``rst_core_n`` falls; the bench's input ready checker
+       the first edges after ``rst_core_n`` falls; the bench's input ready checker; the
+       1.615 ns bound from ``rst_core_n`` to ``mac_in_tready`` in both modes' sign-off
+       timing (runs/signoff_full7.rst)

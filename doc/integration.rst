@@ -3,62 +3,172 @@ Integration notes
 
 Wadmal-ACQ is delivered as a hard macro, ``wadmal_acq``, and the OLT chip places four
 copies, one per PON port. Each copy faces its port's receive DSP on the west edge and the
-MAC on the north edge. This note lists what the chip's top level must provide.
+MAC on the north edge. These notes give what the chip's top level must provide and what it
+can rely on. Figures come from run full-7 (commit 763a017, runs/signoff_full7.rst).
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into ``build/views``, and
-``make final`` streams the layout to ``build/flow/6_final.gds``. The abstract, the three
-timing models and both SDCs are also committed in ``views/`` (``make views-commit``), and
-the sign-off check ``rebuilt`` holds them equal to the ones just built. They come from the
-last run recorded in ``runs/runs.rst`` (full-5, SIGNOFF PASS).
+``make views`` writes the hand-off views from the routed database into ``build/views``,
+all in one folder. The abstract, the three timing models and both SDCs are also committed
+in ``views/`` (``make views-commit``), and the sign-off check ``rebuilt`` holds them equal
+to the ones just built.
 
 ========================  ========================================================
 view                      content
 ========================  ========================================================
-``6_final.gds``           layout, streamed with the platform's layer map
-``wadmal_acq.lef``        abstract with pins on M4 to M7 and M9 supply straps
+``wadmal_acq.gds``        layout, streamed with the platform's layer map
+``wadmal_acq.lef``        abstract: outline, signal pins, M9 supply pins, obstructions
 ``wadmal_acq_*.lib``      timing models at SS, TT and FF, one session each
-``wadmal_acq.v``          final netlist
-``wadmal_acq_*.spef``     extracted parasitics at each corner
-``wadmal_acq_func.sdc``   functional constraints with the scan ports' budgets
+``wadmal_acq.v``          final netlist, without taps and fillers
+``wadmal_acq_*.spef``     extracted parasitics, one file for each corner
+``wadmal_acq_func.sdc``   functional constraints, scan ports included
 ``wadmal_acq_shift.sdc``  scan shift constraints
 ========================  ========================================================
 
-The banks have only a typical view. Every timing figure through them is an estimate
-with a 10% derate.
+Each Liberty view comes from a session that loads its corner alone, because with several
+corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses
+at the top. The models are written from the functional constraints without a driving cell
+on the clock pins, so that a model's arcs do not count the clock driver's delay. The kit
+has one set of extraction rules, so the three SPEF files hold the same parasitics.
 
-The block is flat, with no hardened partition inside it, so there is no timing across an
-inner hierarchy to close. Each Liberty view comes from a session that loads its corner
-alone, because with several corners loaded the fast view takes the slow corner's
-clock-to-output and hides hold misses at the top.
+The SDCs are plain SDC, written back by the timer from the constraints that sign-off reads
+(``write_sdc``). Every port budget names its clock and the register whose clock arrival it
+counts from (``-reference_pin``), chosen with the SS parasitics, so a budget counts from
+the mean clock arrival at the block's registers as in sign-off. They read in a timer with
+the final netlist. With the Liberty models, which have no registers, the same budgets count
+from the clock pin plus the model's clock tree latency (see Clocks and resets), and the
+reset and crossing bounds inside the block are already part of the models' arcs. The
+functional reset bound to ``mac_in_tready`` passes the set arcs of a reset synchronizer,
+which a timer follows only when asked (OpenSTA: ``sta_preset_clear_arcs_enabled``).
+
+``make check-views`` reads the views as the chip's top level will: in a fresh OpenROAD
+session with the kit's technology LEF, the block's LEF and one corner's Liberty, it places
+four copies in a row, mirrored in turn, and times them with the functional SDC's port
+budgets mapped onto each copy's pins. It fails when a view does not read, a budgeted pin
+has no arc, or an endpoint is left unconstrained, and it is seen to fail on a model whose
+setup arcs were removed. What it read and timed in run full-7 is in runs/signoff_full7.rst.
+
+Placement
+---------
+
+The outline is 193.536 um by 138.240 um (26,754 um2). Pins are on the edges:
+
+=====================================================  =====  =====
+pins                                                   edge   layer
+=====================================================  =====  =====
+``dsp_*`` (472)                                        west   M4
+``mac_*``, ``clk_mac``, ``rst_mac_n`` (135)            north  M5
+``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south  M5
+=====================================================  =====  =====
+
+* The block may be placed at R0 or mirrored about its vertical axis (MY), which puts the
+  DSP pins on the east edge. Both keep the M9 straps vertical and on the pitch below.
+  Rotations are not allowed, because the straps would then run across the chip's M9.
+* Leave a channel of at least 20 um between copies and to other blocks for the pin
+  connections and the supply straps' ends. The check above uses 20 um.
+* The block uses M1 to M7 for signals and M8 and M9 for its grid. The chip routes no signal
+  over the block, and on M9 it may only continue the block's own straps.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 136.12 um: 16 of
+``VSS`` at x = 2.627 + 12.169 k um and 16 of ``VDD`` at x = 4.627 + 12.169 k um (left
+edges, k = 0 to 15). The chip's M9 straps over a copy must lie on these positions, and each
+should be fed, since the block's drop figure assumes that every strap is. The block's M8
+straps (0.24 um on a 5.4 um pitch) are internal and take no connection from the chip.
+
+The static drop inside the block is part of the 3% rail budget. Sign-off of run full-7
+measured 1.14% (8.0 mV) inside the block at 28.4 mW, with ideal supplies on all 16 pin shapes of
+each rail, which leaves 1.86% to the chip's grid up to those pins.
+
+=======  ========  =================  ========================
+corner   supply    full-load power    supply current
+=======  ========  =================  ========================
+SS       0.63 V    22.8 mW            36.3 mA
+TT       0.70 V    25.2 mW            36.0 mA
+FF       0.77 V    30.9 mW            40.1 mA
+=======  ========  =================  ========================
+
+The power is the bench's full-load workload on the final netlist with the extracted
+parasitics (``scripts/corner_power.tcl``). The banks' 7.1 mW come from their typical view
+at every corner, so the figures are estimates. Sign-off's own power figure at TT, with its
+own activity, is 28.4 mW.
 
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1.125 GHz) enters on the south edge and ``clk_mac`` (311.04 MHz) on the
   north edge. The two are asynchronous, and the block crosses them internally. The top
-  must not time paths between them through the block.
+  declares them asynchronous and times no path between them through the block. A model
+  has a ``clk_core`` arc to ``mac_in_tready`` from the reset copy's set pin, which carries
+  no event.
+* Port budgets count from the mean clock arrival at the block's registers. The models give
+  the clock tree latency from each clock pin (min and max clock tree path, rise):
+
+  ========  ====================  ====================
+  corner    ``clk_core``          ``clk_mac``
+  ========  ====================  ====================
+  SS        267 to 341 ps         138 to 169 ps
+  TT        207 to 266 ps         106 to 129 ps
+  FF        173 to 227 ps         88 to 107 ps
+  ========  ====================  ====================
+
+* The port registers' clock arrivals lie within 30 ps of that mean at every corner, which
+  sign-off checks, and the block assumes no skew between its two clocks' ports beyond what
+  the models give.
 * ``rst_core_n`` and ``rst_mac_n`` are asynchronous, active low, and must be held for at
-  least 8 ``clk_mac`` cycles with both clocks running. Either reset can be applied alone.
-* Port budgets count from the mean clock arrival at the block's port registers, so the top
-  balances its tree to the block's clock pin with the insertion delay given in the
-  Liberty views.
+  least 8 ``clk_mac`` cycles (25.7 ns) with both clocks running. Either reset can be applied
+  alone and in any order. Each pin must reach the block's reset synchronizers within one
+  ``clk_core`` period, which the models give as setup arcs to both clocks.
+* ``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
+  between (Wadmal-ACQ interface, Resets). Run full-7 has 928.5 ps of slack on the
+  1.585 ns that the SDC leaves after the uncertainty at SS. No other output follows a reset
+  pin without a clock edge.
 
 Test
 ----
 
 ``scan_en`` and ``test_mode`` must be 0 in functional use. In shift both clocks run at
-200 MHz with both pins at 1. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``;
-chains 0 to 13 are on ``clk_core`` and 14 and 15 on ``clk_mac``.
+200 MHz (5 ns) in phase, with both pins at 1 and both resets held released. Every port
+then has a budget of 2 ns in and out against its chain's clock.
 
-Power
+=======  ==========  ===========  ==================
+chains   clock       length       ports
+=======  ==========  ===========  ==================
+0-13     clk_core    928 or 929   ``scan_in[0-13]``, ``scan_out[0-13]``
+14-15    clk_mac     258           ``scan_in[14-15]``, ``scan_out[14-15]``
+=======  ==========  ===========  ==================
+
+The chains invert at every flop (the scan flop has only an inverted output). The test
+controller must allow for it, and for the shift order within a chain, which follows the
+clock tree's leaves and is written in ``build/flow/reports/5_cts_scan_order.tsv``.
+
+Ports
 -----
 
-Supply pins are the M9 straps of ``VDD`` and ``VSS``. The block's own static drop is
-part of the 3% rail budget, so the top's drop and the block's add. Sign-off of run full-5
-measured 1.15% (8.1 mV) inside the block at 28.5 mW, with ideal supplies on all 16 pin
-shapes of each rail. The chip's grid must therefore deliver each copy's current to those
-pins with no more than 1.85% of drop, and it should reach every strap, since the block's
-figure assumes that all of them are fed.
+=========================  ==============  ===============  ==========  ==========
+ports                      clock           budget in, out   load        driver
+=========================  ==============  ===============  ==========  ==========
+``dsp_*``                  ``clk_core``    355 ps, 400 ps   5 fF        BUFx4
+``mac_*``                  ``clk_mac``     1.6 ns, 1.6 ns   10 fF       BUFx4
+``scan_*``, chains 0-13    ``clk_core``    355 ps, 400 ps   10 fF       BUFx4
+``scan_*``, chains 14-15   ``clk_mac``     1.6 ns, 1.6 ns   10 fF       BUFx4
+=========================  ==============  ===============  ==========  ==========
+
+A budget is the time the chip takes outside the block, counted from the block's mean
+clock arrival: an input may change up to the budget after that edge and must hold until
+the edge itself, and an output is valid the budget before the next edge. The block assumes
+a driver no weaker than BUFx4 on every input and at most the load shown on each output.
+
+What rests on estimates
+-----------------------
+
+* The banks have only a typical view. Every timing figure through them carries a 10%
+  derate and is an estimate, and so is their power.
+* The models were checked against the flat timing of the block on a few ports only
+  (runs/signoff_full7.rst). They do not carry the 5% on-chip variation that the block's own
+  sign-off applies.
+* The shift mode's crossings are not searched by sign-off, and the shift timing model is
+  not delivered. The chip's test timing uses the shift SDC with the netlist.

@@ -139,3 +139,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - not routed
      - 10,756 (synthesis)
      - corr_lanes.rst
+   * - full-7
+     - f20eaa0, flow of 763a017
+     - sign-off, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 13,926
+     - signoff_full7.rst

@@ -2,16 +2,16 @@ name,figure,value
 wadmal_acq,bench_burst_cycles,1118
 wadmal_acq,bench_phase_cycles,7
 wadmal_acq,bench_solve_cycles,530
-wadmal_acq,cell_area_um2,14000.2
+wadmal_acq,cell_area_um2,13925.5
 wadmal_acq,core_area_um2,25108.4
 wadmal_acq,die_area_um2,26754.4
-wadmal_acq,excepted_endpoints,546
-wadmal_acq,exceptions,32
-wadmal_acq,hold_slack_ns,0.006728
-wadmal_acq,max_delays_ns,5.88889
+wadmal_acq,excepted_endpoints,1436
+wadmal_acq,exceptions,39
+wadmal_acq,hold_slack_ns,0.006347
+wadmal_acq,max_delays_ns,12.7189
 wadmal_acq,period_ns,0.888889
-wadmal_acq,power_mw,28.4585
-wadmal_acq,setup_slack_ns,0.003248
+wadmal_acq,power_mw,28.4109
+wadmal_acq,setup_slack_ns,0.004821
 wadmal_acq,synth_cells,98861
 wadmal_acq,timed_endpoints,55040
-wadmal_acq,wire_length_um,618431
+wadmal_acq,wire_length_um,617102

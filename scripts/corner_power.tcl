@@ -23,9 +23,11 @@ read_spef $spef
 set_propagated_clock [all_clocks]
 read_saif -scope bench_trace/bench/dut $workload
 
-# The banks draw the 0.4 mW of the specification each, which their view does not give.
-set power [lindex [sta::design_power [sta::cmd_scene]] 3]
-set banks [expr {8 * 0.4e-3}]
-set total [expr {$power + $banks}]
+# design_power gives {internal switching leakage total} for the whole design, then for the sequential,
+# combinational, clock, macro and pad groups. The banks are the macro group, from their typical view at
+# every corner.
+set power [sta::design_power [sta::cmd_scene]]
+set total [lindex $power 3]
+set banks [lindex $power 19]
 puts [format "POWER %s %.2f V: cells %.2f mW, banks %.2f mW, total %.2f mW, current %.1f mA" \
-  $corner $volts [expr {$power * 1e3}] [expr {$banks * 1e3}] [expr {$total * 1e3}] [expr {$total / $volts * 1e3}]]
+  $corner $volts [expr {($total - $banks) * 1e3}] [expr {$banks * 1e3}] [expr {$total * 1e3}] [expr {$total / $volts * 1e3}]]
