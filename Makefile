@@ -31,24 +31,28 @@ coverage:
 # PHYSICAL FLOW
 include flow/flow.mk
 include checks/checks.mk
+include checks/solver.mk
+include checks/loader.mk
 include flow/backend.mk
 
 early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench mutants coverage place check-floorplan early
+ci: model-test bench mutants coverage solver-short solver-fault place check-floorplan early
 
 # SIGN-OFF
 # Every stage that its inputs call for, the hand-off views, the whole sign-off run in both modes at
-# both corners, and the project's own checks with their fault cases. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# both corners, the project's own checks and the solver regression with their fault cases.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory solver-regress || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
+	$(MAKE) --no-print-directory solver-fault || status=1; \
 	exit $$status
 
 # Copies the hand-off views that signoff's rebuilt check compares into views/.
@@ -57,4 +61,4 @@ views-commit: views
 	cp $(addprefix build/views/,$(COMMITTED_VIEWS)) views/
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/units build/signoff build/solver build/loader

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL was written, by working
-concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found while the RTL was written. Each row names
+concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found while the RTL was written. R15 to R18 come from the review of release 1.1's solver area recovery. Each row names
 the failing case, its severity, the fix now in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are ``+test=NAME`` entries of
 design.json.
@@ -123,3 +123,46 @@ design.json.
        the first edges after ``rst_core_n`` falls; the bench's input ready checker; the
        1.615 ns bound from ``rst_core_n`` to ``mac_in_tready`` in both modes' sign-off
        timing (runs/signoff_full7.rst)
+   * - R15
+     - The solver schedule of the model assumed a product 2 cycles and an entry 4 cycles
+       after their operands. Release 1.0's lane needs 4 and 6, so lanes driven by that
+       schedule issue the last term of ``D(j+1)`` four cycles before ``L(j+1, j)`` exists,
+       and every burst gets wrong taps.
+     - high
+     - The column template is derived with 1.0's lane latencies (a lane register 6 cycles
+       after the operand stage, a broadcast register 7, the reciprocal 13, a sum the next
+       cycle), which make the column chain 19 steps.
+     - model/schedule.py replays the template with these latencies and fails on a value
+       read before it exists; the solver regression (``make solver-regress``) and the
+       locked testbench's bit-exact taps
+   * - R16
+     - The model issued forward terms late and loaded all lags by cycle 10, so lane 0
+       held 23 ``L`` values at once and ``f(15, 4)`` used ``L(15, 4)`` 177 cycles after it
+       was made. With only the storage that 1.1 builds, values are lost or banks are read
+       in cycles that are taken.
+     - high
+     - One ``L`` register per row, with the forward and diagonal terms issued in the slot
+       that makes that ``L``. The pivot row is read a block ahead into two registers, and
+       the loader fills the banks before the first slot.
+     - model/schedule.py fails on a register read after its reuse, on a sum that misses a
+       term, and on a bank access conflict (its ``--conflict`` template fails); the bank
+       assertions in ``acq_solver`` and ``acq_bank``; the solver regression
+   * - R17
+     - A greedy list of 1,056 multiplies, 937 reads and 440 writes, with column steps of
+       15 to 34 cycles, can only be decoded from a generated table of several hundred
+       cycles.
+     - medium
+     - One template for every column, decoded from a slot counter, a step counter and
+       block and position counters. Every lane issues the same operation on the same
+       position in each step.
+     - model/schedule.py and ``acq_solver`` follow the same template; the solver's cells
+       in the kept-hierarchy synthesis (``make units``)
+   * - R18
+     - With a schedule of about 460 cycles and the taps held to cycle 530, a mutant that
+       only delays the end of the solve changes no output, and the mutants check has no
+       margin left at 26 of 30.
+     - high
+     - The spare cycles are a fixed wait ahead of the loader, and the taps come from the
+       template's last step, so any change of timing moves ``dsp_tap_load`` off cycle 530.
+     - the locked testbench's exact 530 cycles; the solver regression's exact start to
+       done count; the mutants check

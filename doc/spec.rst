@@ -123,8 +123,8 @@ Latency budget at 50G
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 1.6 us preamble is 1,800 core cycles. At 92% valid we plan lock within 560 cycles,
-the 512-beat window in 557 cycles, the solve within the limit of 640 cycles (about 425 in
-the plan below, and a fixed 530 in the RTL) and the tap load in 4 cycles. The total is 1,761 cycles, with 39
+the 512-beat window in 557 cycles, the solve within the limit of 640 cycles (exactly 530,
+the fixed schedule below) and the tap load in 4 cycles. The total is 1,761 cycles, with 39
 cycles of margin. At 25G the window alone takes 1,113 cycles, and the 1,800-cycle bound is
 not claimed there.
 
@@ -295,38 +295,73 @@ Matrix banks and solver
 
 Eight single-port banks (``acq_bank`` around ``fakeram7_64x21``) hold the lower triangle
 and the right-hand side in folded order, so every bank carries the same work. Lane ``l``
-(0 to 3) owns rows ``l``, ``7-l``, ``8+l`` and ``15-l``. Bank ``2l`` holds rows ``l`` and
-``15-l``, and bank ``2l+1`` holds rows ``7-l`` and ``8+l``. Each bank then holds exactly
-17 lower-triangle entries and two right-hand-side entries (19 words at load). The
-loaded entries, their ``u`` and ``L`` values and the right-hand side sit at separate
-addresses, so no word is written twice in one solve and a bank uses at most 53 of its 64
-words. ``D``, ``R``, ``bD``, ``z`` and ``y`` are held in registers.
+(0 to 3) owns rows ``l``, ``7-l``, ``8+l`` and ``15-l``, at positions ``x`` = 0 to 3.
+Bank ``2l`` holds rows ``l`` and ``15-l``, and bank ``2l+1`` holds rows ``7-l`` and
+``8+l``. Each bank then holds exactly 17 lower-triangle entries and two right-hand-side
+entries (19 words at load). The loaded entries, their ``u`` and ``L`` values and the
+right-hand side sit at separate addresses, so no word is written twice in one solve and a
+bank uses at most 53 of its 64 words. ``D``, ``R``, ``bD``, ``z`` and ``y`` are held in
+registers.
 
 Every bank read is registered next to the bank pins before any logic, and every bank
-write comes from a register next to the pins. A bank is never read and written in the
-same cycle, and at most one access reaches a bank in a cycle. An assertion in
-``acq_bank``'s wrapper fails on two requests in one cycle.
+write comes from a register next to the pins. A bank takes one request a cycle. A result
+that meets a read of its bank waits in a one-word write buffer for the next cycle without
+a read. Assertions in ``acq_bank`` and ``acq_solver`` fail on two requests to one bank in a
+cycle and on a result that finds the buffer full while the bank is read.
 
-* Factorization runs left-looking. Entry ``(i, j)`` accumulates in a lane register from
-  reads of row ``i``'s own bank against pivot row ``j``, which is held in a broadcast
-  register file. The inner loop only reads, so a lane reads one of its banks while its
-  results go to the other.
-* The broadcast file has two 16-entry halves taken alternately by pivot row, so the next
-  pivot row loads while the current one drains.
-* The column chain is the last update of ``D(j)``, its reciprocal, the scaling of
-  ``L(j+1, j)``, then the last update of ``D(j+1)``. Work that does not depend on column
-  ``j``'s reciprocal proceeds during it. We budget 15 cycles a column.
-* Forward substitution runs in each row's lane as that row's ``L`` entries appear.
-* Back substitution is in row form. Each lane sums the terms of its own rows, and the four
-  partial sums are added, so only the term of the entry just solved lies on the chain.
-* The 21x18 multiply takes two stages (partial products and compression, then the
-  carry-propagate adder with rounding), and retiming balances these stages.
+Schedule
+~~~~~~~~
 
-The planned solve is 25 cycles of loading and exponent, 280 of factorization with forward
-substitution, 100 of back substitution and 20 of rounding and output, about 425 cycles.
-The reference model replays this planned schedule and counts the accesses to each bank in
-every cycle. The RTL issues its operations from per-lane programs that stall on data and
-bank use, so its cycle count differs from the plan's and is measured by the testbench.
+The solve is a fixed schedule, the same for every burst: a wait of fixed length, the
+loader, seventeen slots of the factorization, a drain, release 1.0's back substitution and
+the last tap's rounding. ``done`` is its last step, 523 cycles after ``start``, and the
+sequencer adds 7 cycles, so ``dsp_tap_load`` comes exactly 530 cycles after the last
+window beat. The wait takes up what the other steps leave of the 523 cycles, so any change
+of timing inside the solver moves the tap load.
+
+The loader runs one lag at a time through one normalizing shifter and fills the eight
+banks before the first slot. Slot ``j`` (0 to 15) finishes column ``j`` and starts column
+``j+1``. All four lanes issue the same kind of operation on the same position in each
+step, each lane for its own row there if that row takes part. The steps of slot ``j``,
+with ``N`` the most positions that any lane has at or above row ``j``, are:
+
+=================  ============================================================================
+steps              operation, for each own row ``i`` that takes part
+=================  ============================================================================
+0 to N-1           scaling ``L(i, j-1) = u(i, j-1) R(j-1)``, rows ``i >= j``, chain row first
+N to 5             bank terms of column ``j+1``, if any are left
+6 to 5+N           last term of ``u(i, j)``, or of ``D(j)`` for ``i = j``, rows ``i >= j``
+6+N to 5+2N        diagonal term ``L(i, j-1) u(i, j-1)``, rows ``i > j``
+6+2N to 5+3N       forward term ``L(i, j-1) z(j-1)``, rows ``i >= j``, giving ``z(j)`` at ``i = j``
+then               the rest of the bank terms, then the new-L terms of column ``j+1``
+then               ``y(j-1) = z(j-1) R(j-1)`` in the lane of row ``j-1``
+=================  ============================================================================
+
+Bank terms are ``L(i, k) u(j+1, k)`` for ``k`` up to ``j-2`` and rows ``i >= j+2``, in
+blocks of one ``k`` over the positions from 3 down. New-L terms use ``k = j-1`` with the
+``L`` just made. The slot ends after its last operation, but not before step 18, because
+the column chain (scaling of the chain row, its last term, the reciprocal) takes 19 steps.
+Slot 0 has no scaling and starts at step 6, and slot 16 is ``y(15)`` alone.
+
+The diagonal ``D(j)`` collects its terms in a diagonal sum of its own, one term in each
+slot, from the row's newest ``u`` and ``L``, so it needs no bank reads. Entries of column
+``j+1`` collect their terms in one of two sums per row, taken by the parity of the column.
+Pivot row ``j+1`` is read from its bank by one reader, a block ahead of its terms, into two
+registers taken by the parity of ``k``. Its two newest values, ``u(j+1, j)`` and
+``u(j+1, j-1)``, come straight from the lanes and never pass through a bank. The reader
+reads block 0 in the last scaling step and block ``k`` in the last position of block
+``k-1``, or the one before it where the pivot row's bank partner is being read there.
+
+Lane latencies are those of release 1.0's lane, counted between operand stages: a lane
+register (``u``, ``L``, ``y``) 6 cycles later, a broadcast register (pivot, ``z``) 7, the
+reciprocal 13 after the pivot's last term, and a sum the next cycle. The model's schedule
+script (model/schedule.py) replays the template with these latencies, counts every bank
+access in every cycle, and fails on a bank conflict, on a value read before it exists or
+after its register was reused, and on a sum that misses a term. It gives the wait.
+
+Back substitution is in row form, as in release 1.0. Each lane sums the terms of its own
+rows, and the four partial sums are added, so only the term from the entry just solved is
+on the chain. The 21x18 multiply takes two stages, and retiming balances these stages.
 
 Configuration and descriptors
 -----------------------------

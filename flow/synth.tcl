@@ -1,7 +1,13 @@
 yosys -import
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out build/flow
+
+# SYNTH_HIERARCHY=keep keeps every module apart for the cells-by-unit table and writes to build/units,
+# so that it never replaces the flow's flat netlist.
+set hierarchy flatten
+if {[info exists ::env(SYNTH_HIERARCHY)]} { set hierarchy $::env(SYNTH_HIERARCHY) }
+if {$hierarchy ni {flatten keep}} { error "SYNTH_HIERARCHY must be flatten or keep, not '$hierarchy'" }
+set out [expr {$hierarchy eq "keep" ? "build/units" : "build/flow"}]
 set corr_lanes $::env(CORR_LANES)
 set sources [split [exec python3 -c "import json; print('\\n'.join(json.load(open('design.json'))\['files'\]))"] "\n"]
 file mkdir $out/lib $out/reports
@@ -53,8 +59,9 @@ setattr -set keep 1 -set register_output 1 t:\$*dff* %co:+\[Q\] w:* %i
 # GENERIC SYNTHESIS
 # No abc inside synth and no full-adder map: one delay-driven abc run at the end is faster at this size.
 set operators [list -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top wadmal_acq -flatten {*}$operators -run :fine
-synth -top wadmal_acq -flatten {*}$operators -run fine:check
+set flatten [expr {$hierarchy eq "keep" ? "" : "-flatten"}]
+synth -top wadmal_acq {*}$flatten {*}$operators -run :fine
+synth -top wadmal_acq {*}$flatten {*}$operators -run fine:check
 delete t:\$print
 chformal -remove
 

@@ -6,314 +6,422 @@ from collections import defaultdict
 N = 16
 LANES = 4
 BANKS = 8
-SOLVE_LIMIT = 640
 
-# stage latencies in cycles
-LOADER = 4          # lane sum, leading one, shift, diagonal loading
-READ = 3            # address register, bank, read register
-MULTIPLY = 2        # partial products and compression, carry-propagate add with rounding
-ACCUMULATE = 1
-CLIP = 1            # sat21 and the pivot floor, or sat18
-RECIPROCAL = 9      # to the shared unit, seed table, two multiplies, back to the lanes
-COMBINE = 1         # sum of the four lane partial sums
-OUTPUT = 2          # tap rounding and the output register
+# SOLVE BUDGET
+# From the solver's start pulse to its done pulse. The sequencer adds 7 cycles between the last
+# window beat and the start, and between done and dsp_tap_load, so the locked 530 cycles at the
+# pins leave 523 here.
+SOLVE_CYCLES = 523
+# Start to the last terms of slot 0 without a wait: a cycle into the wait, a cycle to start the
+# loader, its 40 cycles and the cycle of its done pulse.
+LOADER_CYCLES = 43
 
-ROWS = [[l, 7 - l, 8 + l, 15 - l] for l in range(LANES)]
-LANE_OF = {i: l for l in range(LANES) for i in ROWS[l]}
-BANK_OF = {}
-for l in range(LANES):
-    BANK_OF[l] = BANK_OF[15 - l] = 2 * l
-    BANK_OF[7 - l] = BANK_OF[8 + l] = 2 * l + 1
+# LANE TIMING
+# Cycles between operand stages (OP) of a producer and a consumer, measured on release 1.0's lane.
+READ = 3                    # read request to OP, with the bank's request and read registers
+RESULT = 6                  # OP to a lane register (u, L, y, w), and to the result register
+ROUTE = 7                   # OP to a broadcast register (pivot, z) or to the bank write request + 1
+RECIPROCAL = 13             # OP of the pivot's last term to the reciprocal register
+SUM_GAP = 1                 # an accumulation to the next operation on the same sum
 
+# BACK SUBSTITUTION AND TAPS
+# Release 1.0's window sequence is kept: window 17 of one cycle, windows 16 to 8 of six, 7 to 4
+# of seven, 3 and 2 of eight and window 1 of seven cycles, then the last tap's rounding.
+DRAIN = 5
+TAPS = 5
 
-class Op:
-    def __init__(self, name, kind, deps, latency, lane=None, bank=None, word=None, expect=None):
-        self.name = name
-        self.kind = kind            # read, write, multiply, reciprocal, step
-        self.deps = deps
-        self.latency = latency
-        self.lane = lane
-        self.bank = bank
-        self.word = word            # bank word touched
-        self.expect = expect        # content a read expects, or content a write leaves
-        self.issue = None
-        self.users = []
-        self.priority = 0
-
-    @property
-    def ready(self):
-        return self.issue + self.latency
+ROWS = [[lane, 7 - lane, 8 + lane, 15 - lane] for lane in range(LANES)]
+LANE_OF = {row: lane for lane in range(LANES) for row in ROWS[lane]}
+POS_OF = {row: x for lane in range(LANES) for x, row in enumerate(ROWS[lane])}
 
 
-class Plan:
-    def __init__(self):
-        self.ops = []
-
-    def add(self, *args, **kwargs):
-        op = Op(*args, **kwargs)
-        self.ops.append(op)
-        return op
-
-    def read(self, name, row, word, expect, deps):
-        return self.add(name, 'read', deps, READ, bank=BANK_OF[row], word=word, expect=expect)
-
-    def write(self, name, row, word, content, deps):
-        return self.add(name, 'write', deps, 1, bank=BANK_OF[row], word=word, expect=content)
-
-    def multiply(self, name, row, deps):
-        return self.add(name, 'multiply', deps, MULTIPLY, lane=LANE_OF[row])
-
-    def step(self, name, deps, latency):
-        return self.add(name, 'step', deps, latency)
+def bank_of(row):
+    return 2 * LANE_OF[row] + (1 if POS_OF[row] in (1, 2) else 0)
 
 
-def build():
-    plan = Plan()
-    start = plan.step('loader', [], LOADER)
-
-    # matrix loading
-    a_written = {}
-    b_written = {}
-    for i in range(N):
-        for j in range(i + 1):
-            a_written[i, j] = plan.write('A%d,%d' % (i, j), i, ('u', i, j), 'A', [start])
-        b_written[i] = plan.write('b%d' % i, i, ('z', i), 'b', [start])
-
-    entry = {}          # final u(i,j) or D(j), after clipping
-    u_written = {}
-    scaled = {}         # L(i,j) in the lane
-    l_written = {}
-    recip = {}
-    broadcast = {}      # u(j,k) held in the broadcast file
-    column_terms = defaultdict(list)
-    z = {}
-    y = {}
-
-    # factorization, left-looking, with forward substitution
-    for j in range(N):
-        if j >= 1:
-            for k in range(j):
-                if k == j - 1:
-                    source = entry[j, k]
-                else:
-                    source = plan.read('bu%d,%d' % (j, k), j, ('u', j, k), 'u', [u_written[j, k]])
-                # the half is free once row j-2 has been read by every lane
-                deps = [source] + column_terms[j - 2] if j >= 2 else [source]
-                broadcast[j, k] = plan.step('bc%d,%d' % (j, k), deps, 1)
-
-        for i in range(j, N):
-            base = plan.read('rA%d,%d' % (i, j), i, ('u', i, j), 'A', [a_written[i, j]])
-            terms = [base]
-            for k in range(j):
-                if k == j - 1:
-                    l_value = scaled[i, k]
-                else:
-                    l_value = plan.read('rL%d,%d,%d' % (i, j, k), i, ('L', i, k), 'L',
-                                        [l_written[i, k]])
-                term = plan.multiply('m%d,%d,%d' % (i, j, k), i, [l_value, broadcast[j, k]])
-                column_terms[j].append(term)
-                terms.append(term)
-            total = plan.step('acc%d,%d' % (i, j), terms, ACCUMULATE + CLIP)
-            entry[i, j] = total
-            u_written[i, j] = plan.write('wu%d,%d' % (i, j), i, ('u', i, j), 'u', [total])
-
-        recip[j] = plan.add('R%d' % j, 'reciprocal', [entry[j, j]], RECIPROCAL)
-        plan.write('wR%d' % j, j, ('L', j, j), 'L', [recip[j]])
-        for i in range(j + 1, N):
-            scaled[i, j] = plan.multiply('s%d,%d' % (i, j), i, [entry[i, j], recip[j]])
-            l_written[i, j] = plan.write('wL%d,%d' % (i, j), i, ('L', i, j), 'L', [scaled[i, j]])
-
-        # forward substitution of row j is complete once L(j, j-1) is known
-        b_value = plan.read('rb%d' % j, j, ('z', j), 'b', [b_written[j]])
-        terms = [b_value]
-        for k in range(j):
-            terms.append(plan.multiply('f%d,%d' % (j, k), j, [scaled[j, k], z[k]]))
-        z[j] = plan.step('z%d' % j, terms, ACCUMULATE + CLIP)
-        plan.write('wz%d' % j, j, ('z', j), 'z', [z[j]])
-        y[j] = plan.multiply('y%d' % j, j, [z[j], recip[j]])
-
-    # back substitution in row form
-    w = {}
-    for i in reversed(range(N)):
-        partial = defaultdict(list)
-        for k in range(i + 1, N):
-            l_value = plan.read('rbL%d,%d' % (k, i), k, ('L', k, i), 'L', [l_written[k, i]])
-            partial[LANE_OF[k]].append(plan.multiply('b%d,%d' % (k, i), k, [l_value, w[k]]))
-        sums = [plan.step('p%d,%d' % (lane, i), terms, ACCUMULATE)
-                for lane, terms in partial.items()]
-        if sums:
-            total = plan.step('sum%d' % i, sums, COMBINE)
-            w[i] = plan.step('w%d' % i, [y[i], total], CLIP)
-        else:
-            w[i] = plan.step('w%d' % i, [y[i]], CLIP)
-    plan.step('taps', list(w.values()), OUTPUT)
-    return plan
+def entry(row, col):
+    return 16 - row + col if row >= 8 else col
 
 
-def prioritize(plan):
-    for op in plan.ops:
-        for dep in op.deps:
-            dep.users.append(op)
-    for op in reversed(plan.ops):
-        op.priority = op.latency + max((user.priority for user in op.users), default=0)
+def a_word(row, col):
+    return entry(row, col)
 
 
-def schedule(plan):
-    prioritize(plan)
-    bank_busy = set()
-    lane_busy = set()
-    unit_busy = set()
-    waiting = sorted(plan.ops, key=lambda op: -op.priority)
-    t = 0
-    while waiting:
-        left = []
-        for op in waiting:
-            if any(dep.issue is None or dep.ready > t for dep in op.deps):
-                left.append(op)
-                continue
-            if op.kind in ('read', 'write'):
-                if (op.bank, t + 1) in bank_busy:
-                    left.append(op)
-                    continue
-                bank_busy.add((op.bank, t + 1))
-            elif op.kind == 'multiply':
-                if (op.lane, t) in lane_busy:
-                    left.append(op)
-                    continue
-                lane_busy.add((op.lane, t))
-            elif op.kind == 'reciprocal':
-                if t in unit_busy:
-                    left.append(op)
-                    continue
-                unit_busy.add(t)
-            op.issue = t
-        waiting = left
-        t += 1
-    return max(op.ready for op in plan.ops)
+def u_word(row, col):
+    return 17 + entry(row, col)
 
 
-def check(plan):
-    """Recounts the replayed schedule without the scheduler's own bookkeeping."""
-    faults = []
-    for op in plan.ops:
-        for dep in op.deps:
-            if op.issue < dep.ready:
-                faults.append('%s issued before %s was ready' % (op.name, dep.name))
+def l_word(row, col):
+    return 34 + entry(row, col)
 
-    # bank accesses per cycle, at the cycle the macro sees them
-    accesses = defaultdict(list)
-    for op in plan.ops:
-        if op.kind in ('read', 'write'):
-            accesses[op.bank, op.issue + 1].append(op)
-    worst = defaultdict(int)
-    reads = defaultdict(int)
-    writes = defaultdict(int)
-    words = defaultdict(set)
-    for (bank, cycle), ops in accesses.items():
-        worst[bank] = max(worst[bank], len(ops))
-        for op in ops:
-            words[bank].add(op.word)
-            if op.kind == 'read':
-                reads[bank] += 1
+
+def b_word(row):
+    return 52 if row >= 8 else 51
+
+
+def active(lane, x, first_row):
+    return ROWS[lane][x] >= first_row
+
+
+def span(first_row):
+    """Positions, counted from position 3 down, that some lane has at or above first_row."""
+    return max(sum(1 for row in ROWS[lane] if row >= first_row) for lane in range(LANES))
+
+
+# COLUMN TEMPLATE
+# Slot j issues, in every lane at once and in the same order: the scaling of column j-1, the
+# bank terms of column j+1's entries, the last term of column j's entries, the forward terms,
+# the rest of the bank terms, the terms of column j+1 from the new L, and the diagonal of
+# row j-1. Positions run from 4-span to 3, so the chain row j is always its lane's first.
+CHAIN_SLOT = 19             # last term of D(j) at step 6, its reciprocal in time for step 0
+LAST_STEP = 6
+PIVOT_COPY = 3
+
+
+def template(j):
+    """Issue steps of slot j as (step, kind, x, k), and the slot's length."""
+    ops = []
+    rows_now = span(j) if j < N else 0
+    rows_next = span(j + 2) if j + 2 < N else 0
+    if 1 <= j < N:
+        for t in range(rows_now):
+            ops.append((t, 'scale', 4 - rows_now + t, j - 1))
+    fixed = set(range(LAST_STEP, LAST_STEP + 3 * rows_now)) if j < N else set()
+    if j < N:
+        for t in range(rows_now):
+            ops.append((LAST_STEP + t, 'last', 4 - rows_now + t, j))
+            ops.append((LAST_STEP + rows_now + t, 'dacc', 4 - rows_now + t, j - 1))
+            ops.append((LAST_STEP + 2 * rows_now + t, 'fwd', 4 - rows_now + t, j))
+    step = rows_now
+    for k in range(max(j - 1, 0)):
+        for s in range(rows_next):
+            while step in fixed:
+                step += 1
+            ops.append((step, 'bulk', 3 - s, k))
+            step += 1
+    step = max(step, LAST_STEP + 3 * rows_now)
+    if 1 <= j < N - 2:
+        for s in range(rows_next):
+            ops.append((step, 'bulkl', 3 - s, j - 1))
+            step += 1
+    if j == N:
+        step = 0
+    if j >= 1:
+        ops.append((step, 'diag', POS_OF[j - 1], j - 1))
+        step += 1
+    length = max(step, CHAIN_SLOT) if j < N else step
+    return ops, length
+
+
+def back_windows():
+    lengths = {17: 1}
+    for m in range(16, 0, -1):
+        lengths[m] = 6 if m >= 8 else 8 if m in (2, 3) else 7
+    return lengths
+
+
+class Fault(Exception):
+    pass
+
+
+class Replay:
+    """Replays the schedule cycle by cycle: lane issue, registers, sums and bank ports."""
+
+    def __init__(self, loader_cycles=LOADER_CYCLES, templates=None, partner_rule=True):
+        self.partner_rule = partner_rule
+        self.templates = templates or {j: template(j) for j in range(N + 1)}
+        self.faults = []
+        self.lane_use = defaultdict(list)
+        self.requests = defaultdict(list)          # (bank, cycle) -> [(kind, word, label, name)]
+        self.registers = defaultdict(list)         # name -> [(visible cycle, label)]
+        self.sums = defaultdict(list)              # (lane, parity, x) -> [(op cycle, label)]
+        self.slot_base = {}
+        self.register_reads = []
+        self.loader_cycles = loader_cycles
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def write_register(self, name, cycle, label):
+        self.registers[name].append((cycle, label))
+
+    def read_register(self, name, cycle, label, user):
+        self.register_reads.append((name, cycle, label, user))
+
+    def request(self, bank, cycle, kind, word, label, user):
+        self.requests[bank, cycle].append((kind, word, label, user))
+
+    def build(self):
+        # LOADING
+        for row in range(N):
+            for col in range(row + 1):
+                self.request(bank_of(row), -1, 'load', a_word(row, col), ('A', row, col), 'loader')
+            self.request(bank_of(row), -1, 'load', b_word(row), ('b', row), 'loader')
+
+        # Slot 0 has no scaling, so its count starts at the last terms.
+        base = self.loader_cycles - LAST_STEP
+        for j in range(N + 1):
+            self.slot_base[j] = base
+            ops, length = self.templates[j]
+            for step, kind, x, k in ops:
+                for lane in range(LANES):
+                    self.issue(lane, j, base + step, kind, x, k)
+            if j <= N - 2:
+                self.reader(j, base, ops)
+                # The operand of the new-L terms is copied in step 3, after the last such term of
+                # the slot before.
+                self.read_register('pivot_next2', base + PIVOT_COPY, ('u', j + 1, j - 1) if j >= 1 else None,
+                                   'slot %d pivot copy' % j)
+                self.write_register('pivot_bulkl', base + PIVOT_COPY + 1, ('u', j + 1, j - 1) if j >= 1 else None)
+            base += length
+        self.factor_end = base
+        self.back(base + DRAIN)
+
+    def reader(self, j, base, ops):
+        """Pivot row j+1 from its bank, one block of bank terms ahead, into two registers.
+
+        Block 0 is read in the last scaling step. Block k is read in a step of block k-1, the
+        last one unless its lane reads the pivot row's bank there.
+        """
+        row = j + 1
+        partner = 3 - POS_OF[row]
+        steps = defaultdict(list)
+        for step, kind, x, k in ops:
+            if kind == 'bulk':
+                steps[k].append((step, x))
+        for k in sorted(steps):
+            if k == 0:
+                cycle = base + span(j) - 1
             else:
-                writes[bank] += 1
+                choices = [step for step, x in steps[k - 1]
+                           if x != partner or ROWS[LANE_OF[row]][x] < j + 2 or not self.partner_rule]
+                cycle = base + choices[-1]
+            self.request(bank_of(row), cycle, 'read', u_word(row, k), ('u', row, k), 'reader u(%d,%d)' % (row, k))
+            self.write_register('pivot_bulk%d' % (k % 2), cycle + READ + 1, ('u', row, k))
 
-    # bank contents replayed in time order
-    content = {}
-    for (bank, cycle) in sorted(accesses, key=lambda key: key[1]):
-        for op in accesses[bank, cycle]:
-            if op.kind == 'write':
-                content[bank, op.word] = op.expect
-            elif content.get((bank, op.word)) != op.expect:
-                faults.append('%s in cycle %d found %s' % (
-                    op.name, cycle, content.get((bank, op.word))))
+    def issue(self, lane, j, cycle, kind, x, k):
+        row = ROWS[lane][x]
+        op = cycle + READ
+        name = '%s(%d,%d) lane %d slot %d' % (kind, row, k, lane, j)
+        if kind == 'scale':
+            if not active(lane, x, j):
+                return
+            self.lane_use[lane, op].append(name)
+            self.read_register('hold%d_%d' % (lane, x), op, ('u', row, j - 1), name)
+            self.read_register('recip%d' % ((j - 1) % 2), op, ('R', j - 1), name)
+            self.write_register('lval%d_%d' % (lane, x), op + RESULT, ('L', row, j - 1))
+            self.request(bank_of(row), op + RESULT, 'write', l_word(row, j - 1), ('L', row, j - 1), name)
+        elif kind == 'last':
+            if not active(lane, x, j):
+                return
+            self.lane_use[lane, op].append(name)
+            self.request(bank_of(row), cycle, 'read', a_word(row, j), ('A', row, j), name)
+            if j >= 1:
+                self.read_register('pivot_next1', op, ('u', j, j - 1), name)
+                self.read_register('lval%d_%d' % (lane, x), op, ('L', row, j - 1), name)
+            if row == j:
+                self.use_sum(lane, 'd', x, op, ('d', row), j - 1, name, clear=True)
+            else:
+                self.use_sum(lane, j % 2, x, op, ('e', row, j), j - 1, name, clear=True)
+            self.write_register('hold%d_%d' % (lane, x), op + RESULT, ('u', row, j))
+            if row == j:
+                self.write_register('recip%d' % (j % 2), op + RECIPROCAL, ('R', j))
+            elif row == j + 1:
+                self.write_register('pivot_next1', op + ROUTE, ('u', row, j))
+            elif row == j + 2:
+                self.write_register('pivot_next2', op + ROUTE, ('u', row, j))
+            else:
+                self.request(bank_of(row), op + RESULT, 'write', u_word(row, j), ('u', row, j), name)
+        elif kind == 'fwd':
+            if not active(lane, x, j):
+                return
+            self.lane_use[lane, op].append(name)
+            if j == 0:
+                self.request(bank_of(row), cycle, 'read', b_word(row), ('b', row), name)
+            else:
+                self.read_register('z%d' % ((j - 1) % 2), op, ('z', j - 1), name)
+                self.read_register('lval%d_%d' % (lane, x), op, ('L', row, j - 1), name)
+            if row == j:
+                self.write_register('z%d' % (j % 2), op + ROUTE, ('z', j))
+        elif kind == 'dacc':
+            if not active(lane, x, j + 1) or j == 0:
+                return
+            self.lane_use[lane, op].append(name)
+            self.read_register('hold%d_%d' % (lane, x), op, ('u', row, j - 1), name)
+            self.read_register('lval%d_%d' % (lane, x), op, ('L', row, j - 1), name)
+            self.add_sum(lane, 'd', x, op, ('d', row), j - 1)
+        elif kind in ('bulk', 'bulkl'):
+            if not active(lane, x, j + 2):
+                return
+            self.lane_use[lane, op].append(name)
+            if kind == 'bulk':
+                self.request(bank_of(row), cycle, 'read', l_word(row, k), ('L', row, k), name)
+                self.read_register('pivot_bulk%d' % (k % 2), op, ('u', j + 1, k), name)
+            else:
+                self.read_register('lval%d_%d' % (lane, x), op, ('L', row, k), name)
+                self.read_register('pivot_bulkl', op, ('u', j + 1, k), name)
+            self.add_sum(lane, (j + 1) % 2, x, op, ('e', row, j + 1), k)
+        elif kind == 'diag':
+            if LANE_OF[j - 1] != lane:
+                return
+            self.lane_use[lane, op].append(name)
+            self.read_register('z%d' % ((j - 1) % 2), op, ('z', j - 1), name)
+            self.read_register('recip%d' % ((j - 1) % 2), op, ('R', j - 1), name)
+            self.write_register('hold%d_%d' % (lane, x), op + RESULT, ('y', j - 1))
 
-    lane_use = defaultdict(int)
-    for op in plan.ops:
-        if op.kind == 'multiply':
-            lane_use[op.lane, op.issue] += 1
-    worst_lane = max(lane_use.values())
-    return dict(faults=faults, worst=worst, reads=reads, writes=writes, words=words,
-                worst_lane=worst_lane)
+    def add_sum(self, lane, parity, x, op, label, k):
+        self.sums[lane, parity, x].append((op, 'term', label, k))
+
+    def use_sum(self, lane, parity, x, op, label, terms, user, clear):
+        self.sums[lane, parity, x].append((op, 'last', label, terms))
+
+    def back(self, start):
+        """Release 1.0's row-form back substitution: one bank read per lane and cycle."""
+        cycle = start
+        for m, length in sorted(back_windows().items(), reverse=True):
+            # y(m-2) starts its lane's partial sum three cycles into the window
+            if m >= 2:
+                target = m - 2
+                self.read_register('hold%d_%d' % (LANE_OF[target], POS_OF[target]), cycle + 3, ('y', target),
+                                   'window %d partial sum' % m)
+            for c in range(length):
+                for lane in range(LANES):
+                    chain = (m <= 15 and LANE_OF[m] == lane) or (m == 16 and lane == 0)
+                    if chain and c == 0:
+                        if m <= 15:
+                            self.request(bank_of(m), cycle + c, 'read', l_word(m, m - 1), ('L', m, m - 1),
+                                         'chain w(%d)' % (m - 1))
+                        continue
+                    if not 2 <= m <= 15:
+                        continue
+                    below = sum(1 for row in ROWS[lane] if row < m)
+                    term = below + c - (1 if chain else 0)
+                    if below == 4 or term > 3:
+                        continue
+                    row = ROWS[lane][term]
+                    self.request(bank_of(row), cycle + c, 'read', l_word(row, m - 2), ('L', row, m - 2),
+                                 'back L(%d,%d)' % (row, m - 2))
+            cycle += length
+        self.back_end = cycle
+        self.done = cycle + TAPS
+
+    def check(self):
+        # registers: the newest value visible in the reading cycle must be the one expected
+        for name, cycle, label, user in self.register_reads:
+            seen = None
+            for visible, value in sorted(self.registers[name], key=lambda item: item[0]):
+                if visible <= cycle:
+                    seen = value
+            if seen != label:
+                self.fault('%s at cycle %d reads %s = %s, expected %s' % (user, cycle, name, seen, label))
+
+        # one operation per lane and cycle
+        for (lane, op), names in self.lane_use.items():
+            if len(names) > 1:
+                self.fault('lane %d issues %s in one cycle' % (lane, ', '.join(names)))
+
+        # sums: every term of an entry lands before its last term, and nothing else in between
+        for key, events in self.sums.items():
+            pending = []
+            for op, what, label, extra in sorted(events, key=lambda event: (event[0], event[1] != 'term')):
+                if what == 'term':
+                    pending.append((op, label, extra))
+                    continue
+                terms = sorted(k for (when, seen, k) in pending if seen == label and when + SUM_GAP <= op)
+                strays = [seen for (when, seen, k) in pending if seen != label]
+                if terms != list(range(max(extra, 0))) or strays:
+                    self.fault('sum %s: last term of %s at %d finds terms %s and %s' % (
+                        key, label, op, terms, strays))
+                pending = [item for item in pending if item[0] + SUM_GAP > op]
+
+        # bank ports: loads first, then requests in cycle order, a write that meets a read waits
+        # one entry deep for the next free cycle
+        self.accesses = defaultdict(int)
+        self.worst = defaultdict(int)
+        self.words = defaultdict(set)
+        content = {}
+        for bank in range(BANKS):
+            held = None
+            cycles = sorted(cycle for (b, cycle) in self.requests if b == bank)
+            last = max(cycles) + 2 if cycles else 0
+            for cycle in range(-1, last + 1):
+                items = self.requests.get((bank, cycle), [])
+                loads = [item for item in items if item[0] == 'load']
+                for kind, word, label, user in loads:
+                    content[bank, word] = label
+                    self.words[bank].add(word)
+                reads = [item for item in items if item[0] == 'read']
+                writes = [item for item in items if item[0] == 'write']
+                if len(reads) > 1:
+                    self.fault('bank %d cycle %d: %s' % (bank, cycle, ', '.join(r[3] for r in reads)))
+                if len(writes) > 1:
+                    self.fault('bank %d cycle %d: two writes %s' % (bank, cycle, ', '.join(w[3] for w in writes)))
+                port = 0
+                for kind, word, label, user in reads:
+                    if content.get((bank, word)) != label:
+                        self.fault('%s in cycle %d finds %s' % (user, cycle, content.get((bank, word))))
+                    port += 1
+                incoming = writes[0] if writes else None
+                if reads:
+                    if held and incoming:
+                        self.fault('bank %d cycle %d: %s finds the write buffer full and the port read' % (
+                            bank, cycle, incoming[3]))
+                    held = held or incoming
+                else:
+                    out = held or incoming
+                    if out:
+                        content[bank, out[1]] = out[2]
+                        self.words[bank].add(out[1])
+                        port += 1
+                    held = incoming if held and incoming else None
+                self.accesses[bank] += port
+                self.worst[bank] = max(self.worst[bank], port)
+            if held:
+                self.fault('bank %d: write of %s never left the buffer' % (bank, held[3]))
+        return self.faults
 
 
-def lane_work(plan):
-    work = defaultdict(lambda: defaultdict(int))
-    labels = dict(m='factorization', s='scaling', f='forward', y='diagonal', b='back')
-    for op in plan.ops:
-        if op.kind == 'multiply':
-            work[op.lane][labels[op.name[0]]] += 1
-    return work
-
-
-def key_cycles(plan):
-    by_name = {op.name: op for op in plan.ops}
-    pivots = [by_name['acc%d,%d' % (j, j)].ready for j in range(N)]
-    factored = max(op.ready for op in plan.ops
-                   if op.name[0] in 'zy' or op.name.startswith(('wL', 'wz', 'wR')))
-    return dict(pivots=pivots, factored=factored, back=by_name['w0'].ready,
-                done=by_name['taps'].ready)
+def solve_schedule(loader_cycles=LOADER_CYCLES, templates=None, partner_rule=True):
+    replay = Replay(loader_cycles, templates, partner_rule)
+    replay.build()
+    replay.check()
+    return replay
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--trace', help='write the cycle-by-cycle bank use to this file')
+    parser.add_argument('--conflict', action='store_true',
+                        help='read every pivot block in the last position of the block before, a template '
+                             'that must fail on a bank conflict')
     args = parser.parse_args()
 
-    plan = build()
-    total = schedule(plan)
-    result = check(plan)
-    marks = key_cycles(plan)
-
-    print('Solver schedule of the plan (folded rows, left-looking order, two-half broadcast file,')
-    print('row-form back substitution), replayed cycle by cycle. This is the plan\'s schedule, not')
-    print('the RTL\'s: the RTL is held to one access per bank per cycle by the assertion in acq_bank.')
+    replay = solve_schedule(partner_rule=not args.conflict)
+    print('slot  length  scale  last  fwd  bank terms  new-L terms')
+    total = 0
+    for j in range(N + 1):
+        ops, length = replay.templates[j]
+        kinds = defaultdict(int)
+        for step, kind, x, k in ops:
+            kinds[kind] += 1
+        print('%4d  %6d  %5d  %4d  %3d  %10d  %11d' % (j, length, kinds['scale'], kinds['last'], kinds['fwd'],
+                                                        kinds['bulk'], kinds['bulkl']))
+        total += length
+    wait = SOLVE_CYCLES - replay.done
     print()
-    print('bank  rows    words  reads  writes  worst accesses in a cycle')
+    print('loading                 %4d cycles, with a cycle to enter the wait and one to start' % replay.loader_cycles)
+    print('factorization           %4d cycles, slots 0 (from step %d) to 16' % (total - LAST_STEP, LAST_STEP))
+    print('back substitution       %4d cycles, after %d of drain' % (replay.back_end - replay.factor_end - DRAIN, DRAIN))
+    print('last tap                %4d cycles' % TAPS)
+    print('schedule                %4d cycles, start to done' % replay.done)
+    print('fixed wait ahead of the loader  %d cycles, for %d in all' % (wait, SOLVE_CYCLES))
+    print()
+    print('bank  accesses  worst in a cycle')
     for bank in range(BANKS):
-        rows = sorted(i for i in range(N) if BANK_OF[i] == bank)
-        print('%4d  %-6s  %5d  %5d  %6d  %d' % (
-            bank, ','.join(map(str, rows)), len(result['words'][bank]), result['reads'][bank],
-            result['writes'][bank], result['worst'][bank]))
-    print()
-    print('lane  rows         factorization  scaling  forward  diagonal  back  total')
-    for lane, work in sorted(lane_work(plan).items()):
-        print('%4d  %-11s  %13d  %7d  %7d  %8d  %4d  %5d' % (
-            lane, ','.join(map(str, ROWS[lane])), work['factorization'], work['scaling'],
-            work['forward'], work['diagonal'], work['back'], sum(work.values())))
-    print()
-    chain = RECIPROCAL + 2 * MULTIPLY + ACCUMULATE + CLIP
-    pivots = marks['pivots']
-    steps = [b - a for a, b in zip(pivots, pivots[1:])]
-    print('column chain %d cycles; pivot D(j) ready in cycles %s' % (
-        chain, ' '.join(map(str, pivots))))
-    print('column steps %d to %d cycles, mean %.1f' % (min(steps), max(steps),
-                                                       sum(steps) / len(steps)))
-    print()
-    print('event                              cycle  plan')
-    print('first pivot (loading, exponent)    %5d    25' % pivots[0])
-    print('factorization, forward, diagonal   %5d   305' % marks['factored'])
-    print('back substitution                  %5d   405' % marks['back'])
-    print('taps in the output register        %5d   425' % marks['done'])
-    print('solve %d cycles against the limit of %d' % (total, SOLVE_LIMIT))
-    print('worst multiplies per lane in a cycle  %d' % result['worst_lane'])
-
-    if args.trace:
-        with open(args.trace, 'w') as handle:
-            uses = defaultdict(dict)
-            for op in plan.ops:
-                if op.kind in ('read', 'write'):
-                    uses[op.issue + 1][op.bank] = op.kind[0] + ':' + op.name
-            for cycle in range(total + 1):
-                handle.write('%4d  %s\n' % (cycle, '  '.join(
-                    '%-14s' % uses[cycle].get(bank, '.') for bank in range(BANKS))))
-
-    worst = max(result['worst'].values())
-    ok = worst == 1 and result['worst_lane'] == 1 and total <= SOLVE_LIMIT \
-        and not result['faults'] and all(len(words) == 36 for words in result['words'].values())
-    for fault in result['faults'][:20]:
+        print('%4d  %8d  %d' % (bank, replay.accesses[bank], replay.worst[bank]))
+    for fault in replay.faults[:20]:
         print('FAULT', fault)
-    print('SCHEDULE PASS' if ok else 'SCHEDULE FAIL')
+    ok = not replay.faults and wait >= 0
+    print('SCHEDULE PASS' if ok else 'SCHEDULE FAIL (%d faults)' % len(replay.faults))
     return 0 if ok else 1
 
 

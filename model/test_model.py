@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import os
 import random
+import re
 import sys
 import traceback
 
@@ -214,22 +215,28 @@ def loop_filter_and_timeout():
 # SCHEDULE
 
 @test
-def schedule_one_access_per_bank():
-    plan = schedule.build()
-    total = schedule.schedule(plan)
-    result = schedule.check(plan)
-    assert not result['faults'] and total <= schedule.SOLVE_LIMIT
-    assert all(result['worst'][bank] == 1 for bank in range(schedule.BANKS))
-    assert all(len(words) == 36 for words in result['words'].values())
-    print('    schedule: %d solve cycles' % total)
+def schedule_template_replays_clean():
+    replay = schedule.solve_schedule()
+    assert not replay.faults, replay.faults[:5]
+    assert 0 <= schedule.SOLVE_CYCLES - replay.done <= 63
+    assert all(replay.worst[bank] == 1 for bank in range(schedule.BANKS))
+    assert all(len(words) <= 64 for words in replay.words.values())
+    print('    schedule: %d cycles, wait %d' % (replay.done, schedule.SOLVE_CYCLES - replay.done))
 
-    # the recount must catch a read moved onto a busy bank cycle
-    reads = [op for op in plan.ops if op.kind == 'read']
-    busy = {(op.bank, op.issue) for op in plan.ops if op.kind in ('read', 'write')}
-    victim = next(op for op in reads if (op.bank, op.issue + 1) in busy)
-    victim.issue += 1
-    spoiled = schedule.check(plan)
-    assert spoiled['worst'][victim.bank] == 2 or spoiled['faults']
+    # the RTL waits as long as the model says
+    rtl = open(os.path.join(os.path.dirname(__file__), '..', 'rtl', 'acq_solver.v')).read()
+    wait = int(re.search(r"WAIT_CYCLES = \d+'d(\d+);", rtl).group(1))
+    assert wait == schedule.SOLVE_CYCLES - replay.done, wait
+
+    # a pivot reader that ignores its partner row meets that row's bank terms in slot 6
+    spoiled = schedule.solve_schedule(partner_rule=False)
+    assert spoiled.faults and all(fault.startswith('bank ') for fault in spoiled.faults)
+
+    # bank terms moved one step earlier in slot 5 meet the forward terms in the lanes
+    templates = {j: schedule.template(j) for j in range(schedule.N + 1)}
+    ops, length = templates[5]
+    templates[5] = ([(step - 1 if kind == 'bulk' else step, kind, x, k) for step, kind, x, k in ops], length)
+    assert schedule.solve_schedule(templates=templates).faults
 
 
 # CASE FILES

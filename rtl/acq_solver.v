@@ -1,4 +1,4 @@
-// Least-squares solver of the equalizer taps, from the matrix load to the rounded taps.
+// Least-squares solver of the equalizer taps on a fixed column template, from the matrix load to the rounded taps.
 module acq_solver #(
     parameter CORR_LANES = 2
 ) (
@@ -15,6 +15,11 @@ module acq_solver #(
     output reg                     pivot_floor,
     output [5:0]                   exponent
 );
+
+    // The wait ahead of the loader brings done to exactly 523 cycles after start, so that
+    // dsp_tap_load comes 530 cycles after the last window beat.
+    localparam [5:0] WAIT_CYCLES = 6'd6;
+    localparam [2:0] DRAIN_CYCLES = 3'd5;
 
     localparam KIND_ACC   = 3'd0;
     localparam KIND_LAST  = 3'd1;
@@ -35,47 +40,28 @@ module acq_solver #(
     localparam B_RECIP = 2'd2;
     localparam B_ZERO  = 2'd3;
 
-    localparam PH_START = 4'd0;
-    localparam PH_SCALE = 4'd1;
-    localparam PH_CLAST = 4'd2;
-    localparam PH_CFWD  = 4'd3;
-    localparam PH_BULK  = 4'd4;
-    localparam PH_DACC  = 4'd5;
-    localparam PH_LAST  = 4'd6;
-    localparam PH_FWD   = 4'd7;
-    localparam PH_BULKL = 4'd8;
-    localparam PH_DIAG  = 4'd9;
-    localparam PH_DONE  = 4'd10;
+    // template operations
+    localparam OP_NONE  = 4'd0;
+    localparam OP_SCALE = 4'd1;
+    localparam OP_LAST  = 4'd2;
+    localparam OP_DACC  = 4'd3;
+    localparam OP_FWD   = 4'd4;
+    localparam OP_BULK  = 4'd5;
+    localparam OP_BULKL = 4'd6;
+    localparam OP_DIAG  = 4'd7;
+    localparam OP_BACK  = 4'd8;
 
     localparam S_IDLE   = 3'd0;
-    localparam S_LOAD   = 3'd1;
-    localparam S_FACTOR = 3'd2;
-    localparam S_DRAIN  = 3'd3;
-    localparam S_BACK   = 3'd4;
-    localparam S_TAPS   = 3'd5;
+    localparam S_WAIT   = 3'd1;
+    localparam S_LOAD   = 3'd2;
+    localparam S_FACTOR = 3'd3;
+    localparam S_DRAIN  = 3'd4;
+    localparam S_BACK   = 3'd5;
+    localparam S_TAPS   = 3'd6;
 
-    // Operation tag, carried from issue (stage 0) to the result register (stage 9).
-    // The operands are taken in stage 3, when the bank read issued in stage 0 has landed.
-    localparam T_VALID = 0;
-    localparam T_KIND  = 1;             // 3 bits
-    localparam T_X     = 4;             // 2 bits
-    localparam T_ACC   = 6;             // 4 bits
-    localparam T_ASEL  = 10;            // 3 bits
-    localparam T_BSEL  = 13;            // 2 bits
-    localparam T_ODD   = 15;
-    localparam T_FIRST = 16;
-    localparam T_FINAL = 17;
-    localparam T_PIVOT = 18;            // 5 bits, half and entry
-    localparam T_PAR   = 23;
-    localparam T_WR    = 24;
-    localparam T_WADDR = 25;            // 6 bits
-    localparam T_HBYP  = 31;
-    localparam T_RCP   = 32;
-    localparam T_ZOUT  = 33;
-    localparam T_WOUT  = 34;
-    localparam T_ROW   = 35;            // 4 bits
-    localparam T_COL   = 39;            // 4 bits
-    localparam TAGW    = 43;
+    localparam P_PRE   = 2'd0;
+    localparam P_CHAIN = 2'd1;
+    localparam P_TAIL  = 2'd2;
 
     // FOLDED ROW MAP
     // Lane l owns rows l, 7-l, 8+l, 15-l (position x = 0..3). Positions 0 and 3 are in
@@ -89,8 +75,8 @@ module acq_solver #(
     endfunction
 
     function automatic [1:0] lane_of;
-        input [2:0] row_low;
-        lane_of = row_low[2] ? ~row_low[1:0] : row_low[1:0];
+        input [3:0] row;
+        lane_of = row[2] ? ~row[1:0] : row[1:0];
     endfunction
 
     function automatic odd_bank;
@@ -116,6 +102,18 @@ module acq_solver #(
         end
     endfunction
 
+    // Positions, counted down from position 3, that some lane holds at or above row first.
+    function automatic [2:0] span;
+        input [4:0] first;
+        integer lane;
+        begin
+            span = 3'd0;
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (3'd4 - rows_below(lane[1:0], first) > span)
+                    span = 3'd4 - rows_below(lane[1:0], first);
+        end
+    endfunction
+
     // CONFIGURATION
     // The configuration is static during a solve, so it is registered here to keep the
     // sequencer's wires out of the loader and rounding stages.
@@ -127,86 +125,158 @@ module acq_solver #(
         cfg_tap_shift_q <= cfg_tap_shift;
     end
 
-    function automatic bypass_tag;
-        input [TAGW-1:0] tag;
-        bypass_tag = tag[T_VALID] && tag[T_KIND +: 3] == KIND_LAST && tag[T_HBYP];
-    endfunction
-
-    // CONTROL STATE
-    reg [2:0] state;
-    reg [4:0] slot;                     // factorization column j, 16 for the last diagonal
-    reg [4:0] early_count;              // reciprocals that reach a lane's OP stage in time
-    reg [4:0] z_count;                  // z entries produced
-    reg [3:0] recip_count;
-    reg [3:0] reader_count;             // pivot entries read in this slot
-    reg [4:0] back_window;              // back substitution window m, at issue time
-    reg [2:0] back_cycle;
-
-    wire [3:0]  lane_done;
-    wire [3:0]  lane_recent;
-    wire [3:0]  lane_bypassing;
-    wire [3:0]  lane_writing;
-    wire [3:0]  lane_rd_en;
-    wire [3:0]  lane_rd_odd;
-    wire [23:0] lane_rd_addr;
-    wire [3:0]  lane_wr_en;
-    wire [3:0]  lane_wr_odd;
-    wire [23:0] lane_wr_addr;
-    wire [83:0] lane_result;
-    wire [3:0]  lane_hbyp;
-    wire [3:0]  lane_rcp;
-    wire [3:0]  lane_zout;
-    wire [3:0]  lane_wout;
-    wire [15:0] lane_row;
-    wire [15:0] lane_col;
-    wire [3:0]  lane_saturated;
-    wire [115:0] lane_partial;
-    wire [167:0] bank_data;
-
-    wire loader_done;
-    wire loader_saturated;
+    wire         loader_done;
+    wire         loader_saturated;
     wire [7:0]   loader_we;
     wire [47:0]  loader_addr;
     wire [167:0] loader_data;
+    wire [167:0] bank_data;
+    wire [83:0]  lane_result;
+    wire [3:0]   lane_saturated;
+    wire [115:0] lane_partial;
 
-    wire all_done = &lane_done;
+    // SEQUENCE
+    reg [2:0] state;
+    reg [5:0] wait_count;
+    reg [2:0] drain_count;
+    reg       loader_start;
+    reg [4:0] back_window;
+    reg [2:0] back_cycle;
+    reg       taps_ready;
+    reg       w_new;
+    reg [3:0] w_index_q;
+    reg [17:0] w_q;
 
-    // A lane result that finds its bank busy with a read waits in the bank's write buffer.
-    // Reads are held off only while a second result arrives for a full buffer.
-    wire [7:0] write_held;
-    wire [7:0] write_incoming;
-    wire [7:0] bank_forced = write_held & write_incoming;
-    wire       drained = ~|lane_recent && ~|lane_writing && ~|write_held;
+    // SLOT STATE
+    // A slot is one column j of the template. Its step counter runs from 0 (scaling of
+    // column j-1) to the end of the slot, at least 19 steps, which is the column chain.
+    reg [4:0] slot;
+    reg [4:0] step;
+    reg [1:0] phase;
+    reg [2:0] rows_now;                 // positions with a row at or above j
+    reg [2:0] rows_next;                // positions with a row at or above j+2
+    reg [3:0] block;                    // bank-term block k
+    reg [1:0] sub;                      // position within a block
+    reg [1:0] part;                     // last term, diagonal term, forward term
+    reg [1:0] index;                    // position within a part
+    reg [2:0] new_count;                // terms of the new L issued
+    reg       diag_done;
+    reg [1:0] reader_sub;               // position whose step reads the next block's pivot
 
-    // PIVOT ROW READER
-    // During slot j the owner of row p = j+1 reads u(p, 0..j-2) into the half p%2 of the
-    // broadcast file. u(p, j-1) and u(p, j) reach the file straight from the lanes.
-    // The reader's slot constants are registered beside the slot counter, from its next value.
-    wire       slot_advance;
-    wire [4:0] slot_next = (reset || state == S_LOAD) ? 5'd0 : slot_advance ? slot + 5'd1 : slot;
-    wire [3:0] pivot_next = slot_next[3:0] + 4'd1;
-    reg  [3:0] pivot_row;
-    reg        reader_range;
-    reg  [4:0] reader_limit;            // slot - 1, entries to read
-    reg  [5:0] reader_base;             // address of u(p, 0)
+    wire [4:0] slot_next = (state == S_FACTOR) ? slot + 5'd1 : 5'd0;
+    wire [3:0] pivot_next_row = slot_next[3:0] + 4'd1;
+    wire [1:0] partner_next = ~pivot_next_row[3:2];
+    wire [2:0] rows_next_next = span(slot_next + 5'd2);
+    wire       partner_busy = {1'b0, row_of(lane_of(pivot_next_row), partner_next)} >= slot_next + 5'd2;
+    wire [1:0] last_sub_next = rows_next_next[1:0] - 2'd1;
+
+    wire factor = state == S_FACTOR;
+    wire final_slot = slot == 5'd16;
+    wire bulk_left = slot >= 5'd2 && rows_next != 3'd0 && {1'b0, block} + 5'd1 < slot;
+    wire new_left = slot >= 5'd1 && slot <= 5'd13 && new_count < rows_next;
+    wire diag_left = slot >= 5'd1 && !diag_done;
+    wire in_pre = phase == P_PRE;
+    wire in_chain = phase == P_CHAIN;
+    wire in_tail = phase == P_TAIL;
+
+    wire do_scale = factor && !final_slot && in_pre && slot >= 5'd1 && {2'b00, step} < {2'b00, rows_now};
+    wire do_bulk = factor && bulk_left && ((in_pre && {2'b00, step} >= {2'b00, rows_now}) || in_tail);
+    wire do_new = factor && in_tail && !bulk_left && new_left;
+    wire do_diag = factor && (final_slot || (in_tail && !bulk_left && !new_left)) && diag_left;
+    wire tail_idle = in_tail && !bulk_left && !new_left && !diag_left;
+    wire slot_end = factor && (final_slot ? do_diag : (do_diag || tail_idle) && step >= 5'd18);
+    wire [1:0] first_x = 2'd0 - rows_now[1:0];
+    wire last_index = {1'b0, index} + 3'd1 == rows_now;
 
     always @(posedge clk) begin
-        pivot_row <= pivot_next;
-        reader_range <= slot_next >= 5'd2 && slot_next <= 5'd14;
-        reader_limit <= slot_next - 5'd1;
-        reader_base <= 6'd17 + entry(pivot_next, 4'd0);
+        if (reset || state != S_FACTOR || slot_end) begin
+            step <= (state == S_FACTOR) ? 5'd0 : 5'd6;
+            phase <= (state == S_FACTOR) ? P_PRE : P_CHAIN;
+            block <= 4'd0;
+            sub <= 2'd0;
+            part <= 2'd0;
+            index <= 2'd0;
+            new_count <= 3'd0;
+            diag_done <= 1'b0;
+            rows_now <= span(slot_next);
+            rows_next <= rows_next_next;
+            reader_sub <= (partner_busy && 2'd3 - last_sub_next == partner_next) ? last_sub_next - 2'd1 : last_sub_next;
+        end else begin
+            step <= step + 5'd1;
+            if (in_pre && step == 5'd5)
+                phase <= P_CHAIN;
+            if (in_chain) begin
+                index <= last_index ? 2'd0 : index + 2'd1;
+                if (last_index)
+                    part <= part + 2'd1;
+                if (last_index && part == 2'd2)
+                    phase <= P_TAIL;
+            end
+            if (do_bulk) begin
+                if ({1'b0, sub} + 3'd1 == rows_next) begin
+                    sub <= 2'd0;
+                    block <= block + 4'd1;
+                end else begin
+                    sub <= sub + 2'd1;
+                end
+            end
+            if (do_new)
+                new_count <= new_count + 3'd1;
+            if (do_diag)
+                diag_done <= 1'b1;
+        end
     end
 
-    wire       reader_slot = (state == S_FACTOR) && reader_range;
-    wire [2:0] reader_bank = {lane_of(pivot_row[2:0]), odd_bank(pivot_row[3:2])};
-    wire       reader_finished = !reader_slot || {1'b0, reader_count} >= reader_limit;
-    wire       reader_blocked = bank_forced[reader_bank];
-    wire       reader_go = !reader_finished && !reader_blocked;
-    wire [5:0] reader_addr = reader_base + {2'b00, reader_count};
+    // ISSUE WORD
+    // Every lane issues the same operation on the same position in each step, if it owns a
+    // row there. The word is carried nine stages, to the operand stage (3) and the result (9).
+    reg [3:0] issue_op;
+    reg [1:0] issue_x;
+    reg [3:0] issue_k;
+
+    always @(*) begin
+        issue_op = OP_NONE;
+        issue_x = 2'd0;
+        issue_k = block;
+        if (do_scale) begin
+            issue_op = OP_SCALE;
+            issue_x = first_x + step[1:0];
+        end else if (factor && !final_slot && in_chain) begin
+            issue_op = (part == 2'd0) ? OP_LAST : (part == 2'd1) ? OP_DACC : OP_FWD;
+            issue_x = first_x + index;
+        end else if (do_bulk) begin
+            issue_op = OP_BULK;
+            issue_x = 2'd3 - sub;
+        end else if (do_new) begin
+            issue_op = OP_BULKL;
+            issue_x = 2'd3 - new_count[1:0];
+        end else if (do_diag) begin
+            issue_op = OP_DIAG;
+            issue_x = slot[3:2] - {1'b0, slot[1:0] == 2'd0};
+        end else if (state == S_BACK && back_window != 5'd0) begin
+            issue_op = OP_BACK;
+        end
+        if (state == S_BACK) begin
+            issue_k = {1'b0, back_cycle};
+        end
+    end
+
+    wire [4:0] issue_j = (state == S_BACK) ? back_window : slot;
+
+    // PIVOT ROW READER
+    // Block k of pivot row j+1 is read from its bank a block ahead of its terms, into one of
+    // two registers by the parity of k. Block 0 is read in the last scaling step.
+    wire [3:0] pivot_row = slot[3:0] + 4'd1;
+    wire [2:0] reader_bank = {lane_of(pivot_row), odd_bank(pivot_row[3:2])};
+    wire       reader_first = factor && in_pre && slot >= 5'd2 && slot <= 5'd13 && {2'b00, step} + 3'd1 == {2'b00, rows_now};
+    wire       reader_more = do_bulk && sub == reader_sub && {1'b0, block} + 5'd2 < slot;
+    wire       reader_go = reader_first || reader_more;
+    wire [3:0] reader_block = reader_first ? 4'd0 : block + 4'd1;
+    wire [5:0] reader_addr = 6'd17 + entry(pivot_row, reader_block);
 
     reg [2:0] reader_valid_q;
     reg [2:0] reader_bank_q [1:3];
-    reg [4:0] reader_entry_q [1:3];
+    reg       reader_odd_q [1:3];
     integer stage;
 
     always @(posedge clk) begin
@@ -215,18 +285,12 @@ module acq_solver #(
         else
             reader_valid_q <= {reader_valid_q[1:0], reader_go};
         reader_bank_q[1] <= reader_bank;
-        reader_entry_q[1] <= {pivot_row[0], reader_count};
+        reader_odd_q[1] <= reader_block[0];
         for (stage = 2; stage <= 3; stage = stage + 1) begin
             reader_bank_q[stage] <= reader_bank_q[stage-1];
-            reader_entry_q[stage] <= reader_entry_q[stage-1];
+            reader_odd_q[stage] <= reader_odd_q[stage-1];
         end
     end
-
-    // SLOT SEQUENCE
-    // A pivot entry that reaches the broadcast file from a lane result must land before
-    // the first operation of the next slot reads it, so the slot waits for it.
-    assign slot_advance = (state == S_FACTOR) && all_done && reader_finished && ~|lane_bypassing
-                     && slot <= 5'd15 && early_count > slot;
 
     // BACK SUBSTITUTION WINDOWS
     // Window m carries CHAIN(m), which turns w(m) into w(m-1), and every term of the
@@ -261,44 +325,45 @@ module acq_solver #(
     wire [3:0]  init_target = window_q[3][3:0] - 4'd2;
 
     // MAIN STATE
-    reg taps_ready;                     // last tap in the rounding stage
-    reg w_new;
-    reg [3:0] w_index_q;
-    reg [17:0] w_q;
-
     always @(posedge clk) begin
         if (reset) begin
             state <= S_IDLE;
             slot <= 5'd0;
+            wait_count <= 6'd0;
+            drain_count <= 3'd0;
+            loader_start <= 1'b0;
             back_window <= 5'd0;
             back_cycle <= 3'd0;
-            reader_count <= 4'd0;
             taps_ready <= 1'b0;
             done <= 1'b0;
         end else begin
             taps_ready <= (state == S_TAPS) && w_new && w_index_q == 4'd0 && !start;
             done <= taps_ready && !start;
-            if (reader_go)
-                reader_count <= reader_count + 4'd1;
+            loader_start <= (state == S_WAIT) && wait_count == WAIT_CYCLES && !start;
             case (state)
+                S_WAIT: begin
+                    wait_count <= wait_count + 6'd1;
+                    if (wait_count == WAIT_CYCLES)
+                        state <= S_LOAD;
+                end
                 S_LOAD: begin
                     slot <= 5'd0;
-                    reader_count <= 4'd0;
                     if (loader_done)
                         state <= S_FACTOR;
                 end
                 S_FACTOR: begin
-                    if (slot_advance) begin
+                    if (slot_end) begin
                         slot <= slot + 5'd1;
-                        reader_count <= 4'd0;
-                    end else if (slot == 5'd16 && all_done) begin
-                        state <= S_DRAIN;
+                        if (final_slot)
+                            state <= S_DRAIN;
                     end
+                    drain_count <= 3'd0;
                 end
                 S_DRAIN: begin
+                    drain_count <= drain_count + 3'd1;
                     back_window <= 5'd17;
                     back_cycle <= 3'd0;
-                    if (drained)
+                    if (drain_count + 3'd1 == DRAIN_CYCLES)
                         state <= S_BACK;
                 end
                 S_BACK: begin
@@ -316,19 +381,47 @@ module acq_solver #(
                         state <= S_IDLE;
                 end
             endcase
-            if (start)
-                state <= S_LOAD;
+            if (start) begin
+                state <= S_WAIT;
+                wait_count <= 6'd0;
+            end
+        end
+    end
+
+    // WORD PIPELINE
+    reg [3:0] op_q [1:9];
+    reg [4:0] j_q  [1:9];
+    reg [3:0] k_q  [1:9];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            for (stage = 1; stage <= 9; stage = stage + 1)
+                op_q[stage] <= OP_NONE;
+        end else begin
+            op_q[1] <= issue_op;
+            for (stage = 2; stage <= 9; stage = stage + 1)
+                op_q[stage] <= op_q[stage-1];
+        end
+        j_q[1] <= issue_j;
+        k_q[1] <= issue_k;
+        for (stage = 2; stage <= 9; stage = stage + 1) begin
+            j_q[stage] <= j_q[stage-1];
+            k_q[stage] <= k_q[stage-1];
         end
     end
 
     // SHARED BROADCAST VALUES
-    reg  [20:0] pivot_q [0:31];         // two halves of 16 pivot entries
+    reg  [20:0] pivot_next1;            // u(j+1, j), last terms of the next slot
+    reg  [20:0] pivot_next2;            // u(j+2, j), new-L terms of the next slot
+    reg  [20:0] pivot_new;              // u(j+1, j-1), new-L terms of this slot
+    reg  [20:0] pivot_bulk [0:1];       // u(j+1, k) by the parity of k
     reg  [20:0] z_q [0:1];
     reg  [15:0] recip_q [0:1];
     reg  [4:0]  recip_shift_q [0:1];
     reg  [28:0] pre_sum_q;              // lane partial sums in carry-save form
     reg  [28:0] pre_carry_q;
     reg  [28:0] pre_q;
+    reg  [3:0]  recip_count;
 
     // four partial sums to two
     wire [28:0] partial0 = lane_partial[28:0];
@@ -340,74 +433,78 @@ module acq_solver #(
     wire [28:0] pre_sum = partial_xor ^ partial_maj ^ partial3;
     wire [28:0] pre_carry = {(partial_xor[27:0] & partial_maj[27:0]) | (partial_xor[27:0] & partial3[27:0]) | (partial_maj[27:0] & partial3[27:0]), 1'b0};
 
-    wire        recip_early;
     wire        recip_valid;
     wire [15:0] recip_value;
     wire [4:0]  recip_shift;
     wire        recip_floor;
 
-    reg  [20:0] reader_word;
-    reg  [20:0] bypass_word [0:1];
-    reg  [1:0]  bypass_en;
-    reg  [3:0]  bypass_col [0:1];
-    reg  [20:0] z_word;
-    reg         z_en;
-    reg         z_odd;
+    // RESULT ROUTING
+    // Results leave the lanes in stage 9. Each lane decodes its own from the word and its row.
+    wire [3:0] res_op = op_q[9];
+    wire [4:0] res_j = j_q[9];
+    wire [3:0] lane_rcp;
+    wire [3:0] lane_next1;
+    wire [3:0] lane_next2;
+    wire [3:0] lane_zout;
+    wire [3:0] lane_wout;
+    wire [3:0] lane_wr_en;
+    wire [3:0] lane_wr_odd;
+    wire [23:0] lane_wr_addr;
+    wire [3:0] lane_rd_en;
+    wire [3:0] lane_rd_odd;
+    wire [23:0] lane_rd_addr;
+
     reg  [20:0] d_word;
     reg         d_en;
+    reg  [20:0] z_word;
+    reg         z_en;
     reg  [17:0] w_word;
     reg         w_en;
-    reg  [3:0]  w_col;
     integer n;
 
     always @(*) begin
-        reader_word = bank_data[reader_bank_q[3]*21 +: 21];
-        bypass_en = 2'b00;
-        z_en = 1'b0;
         d_en = 1'b0;
+        z_en = 1'b0;
         w_en = 1'b0;
-        bypass_word[0] = 21'd0;
-        bypass_word[1] = 21'd0;
-        bypass_col[0] = 4'd0;
-        bypass_col[1] = 4'd0;
-        z_word = 21'd0;
-        z_odd = 1'b0;
         d_word = 21'd0;
+        z_word = 21'd0;
         w_word = 18'd0;
-        w_col = 4'd0;
         for (n = 0; n < 4; n = n + 1) begin
-            if (lane_hbyp[n]) begin
-                bypass_en[lane_row[n*4]] = 1'b1;
-                bypass_word[lane_row[n*4]] = lane_result[n*21 +: 21];
-                bypass_col[lane_row[n*4]] = lane_col[n*4 +: 4];
-            end
-            if (lane_zout[n]) begin
-                z_en = 1'b1;
-                z_word = lane_result[n*21 +: 21];
-                z_odd = lane_row[n*4];
-            end
             if (lane_rcp[n]) begin
                 d_en = 1'b1;
                 d_word = lane_result[n*21 +: 21];
             end
+            if (lane_zout[n]) begin
+                z_en = 1'b1;
+                z_word = lane_result[n*21 +: 21];
+            end
             if (lane_wout[n]) begin
                 w_en = 1'b1;
                 w_word = lane_result[n*21 +: 18];
-                w_col = lane_col[n*4 +: 4];
             end
         end
     end
 
     always @(posedge clk) begin
+        for (n = 0; n < 4; n = n + 1) begin
+            if (lane_next1[n])
+                pivot_next1 <= lane_result[n*21 +: 21];
+            if (lane_next2[n])
+                pivot_next2 <= lane_result[n*21 +: 21];
+        end
+        if (factor && in_pre && step == 5'd3)
+            pivot_new <= pivot_next2;
+        if (reader_valid_q[2])
+            pivot_bulk[reader_odd_q[3]] <= bank_data[reader_bank_q[3]*21 +: 21];
         if (z_en)
-            z_q[z_odd] <= z_word;
+            z_q[res_j[0]] <= z_word;
         if (recip_valid) begin
             recip_q[recip_count[0]] <= recip_value;
             recip_shift_q[recip_count[0]] <= recip_shift;
         end
         if (w_en) begin
             w_q <= w_word;
-            w_index_q <= w_col;
+            w_index_q <= res_j[3:0] - 4'd1;
         end
         pre_sum_q <= pre_sum;
         pre_carry_q <= pre_carry;
@@ -416,20 +513,14 @@ module acq_solver #(
 
     // Loading outlasts every pipeline, so clearing through it also drops the results of an
     // abandoned solve.
-    wire flush = start || state == S_LOAD;
+    wire flush = start || state == S_WAIT || state == S_LOAD;
 
     always @(posedge clk) begin
         if (reset | flush) begin
-            early_count <= 5'd0;
-            z_count <= 5'd0;
             recip_count <= 4'd0;
             pivot_floor <= 1'b0;
             w_new <= 1'b0;
         end else begin
-            if (recip_early)
-                early_count <= early_count + 5'd1;
-            if (z_en)
-                z_count <= z_count + 5'd1;
             if (recip_valid)
                 recip_count <= recip_count + 4'd1;
             if (recip_floor)
@@ -438,26 +529,12 @@ module acq_solver #(
         end
     end
 
-    genvar e;
-    generate
-        for (e = 0; e < 32; e = e + 1) begin : gen_pivot
-            localparam [4:0] ENTRY = e;
-
-            always @(posedge clk) begin
-                if (reader_valid_q[2] && reader_entry_q[3] == ENTRY)
-                    pivot_q[e] <= reader_word;
-                if (bypass_en[ENTRY[4]] && bypass_col[ENTRY[4]] == ENTRY[3:0])
-                    pivot_q[e] <= bypass_word[ENTRY[4]];
-            end
-        end
-    endgenerate
-
     acq_reciprocal u_reciprocal (
         .clk         (clk),
         .reset       (reset),
         .in_valid    (d_en),
         .in_pivot    (d_word),
-        .early_valid (recip_early),
+        .early_valid (),
         .out_valid   (recip_valid),
         .out_recip   (recip_value),
         .out_shift   (recip_shift),
@@ -468,445 +545,197 @@ module acq_solver #(
     // w is forwarded ahead of its broadcast register.
     wire [17:0] w_newest = w_en ? w_word : w_q;
 
+    // operands shared by every lane in the operand stage
+    wire [3:0]  opd_op = op_q[3];
+    wire [4:0]  opd_j = j_q[3];
+    wire [20:0] pivot_value = (opd_op == OP_LAST) ? pivot_next1
+                            : (opd_op == OP_BULKL) ? pivot_new
+                            : pivot_bulk[k_q[3][0]];
+
     // LANES
     genvar l;
     generate
         for (l = 0; l < 4; l = l + 1) begin : gen_lane
             localparam [1:0] LANE = l;
 
-            reg  [3:0] phase_q;
-            reg  [1:0] x_q;
-            reg  [3:0] k_q;
-            reg  [TAGW-1:0] tag_q [1:9];
-
-            // Slot j runs the SCALE of every own row, then the chain row j (D and z), then
-            // the inner-product terms read from the banks, then per row the diagonal term,
-            // the entry, the forward term and the inner-product term of the new L.
-            wire [4:0] j = slot;
-            wire [3:0] jj = slot[3:0];
-            wire [3:0] prev_row = jj - 4'd1;
-            wire [1:0] diag_x = prev_row[3:2];
-
-            // Slot constants are registered for the coming slot, both candidates computed
-            // ahead of the advance decision.
-            reg  [2:0] below_j;
-            reg  [2:0] below_bulk;
-            reg        owns_j;
-            reg        has_diag;
-            wire [4:0] stay_slot = (state == S_LOAD) ? 5'd0 : slot;
-            wire [4:0] step_slot = slot + 5'd1;
-            wire [2:0] stay_below = rows_below(LANE, stay_slot);
-            wire [2:0] step_below = rows_below(LANE, step_slot);
-            wire [2:0] stay_bulk = rows_below(LANE, stay_slot + 5'd2);
-            wire [2:0] step_bulk = rows_below(LANE, step_slot + 5'd2);
-            wire [2:0] stay_prev = stay_slot[2:0] - 3'd1;
-            wire       stay_owns = stay_below < 3'd4 && row_of(LANE, stay_below[1:0]) == stay_slot[3:0];
-            wire       step_owns = step_below < 3'd4 && row_of(LANE, step_below[1:0]) == step_slot[3:0];
-            wire       stay_diag = stay_slot >= 5'd1 && lane_of(stay_prev) == LANE;
-            wire       step_diag = lane_of(slot[2:0]) == LANE;
-
-            always @(posedge clk) begin
-                below_j <= slot_advance ? step_below : stay_below;
-                below_bulk <= slot_advance ? step_bulk : stay_bulk;
-                owns_j <= slot_advance ? step_owns : stay_owns;
-                has_diag <= slot_advance ? step_diag : stay_diag;
-            end
-
-            wire [2:0] rest_x = below_j + {2'b00, owns_j};
-            wire       has_scale = j >= 5'd1 && below_j < 3'd4;
-            wire       has_bulk = j >= 5'd2 && below_bulk < 3'd4;
-
-            reg [3:0] rest_phase;
-            reg [3:0] bulk_phase;
-            reg [1:0] bulk_x;
-
-            always @(*) begin
-                if (rest_x < 3'd4)
-                    rest_phase = (j >= 5'd1) ? PH_DACC : PH_LAST;
-                else if (has_diag)
-                    rest_phase = PH_DIAG;
-                else
-                    rest_phase = PH_DONE;
-                bulk_phase = has_bulk ? PH_BULK : rest_phase;
-                bulk_x = has_bulk ? below_bulk[1:0] : (rest_x < 3'd4) ? rest_x[1:0] : diag_x;
-            end
-
-            // First operation of the slot, from the slot constants. It is decoded in the
-            // PH_START cycle and issues from the decode registers a cycle later.
-            reg [3:0] phase;
-            reg [1:0] x;
-
-            always @(*) begin
-                if (has_scale) begin
-                    phase = PH_SCALE;
-                    x = below_j[1:0];
-                end else if (owns_j) begin
-                    phase = PH_CLAST;
-                    x = below_j[1:0];
-                end else begin
-                    phase = bulk_phase;
-                    x = bulk_x;
-                end
-            end
-
-            wire [3:0] row = row_of(LANE, x_q);
-            wire [3:0] k = k_q;
-
-            // following operation
-            reg [3:0] next_phase;
-            reg [1:0] next_x;
-            reg [3:0] next_k;
-
-            always @(*) begin
-                next_phase = PH_DONE;
-                next_x = x_q;
-                next_k = 4'd0;
-                case (phase_q)
-                    PH_SCALE: begin
-                        if (x_q != 2'd3) begin
-                            next_phase = PH_SCALE;
-                            next_x = x_q + 2'd1;
-                        end else if (owns_j) begin
-                            next_phase = PH_CLAST;
-                            next_x = below_j[1:0];
-                        end else begin
-                            next_phase = bulk_phase;
-                            next_x = bulk_x;
-                        end
-                    end
-                    PH_CLAST: begin
-                        next_phase = PH_CFWD;
-                    end
-                    PH_CFWD: begin
-                        next_phase = bulk_phase;
-                        next_x = bulk_x;
-                    end
-                    PH_BULK: begin
-                        if ({1'b0, k} + 5'd2 < j) begin
-                            next_phase = PH_BULK;
-                            next_k = k + 4'd1;
-                        end else if (x_q != 2'd3) begin
-                            next_phase = PH_BULK;
-                            next_x = x_q + 2'd1;
-                        end else begin
-                            next_phase = rest_phase;
-                            next_x = (rest_x < 3'd4) ? rest_x[1:0] : diag_x;
-                        end
-                    end
-                    PH_DACC: begin
-                        next_phase = PH_LAST;
-                    end
-                    PH_LAST, PH_FWD, PH_BULKL: begin
-                        if (phase_q == PH_LAST && j >= 5'd1)
-                            next_phase = PH_FWD;
-                        else if (phase_q == PH_FWD && {1'b0, row} >= j + 5'd2)
-                            next_phase = PH_BULKL;
-                        else if (x_q != 2'd3) begin
-                            next_phase = (j >= 5'd1) ? PH_DACC : PH_LAST;
-                            next_x = x_q + 2'd1;
-                        end else if (has_diag) begin
-                            next_phase = PH_DIAG;
-                            next_x = diag_x;
-                        end
-                    end
-                    default: next_phase = PH_DONE;
-                endcase
-            end
-
-            // operation loaded into the decode registers
-            wire       starting = phase_q == PH_START;
-            wire [3:0] dec_phase = starting ? phase : next_phase;
-            wire [1:0] dec_x = starting ? x : next_x;
-            wire [3:0] dec_k = starting ? 4'd0 : next_k;
-            wire [3:0] dec_row = row_of(LANE, dec_x);
-
-            // factorization operation decode
-            reg [TAGW-1:0] factor_tag;       // decode of dec_phase, registered below
-            reg            rd_en;
-            reg            rd_odd;
-            reg [5:0]      rd_addr;
-            reg            uses_lval;
-            reg            uses_hold;
-            reg            needs_z;
-            reg            needs_reader;
-
-            always @(*) begin
-                factor_tag = {TAGW{1'b0}};
-                rd_en = 1'b0;
-                rd_odd = odd_bank(dec_row[3:2]);
-                rd_addr = entry(dec_row, jj);
-                uses_lval = 1'b0;
-                uses_hold = 1'b0;
-                needs_z = 1'b0;
-                needs_reader = 1'b0;
-                factor_tag[T_X +: 2] = dec_x;
-                factor_tag[T_ACC +: 4] = (dec_row == jj) ? {2'b10, dec_x} : {1'b0, jj[0], dec_x};
-                factor_tag[T_ODD] = odd_bank(dec_row[3:2]);
-                factor_tag[T_PAR] = ~jj[0];
-                factor_tag[T_ROW +: 4] = dec_row;
-                factor_tag[T_COL +: 4] = jj;
-                case (dec_phase)
-                    PH_SCALE: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_SCALE;
-                        factor_tag[T_ASEL +: 3] = A_HOLD;
-                        factor_tag[T_BSEL +: 2] = B_RECIP;
-                        factor_tag[T_WR] = 1'b1;
-                        factor_tag[T_WADDR +: 6] = 6'd34 + entry(dec_row, prev_row);
-                        uses_hold = 1'b1;
-                    end
-                    PH_DACC: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {2'b10, dec_x};
-                        factor_tag[T_ASEL +: 3] = A_HOLD;
-                        factor_tag[T_BSEL +: 2] = B_LVAL;
-                        uses_lval = 1'b1;
-                        uses_hold = 1'b1;
-                    end
-                    PH_LAST, PH_CLAST: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_LAST;
-                        factor_tag[T_ASEL +: 3] = (j == 5'd0) ? A_ZERO : (dec_row == jj) ? A_HOLD : A_PIVOT;
-                        factor_tag[T_BSEL +: 2] = (j == 5'd0) ? B_ZERO : B_LVAL;
-                        factor_tag[T_PIVOT +: 5] = {jj[0], prev_row};
-                        factor_tag[T_WR] = {1'b0, dec_row} >= j + 5'd3;
-                        factor_tag[T_WADDR +: 6] = 6'd17 + entry(dec_row, jj);
-                        factor_tag[T_HBYP] = {1'b0, dec_row} == j + 5'd1 || {1'b0, dec_row} == j + 5'd2;
-                        factor_tag[T_RCP] = dec_row == jj;
-                        rd_en = 1'b1;
-                        uses_lval = j != 5'd0;
-                        uses_hold = dec_row == jj;
-                    end
-                    PH_FWD, PH_CFWD: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_FWD;
-                        factor_tag[T_ASEL +: 3] = (j == 5'd0) ? A_ZERO : A_Z;
-                        factor_tag[T_BSEL +: 2] = (j == 5'd0) ? B_ZERO : B_LVAL;
-                        factor_tag[T_FIRST] = j <= 5'd1;
-                        factor_tag[T_FINAL] = dec_row == jj;
-                        factor_tag[T_ZOUT] = dec_row == jj;
-                        rd_en = j <= 5'd1;
-                        rd_addr = dec_row[3] ? 6'd52 : 6'd51;
-                        uses_lval = j != 5'd0;
-                        needs_z = j != 5'd0;
-                    end
-                    PH_DIAG: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_DIAG;
-                        factor_tag[T_ASEL +: 3] = A_Z;
-                        factor_tag[T_BSEL +: 2] = B_RECIP;
-                        needs_z = 1'b1;
-                    end
-                    PH_BULK: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], dec_x};
-                        factor_tag[T_ASEL +: 3] = A_PIVOT;
-                        factor_tag[T_BSEL +: 2] = B_BANK;
-                        factor_tag[T_PIVOT +: 5] = {~jj[0], dec_k};
-                        rd_en = 1'b1;
-                        rd_addr = 6'd34 + entry(dec_row, dec_k);
-                        needs_reader = 1'b1;
-                    end
-                    PH_BULKL: begin
-                        factor_tag[T_VALID] = 1'b1;
-                        factor_tag[T_KIND +: 3] = KIND_ACC;
-                        factor_tag[T_ACC +: 4] = {1'b0, ~jj[0], dec_x};
-                        factor_tag[T_ASEL +: 3] = A_PIVOT;
-                        factor_tag[T_BSEL +: 2] = B_LVAL;
-                        factor_tag[T_PIVOT +: 5] = {~jj[0], prev_row};
-                        uses_lval = 1'b1;
-                    end
-                    default: factor_tag[T_VALID] = 1'b0;
-                endcase
-            end
-
-            // back substitution operation decode
-            wire       back_chain = (back_window <= 5'd15 && lane_of(back_window[2:0]) == LANE)
-                                 || (back_window == 5'd16 && LANE == 2'd0);
+            // issue: which position this lane works on, if any
             wire [2:0] back_below = rows_below(LANE, back_window);
+            wire       back_chain = (back_window <= 5'd15 && lane_of(back_window[3:0]) == LANE)
+                                 || (back_window == 5'd16 && LANE == 2'd0);
             wire [3:0] back_term = {2'b00, back_below[1:0]} + {1'b0, back_cycle} - {3'b000, back_chain};
-            wire [3:0] back_row = row_of(LANE, back_term[1:0]);
-            wire [3:0] back_target = back_window[3:0] - 4'd2;
-            reg  [TAGW-1:0] back_tag;
-            reg             back_rd;
-            reg  [5:0]      back_rd_addr;
-            reg             back_rd_odd;
+            wire       back_lead = back_chain && back_cycle == 3'd0;
+            wire [1:0] lane_x = (issue_op == OP_BACK) ? (back_lead ? back_window[3:2] : back_term[1:0]) : issue_x;
+            wire [3:0] lane_row = row_of(LANE, lane_x);
+            reg        lane_active;
 
             always @(*) begin
-                back_tag = {TAGW{1'b0}};
-                back_rd = 1'b0;
-                back_rd_addr = 6'd0;
-                back_rd_odd = 1'b0;
-                if (back_issue && back_chain && back_cycle == 3'd0) begin
-                    back_tag[T_VALID] = 1'b1;
-                    back_tag[T_KIND +: 3] = KIND_CHAIN;
-                    back_tag[T_WOUT] = 1'b1;
-                    back_tag[T_COL +: 4] = back_window[3:0] - 4'd1;
-                    if (back_window == 5'd16) begin
-                        back_tag[T_ASEL +: 3] = A_ZERO;
-                        back_tag[T_BSEL +: 2] = B_ZERO;
-                    end else begin
-                        back_tag[T_ASEL +: 3] = A_WBCAST;
-                        back_tag[T_BSEL +: 2] = B_BANK;
-                        back_tag[T_ODD] = odd_bank(back_window[3:2]);
-                        back_rd = 1'b1;
-                        back_rd_odd = odd_bank(back_window[3:2]);
-                        back_rd_addr = 6'd34 + entry(back_window[3:0], back_window[3:0] - 4'd1);
-                    end
-                end else if (back_issue && back_window >= 5'd2 && back_window <= 5'd15
-                             && !(back_chain && back_cycle == 3'd0) && back_term <= 4'd3
-                             && back_below != 3'd4) begin
-                    back_tag[T_VALID] = 1'b1;
-                    back_tag[T_KIND +: 3] = KIND_ACC;
-                    back_tag[T_X +: 2] = back_term[1:0];
-                    back_tag[T_ACC +: 4] = {3'b000, back_window[0]};
-                    back_tag[T_ASEL +: 3] = (back_row == back_window[3:0]) ? A_WBCAST : A_LVAL;
-                    back_tag[T_BSEL +: 2] = B_BANK;
-                    back_tag[T_ODD] = odd_bank(back_row[3:2]);
-                    back_rd = 1'b1;
-                    back_rd_odd = odd_bank(back_row[3:2]);
-                    back_rd_addr = 6'd34 + entry(back_row, back_target);
-                end
+                case (issue_op)
+                    OP_SCALE, OP_LAST, OP_FWD: lane_active = {1'b0, lane_row} >= slot;
+                    OP_DACC:                   lane_active = slot >= 5'd1 && {1'b0, lane_row} > slot;
+                    OP_BULK, OP_BULKL:         lane_active = {1'b0, lane_row} >= slot + 5'd2;
+                    OP_DIAG:                   lane_active = lane_of(slot[3:0] - 4'd1) == LANE;
+                    OP_BACK:                   lane_active = back_lead
+                                                          || (back_window >= 5'd2 && back_window <= 5'd15
+                                                              && back_term <= 4'd3 && back_below != 3'd4);
+                    default:                   lane_active = 1'b0;
+                endcase
             end
 
-            // hazards and issue
-            reg lval_pending;
-            reg hold_pending;
-            integer recent;
+            // bank read of the issue stage
+            reg       rd_en;
+            reg [5:0] rd_addr;
 
             always @(*) begin
-                lval_pending = 1'b0;
-                hold_pending = 1'b0;
-                for (recent = 1; recent <= 5; recent = recent + 1) begin
-                    if (tag_q[recent][T_VALID] && tag_q[recent][T_X +: 2] == x_q) begin
-                        if (tag_q[recent][T_KIND +: 3] == KIND_SCALE)
-                            lval_pending = 1'b1;
-                        if (tag_q[recent][T_KIND +: 3] == KIND_LAST)
-                            hold_pending = 1'b1;
+                rd_en = 1'b0;
+                rd_addr = 6'd34 + entry(lane_row, issue_k);
+                case (issue_op)
+                    OP_LAST: begin
+                        rd_en = 1'b1;
+                        rd_addr = entry(lane_row, slot[3:0]);
                     end
-                end
+                    OP_FWD: begin
+                        rd_en = slot == 5'd0;
+                        rd_addr = lane_row[3] ? 6'd52 : 6'd51;
+                    end
+                    OP_BULK: rd_en = 1'b1;
+                    OP_BACK: begin
+                        rd_en = !(back_lead && back_window == 5'd16);
+                        rd_addr = 6'd34 + entry(lane_row, back_lead ? back_window[3:0] - 4'd1 : back_window[3:0] - 4'd2);
+                    end
+                    default: rd_en = 1'b0;
+                endcase
             end
 
-            reg  [TAGW-1:0] op_tag_q;
-            reg             op_rd_en_q;
-            reg             op_rd_odd_q;
-            reg  [5:0]      op_rd_addr_q;
-            reg             op_uses_lval_q;
-            reg             op_uses_hold_q;
-            reg             op_needs_z_q;
-            reg             op_needs_reader_q;
+            assign lane_rd_en[l] = lane_active && rd_en;
+            assign lane_rd_odd[l] = odd_bank(lane_x);
+            assign lane_rd_addr[l*6 +: 6] = rd_addr;
 
-            wire reader_here = reader_go && reader_bank[2:1] == LANE;
-            wire bank_blocked = bank_forced[{LANE, op_rd_odd_q}]
-                             || (reader_here && reader_bank[0] == op_rd_odd_q);
-            wire stall = (op_rd_en_q && bank_blocked)
-                      || (op_uses_lval_q && lval_pending)
-                      || (op_uses_hold_q && hold_pending)
-                      || (op_needs_z_q && z_count < j)
-                      || (op_needs_reader_q && reader_count <= k);
-            wire factor_issue = (state == S_FACTOR) && phase_q != PH_DONE && !starting && !stall;
-            wire [TAGW-1:0] issue_tag = factor_issue ? op_tag_q : back_tag;
+            // per-lane position and flags, carried with the word
+            reg       active_q [1:9];
+            reg       chain_q [1:9];
+            reg [1:0] x_q [1:9];
+            integer lane_stage;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    phase_q <= PH_DONE;
-                    x_q <= 2'd0;
-                    k_q <= 4'd0;
-                end else if ((state == S_LOAD && loader_done) || slot_advance) begin
-                    phase_q <= PH_START;
-                end else if (starting || factor_issue) begin
-                    phase_q <= dec_phase;
-                    x_q <= dec_x;
-                    k_q <= dec_k;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (starting || factor_issue) begin
-                    op_tag_q <= factor_tag;
-                    op_rd_en_q <= rd_en;
-                    op_rd_odd_q <= rd_odd;
-                    op_rd_addr_q <= rd_addr;
-                    op_uses_lval_q <= uses_lval;
-                    op_uses_hold_q <= uses_hold;
-                    op_needs_z_q <= needs_z;
-                    op_needs_reader_q <= needs_reader;
-                end
-            end
-
-            integer tag_stage;
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    for (tag_stage = 1; tag_stage <= 9; tag_stage = tag_stage + 1)
-                        tag_q[tag_stage][T_VALID] <= 1'b0;
+                    for (lane_stage = 1; lane_stage <= 9; lane_stage = lane_stage + 1)
+                        active_q[lane_stage] <= 1'b0;
                 end else begin
-                    tag_q[1] <= issue_tag;
-                    for (tag_stage = 2; tag_stage <= 9; tag_stage = tag_stage + 1)
-                        tag_q[tag_stage] <= tag_q[tag_stage-1];
+                    active_q[1] <= lane_active;
+                    for (lane_stage = 2; lane_stage <= 9; lane_stage = lane_stage + 1)
+                        active_q[lane_stage] <= active_q[lane_stage-1];
+                end
+                chain_q[1] <= back_lead;
+                x_q[1] <= lane_x;
+                for (lane_stage = 2; lane_stage <= 9; lane_stage = lane_stage + 1) begin
+                    chain_q[lane_stage] <= chain_q[lane_stage-1];
+                    x_q[lane_stage] <= x_q[lane_stage-1];
                 end
             end
 
-            // A lane counts as done in the cycle after it issues its last operation of the slot.
-            assign lane_done[l] = (state == S_FACTOR) && phase_q == PH_DONE;
-            // The last y reaches its hold register in stage 8, which must be in time for the
-            // first back substitution window.
-            assign lane_recent[l] = tag_q[1][T_VALID] | tag_q[2][T_VALID] | tag_q[3][T_VALID] | tag_q[4][T_VALID];
-            assign lane_bypassing[l] = bypass_tag(tag_q[1]) | bypass_tag(tag_q[2]) | bypass_tag(tag_q[3]) | bypass_tag(tag_q[4]);
-            assign lane_writing[l] = (tag_q[4][T_VALID] & tag_q[4][T_WR]) | (tag_q[5][T_VALID] & tag_q[5][T_WR])
-                                  | (tag_q[6][T_VALID] & tag_q[6][T_WR]) | (tag_q[7][T_VALID] & tag_q[7][T_WR])
-                                  | (tag_q[8][T_VALID] & tag_q[8][T_WR]) | (tag_q[9][T_VALID] & tag_q[9][T_WR]);
-            assign lane_rd_en[l] = factor_issue ? op_rd_en_q : back_rd;
-            // Address and bank of a read are chosen by state, since they only count with lane_rd_en.
-            assign lane_rd_odd[l] = (state == S_FACTOR) ? op_rd_odd_q : back_rd_odd;
-            assign lane_rd_addr[l*6 +: 6] = (state == S_FACTOR) ? op_rd_addr_q : back_rd_addr;
+            // operand stage decode
+            wire [1:0] opd_x = x_q[3];
+            wire [3:0] opd_row = row_of(LANE, opd_x);
+            wire       opd_first_col = opd_j == 5'd0;
+            reg  [2:0] op_kind;
+            reg  [3:0] op_acc;
+            reg  [2:0] op_a_sel;
+            reg  [1:0] op_b_sel;
+            reg        op_first;
+            reg        op_final;
 
-            // result routing, stage 9
-            wire [TAGW-1:0] result_tag = tag_q[9];
-            wire            result_valid = result_tag[T_VALID];
-            wire [2:0]      result_kind = result_tag[T_KIND +: 3];
+            always @(*) begin
+                op_kind = KIND_ACC;
+                op_acc = {1'b0, ~opd_j[0], opd_x};
+                op_a_sel = A_PIVOT;
+                op_b_sel = B_BANK;
+                op_first = 1'b0;
+                op_final = 1'b0;
+                case (opd_op)
+                    OP_SCALE: begin
+                        op_kind = KIND_SCALE;
+                        op_a_sel = A_HOLD;
+                        op_b_sel = B_RECIP;
+                    end
+                    OP_LAST: begin
+                        op_kind = KIND_LAST;
+                        op_acc = ({1'b0, opd_row} == opd_j) ? {2'b10, opd_x} : {1'b0, opd_j[0], opd_x};
+                        op_a_sel = opd_first_col ? A_ZERO : A_PIVOT;
+                        op_b_sel = opd_first_col ? B_ZERO : B_LVAL;
+                    end
+                    OP_DACC: begin
+                        op_acc = {2'b10, opd_x};
+                        op_a_sel = A_HOLD;
+                        op_b_sel = B_LVAL;
+                    end
+                    OP_FWD: begin
+                        op_kind = KIND_FWD;
+                        op_a_sel = opd_first_col ? A_ZERO : A_Z;
+                        op_b_sel = opd_first_col ? B_ZERO : B_LVAL;
+                        op_first = opd_first_col;
+                        op_final = {1'b0, opd_row} == opd_j;
+                    end
+                    OP_BULKL: op_b_sel = B_LVAL;
+                    OP_DIAG: begin
+                        op_kind = KIND_DIAG;
+                        op_a_sel = A_Z;
+                        op_b_sel = B_RECIP;
+                    end
+                    OP_BACK: begin
+                        if (chain_q[3]) begin
+                            op_kind = KIND_CHAIN;
+                            op_a_sel = (opd_j == 5'd16) ? A_ZERO : A_WBCAST;
+                            op_b_sel = (opd_j == 5'd16) ? B_ZERO : B_BANK;
+                        end else begin
+                            op_acc = {3'b000, opd_j[0]};
+                            op_a_sel = ({1'b0, opd_row} == opd_j) ? A_WBCAST : A_LVAL;
+                        end
+                    end
+                    default: op_kind = KIND_ACC;
+                endcase
+            end
 
-            assign lane_wr_en[l] = result_valid && result_tag[T_WR];
-            assign lane_wr_odd[l] = result_tag[T_ODD];
-            assign lane_wr_addr[l*6 +: 6] = result_tag[T_WADDR +: 6];
-            assign lane_hbyp[l] = result_valid && result_kind == KIND_LAST && result_tag[T_HBYP];
-            assign lane_rcp[l] = result_valid && result_kind == KIND_LAST && result_tag[T_RCP];
-            assign lane_zout[l] = result_valid && result_kind == KIND_FWD && result_tag[T_ZOUT];
-            assign lane_wout[l] = result_valid && result_kind == KIND_CHAIN;
-            assign lane_row[l*4 +: 4] = result_tag[T_ROW +: 4];
-            assign lane_col[l*4 +: 4] = result_tag[T_COL +: 4];
+            // result stage decode
+            wire [3:0] res_row = row_of(LANE, x_q[9]);
+            wire       res_valid = active_q[9];
+            wire       res_last = res_valid && res_op == OP_LAST;
 
-            // operands, stage 3
-            wire [TAGW-1:0] op_tag = tag_q[3];
+            assign lane_rcp[l] = res_last && {1'b0, res_row} == res_j;
+            assign lane_next1[l] = res_last && {1'b0, res_row} == res_j + 5'd1;
+            assign lane_next2[l] = res_last && {1'b0, res_row} == res_j + 5'd2;
+            assign lane_zout[l] = res_valid && res_op == OP_FWD && {1'b0, res_row} == res_j;
+            assign lane_wout[l] = res_valid && res_op == OP_BACK && chain_q[9];
+            assign lane_wr_en[l] = (res_valid && res_op == OP_SCALE) || (res_last && {1'b0, res_row} >= res_j + 5'd3);
+            assign lane_wr_odd[l] = odd_bank(x_q[9]);
+            assign lane_wr_addr[l*6 +: 6] = (res_op == OP_SCALE) ? 6'd34 + entry(res_row, res_j[3:0] - 4'd1)
+                                                               : 6'd17 + entry(res_row, res_j[3:0]);
 
             acq_mac_lane u_lane (
                 .clk            (clk),
                 .reset          (reset),
                 .clear          (flush),
-                .op_valid       (op_tag[T_VALID]),
-                .op_kind        (op_tag[T_KIND +: 3]),
-                .op_row         (op_tag[T_X +: 2]),
-                .op_acc         (op_tag[T_ACC +: 4]),
-                .op_a_sel       (op_tag[T_ASEL +: 3]),
-                .op_b_sel       (op_tag[T_BSEL +: 2]),
-                .op_bank        (op_tag[T_ODD]),
-                .op_first       (op_tag[T_FIRST]),
-                .op_final       (op_tag[T_FINAL]),
+                .op_valid       (active_q[3] && opd_op != OP_NONE),
+                .op_kind        (op_kind),
+                .op_row         (opd_x),
+                .op_acc         (op_acc),
+                .op_a_sel       (op_a_sel),
+                .op_b_sel       (op_b_sel),
+                .op_bank        (odd_bank(opd_x)),
+                .op_first       (op_first),
+                .op_final       (op_final),
                 .bank_even      (bank_data[(2*l)*21 +: 21]),
                 .bank_odd       (bank_data[(2*l+1)*21 +: 21]),
-                .pivot_value    (pivot_q[op_tag[T_PIVOT +: 5]]),
-                .z_value        (z_q[op_tag[T_PAR]]),
+                .pivot_value    (pivot_value),
+                .z_value        (z_q[~opd_j[0]]),
                 .w_value        (w_newest),
-                .recip_value    (recip_q[op_tag[T_PAR]]),
-                .recip_shift    (recip_shift_q[op_tag[T_PAR]]),
+                .recip_value    (recip_q[~opd_j[0]]),
+                .recip_shift    (recip_shift_q[~opd_j[0]]),
                 .pre_sum        (pre_q),
                 .init_valid     (init_valid),
                 .init_acc       ({3'b000, window_q[3][0]}),
-                .init_hold      (lane_of(init_target[2:0]) == LANE),
+                .init_hold      (lane_of(init_target) == LANE),
                 .init_row       (init_target[3:2]),
-                .wcap_valid     (w_new && lane_of(w_index_q[2:0]) == LANE),
+                .wcap_valid     (w_new && lane_of(w_index_q) == LANE),
                 .wcap_row       (w_index_q[3:2]),
                 .partial_select (~op_window_odd),
                 .partial        (lane_partial[l*29 +: 29]),
@@ -917,6 +746,9 @@ module acq_solver #(
     endgenerate
 
     // BANKS
+    // A lane result that finds its bank busy with a read waits in the bank's write buffer for
+    // the next cycle without a read. The template never sends a second result while one
+    // waits and the bank is read.
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : gen_bank
@@ -951,11 +783,12 @@ module acq_solver #(
                 end
             end
 
-            assign write_held[g] = held_q;
-            assign write_incoming[g] = incoming;
+            // one read and at most one waiting write per bank
+            always @(posedge clk) begin
+                assert (reset || !(reader_read && lane_read));
+                assert (reset || !(held_q && incoming && read));
+            end
 
-            // A read never meets a write, since reads wait while a forced write is pending, so
-            // the late read decision selects last and the write data does not depend on it.
             wire [5:0] read_address = reader_read ? reader_addr : lane_rd_addr[LANE*6 +: 6];
             wire [5:0] write_address = load_write ? loader_addr[g*6 +: 6]
                                      : held_q ? held_addr_q
@@ -969,7 +802,7 @@ module acq_solver #(
                 .clk           (clk),
                 .reset         (reset),
                 .read_request  (read),
-                .write_request (load_write | lane_write),
+                .write_request (load_write | (lane_write && !read)),
                 .address       (address),
                 .write_data    (data),
                 .rd_data_q     (bank_data[g*21 +: 21])
@@ -983,7 +816,7 @@ module acq_solver #(
     ) u_matrix_loader (
         .clk           (clk),
         .reset         (reset),
-        .start         (start),
+        .start         (loader_start),
         .lags          (lags),
         .cfg_load      (cfg_load_q),
         .done          (loader_done),

@@ -1,0 +1,89 @@
+# SOLVER REGRESSION
+# acq_solver on its own against the reference model, bit exact: random solve cases written by
+# model/solver_cases.py (channels, band-limited channels at the pivot floor, faint signals,
+# exponent edges and lags built to clip each saturated quantity), run back to back by
+# tb/solver_tb.sv. The bench checks that done comes exactly SOLVE_CYCLES after start; that figure
+# is kept in one place, SOLVE_CYCLES in model/solver_cases.py.
+#
+#   solver-regress  SOLVER_COUNT cases; fails if a clip class, load or tap shift has no case
+#   solver-short    SOLVER_SHORT_COUNT cases (the first ones of the same seed)
+#   solver-fault    the regression on a copy of rtl/ with SOLVER_FAULT applied; passes only when
+#                   the regression fails on it
+#
+# Each prints its mismatch lines and one result line, and fails when the bench fails, does not
+# build or prints no result line.
+SOLVER_OUT ?= build/solver
+SOLVER_COUNT ?= 2000
+SOLVER_SHORT_COUNT ?= 50
+SOLVER_SEED ?= 1
+SOLVER_FAULT ?= tests/faults/solver_round.patch
+SOLVER_THREADS ?= $(or $(THREADS),4)
+SOLVER_MODULES := acq_solver acq_mac_lane acq_reciprocal acq_tap_round acq_matrix_loader acq_bank
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+.PHONY: solver-regress solver-short solver-fault
+
+# The kit's bank model with a plain write and without its specify block, the copy that
+# checks/cells.py makes for every simulation of the banks.
+$(SOLVER_OUT)/fakeram7_64x21.v: checks/cells.py
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import sys; sys.path.insert(0, "checks"); import cells; cells.bank_model(sys.argv[1])' $@
+
+# $(call solver_build,rtl folder,object folder): the bench on the RTL in the folder. Uninitialised
+# state starts random (--x-initial unique, +verilator+rand+reset+2 at run time).
+define solver_build
+	@mkdir -p $(2)
+	@$(VERILATOR) --binary --timing -Wno-fatal --x-assign unique --x-initial unique \
+	  --top-module solver_tb -Mdir $(2) -o Vsolver_tb -j $(SOLVER_THREADS) tb/solver_tb.sv \
+	  $(SOLVER_MODULES:%=$(1)/%.v) $(SOLVER_OUT)/fakeram7_64x21.v > $(2)/build.log 2>&1 || \
+	  { tail -n 20 $(2)/build.log; echo "SOLVER FAIL the bench does not build, see $(2)/build.log"; exit 1; }
+endef
+
+# $(call solver_cases,count,folder,options)
+define solver_cases
+	@$(PYTHON) model/solver_cases.py --count $(1) --seed $(SOLVER_SEED) --out $(2) $(3)
+endef
+
+# $(call solver_run,bench,cases folder,log): the log keeps the whole output; the mismatch lines
+# and the result line are shown.
+define solver_run
+	@cycles=$$($(PYTHON) model/solver_cases.py --solve-cycles) || exit 1; \
+	start=$$(date +%s); \
+	$(1) +cases=$(2) +solve_cycles=$$cycles +verilator+rand+reset+2 +verilator+seed+$(SOLVER_SEED) \
+	  > $(3) 2>&1; \
+	grep '^MISMATCH' $(3) || true; \
+	grep '^SOLVER ' $(3) || echo "SOLVER FAIL no result line, see $(3)"; \
+	echo "  ($$(( $$(date +%s) - start )) s, SOLVE_CYCLES $$cycles, log $(3))"
+endef
+
+$(SOLVER_OUT)/rtl/Vsolver_tb: tb/solver_tb.sv $(SOLVER_MODULES:%=rtl/%.v) $(SOLVER_OUT)/fakeram7_64x21.v
+	$(call solver_build,rtl,$(SOLVER_OUT)/rtl)
+
+solver-regress: $(SOLVER_OUT)/rtl/Vsolver_tb
+	$(call solver_cases,$(SOLVER_COUNT),$(SOLVER_OUT)/full,--full)
+	$(call solver_run,$(SOLVER_OUT)/rtl/Vsolver_tb,$(SOLVER_OUT)/full,$(SOLVER_OUT)/full.log)
+	@grep -q '^SOLVER PASS' $(SOLVER_OUT)/full.log
+
+solver-short: $(SOLVER_OUT)/rtl/Vsolver_tb
+	$(call solver_cases,$(SOLVER_SHORT_COUNT),$(SOLVER_OUT)/short)
+	$(call solver_run,$(SOLVER_OUT)/rtl/Vsolver_tb,$(SOLVER_OUT)/short,$(SOLVER_OUT)/short.log)
+	@grep -q '^SOLVER PASS' $(SOLVER_OUT)/short.log
+
+# The planted fault must apply to the current RTL without fuzz, the bench must build on it, and
+# the regression must fail with mismatches.
+solver-fault: $(SOLVER_OUT)/fakeram7_64x21.v
+	@rm -rf $(SOLVER_OUT)/fault && mkdir -p $(SOLVER_OUT)/fault && cp -r rtl $(SOLVER_OUT)/fault/rtl
+	@patch -p1 -F0 -N -s --no-backup-if-mismatch -d $(SOLVER_OUT)/fault < $(SOLVER_FAULT) || \
+	  { echo "SOLVER FAULT FAIL: $(SOLVER_FAULT) does not apply to rtl/"; exit 1; }
+	$(call solver_build,$(SOLVER_OUT)/fault/rtl,$(SOLVER_OUT)/fault/obj)
+	$(call solver_cases,$(SOLVER_COUNT),$(SOLVER_OUT)/fault/cases)
+	$(call solver_run,$(SOLVER_OUT)/fault/obj/Vsolver_tb,$(SOLVER_OUT)/fault/cases,$(SOLVER_OUT)/fault/run.log)
+	@log=$(SOLVER_OUT)/fault/run.log; \
+	if grep -q '^SOLVER FAIL' $$log && grep -q '^MISMATCH' $$log; then \
+	  echo "SOLVER FAULT $(notdir $(basename $(SOLVER_FAULT))) caught: $$(grep -m1 '^MISMATCH' $$log | cut -c1-100)"; \
+	elif grep -q '^SOLVER PASS' $$log; then \
+	  echo "SOLVER FAULT FAIL: the regression passed on $(SOLVER_FAULT)"; exit 1; \
+	else \
+	  echo "SOLVER FAULT FAIL: no mismatch and no result on $(SOLVER_FAULT), see $$log"; exit 1; \
+	fi
