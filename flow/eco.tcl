@@ -36,6 +36,8 @@ puts "routed slew violations: $slews, capacitance violations: $caps"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: no violation on the routed database, nothing changed"
   file copy -force $out/5_route.odb $out/5_eco.odb
+  close [open $out/reports/5_eco_stopped.txt w]
+  close [open $out/reports/5_eco_drc.rpt w]
   exit
 }
 
@@ -166,29 +168,31 @@ puts "eco: [dict size $touched] nets routed again, and $neighbours more beside n
 global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
 
 # DETAILED ROUTE
-# A pin that still has no access point has its cell's nets routed again, and the router runs once more.
+# One pass of the router over the changed nets. When it stops on a pin without access point
+# (DRT-1231), the database is written as it is and flow/eco_clean.tcl routes every net afresh from
+# the global routes. A second pass in this session would route the whole design as well: in run
+# full-7 it ran about an hour and ended at 128 markers, before the clean stage routed everything
+# again.
 set_routing_layers -signal M2-M7 -clock M2-M7
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  set command [list detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-  if {![catch {tee -variable route_log $command} message]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
+set route_log ""
+set command [list detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set stopped [catch {tee -variable route_log $command} message]
+set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+set stop_report [open $out/reports/5_eco_stopped.txt w]
+if {$stopped} {
+  if {![llength $pins]} {
+    close $stop_report
     error "detailed route of the ECO: $message"
   }
-  global_route -start_incremental
   foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "detailed route of the ECO: no instance for pin $pin"
-    }
-    puts "eco: $pin has no access point, the nets of its cell are routed again ([reroute_nets_of $inst])"
+    puts $stop_report $pin
   }
-  global_route -end_incremental
-}
-if {![design_is_routed]} {
+  puts "eco: the router stopped on [expr {[llength $pins] / 2}] pins without access point, the next stage routes afresh"
+} elseif {![design_is_routed]} {
+  close $stop_report
   error "some nets are not routed after the ECO"
 }
+close $stop_report
 check_placement -verbose
 global_connect
 check_supplies
