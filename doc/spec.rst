@@ -414,11 +414,13 @@ Floorplan
 
 The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
 The floorplan stage derives it from the synthesized netlist, counting each flop at the
-size of its scan twin. For run place-2 that is 12,850 um2 of cells and 494 um2 of banks,
-so the core is 24,710 um2, which rounds to 186.732 um by 133.380 um on whole row pairs and
-sites. The die adds a margin of 8 rows (2.16 um) top and bottom and the matching width at
-the sides. Each bank stripe is a quarter of the core height (33.3 um, against a bank height
-of 11.2 um), and the lane channel between a stripe's two banks is 31.0 um wide.
+size of its scan twin. For release 1.1's netlist that is 10,795.7 um2 of cells and 493.7 um2
+of banks, so the core is 20,906 um2, which rounds up to 172.368 um by 123.120 um on whole
+row pairs and sites (1.0: 186.732 um by 133.380 um at run place-2). The die adds a margin of
+8 rows (2.16 um) top and bottom and the matching width at the sides, 178.416 um by
+127.440 um, which is 22,737 um2. Each bank stripe is a quarter of the core height (30.8 um,
+against a bank height of 11.2 um), and the lane channel between a stripe's two banks is
+31.0 um wide.
 
 * The solver sits at the east edge in four horizontal stripes, one for each MAC lane. In
   stripe ``l``, bank ``2l+1`` is flush with the east core edge with its pins facing west,
@@ -447,39 +449,43 @@ straps. The static drop must stay under 3% per rail with 0.4 mW per bank.
 Planned size
 ------------
 
-The first estimate for the block was about 50,000 placed cells. The synthesized netlist at
-``CORR_LANES`` = 2 has about 99,000 cells (98,861 in run full-6), and that is the planned
-size. The table gives the cells by unit from a synthesis that keeps the hierarchy, which
-counts about 12% more than the flat netlist (runs/corr_lanes.rst).
+The first estimate for the block was about 50,000 placed cells. Release 1.0 was built at
+about 99,000 (98,861 after synthesis in run full-6). Release 1.1 runs the solver on one
+column template and loads the banks through one shifter, which brings the flat synthesis to
+about 81,000 cells (80,921), and that is the planned size. The plan's targets for 1.1 were
+at most 50,000 cells in the solver and 80,000 in the block, and both are missed. The table
+gives the cells by unit from a synthesis that keeps the hierarchy (``make units``), which
+counts about 12% more than the flat netlist (runs/solver_1_1.rst).
 
-===============================================  ==========
-unit                                             cells
-===============================================  ==========
-solver control, broadcast file, operand select   19,900
-four solver lanes                                35,737
-matrix loader                                    9,001
-reciprocal                                       4,414
-tap rounding                                     1,782
-eight bank wrappers                              1,704
-two correlator lanes                             21,570
-timing recovery                                  6,972
-stream receiver, FIFOs, status, sequencer        7,554
-preamble generator, ingress                      1,827
-synchronizers, clock gates, top level            137
-===============================================  ==========
+===============================================  ==========  ==========
+unit                                             1.0 cells   1.1 cells
+===============================================  ==========  ==========
+solver control, broadcast registers              19,900      6,406
+four solver lanes                                35,737      35,898
+matrix loader                                    9,001       3,452
+reciprocal                                       4,414       4,414
+tap rounding                                     1,782       1,782
+eight bank wrappers                              1,704       1,704
+two correlator lanes                             21,570      21,570
+timing recovery                                  6,972       6,898
+stream receiver, FIFOs, status, sequencer        7,554       7,554
+preamble generator, ingress                      1,827       1,827
+synchronizers, clock gates, top level            137         137
+===============================================  ==========  ==========
 
-The estimate was low in the solver. It counted the four lanes' multipliers but not the
-2,480 flops that hold each lane's twelve entry and diagonal sums, four forward sums and
-operands, nor the 672 flops of the pivot broadcast file. It also left out the multiply and
-accumulate pipeline that 889 ps needs, whose registers and the selects that feed them are
-most of each lane's 1,167 flops and 8,900 cells. A registered 21x18 multiply alone maps to
-about 2,500 cells at this clock.
+The solver was the low part of the first estimate. That estimate counted the four lanes'
+multipliers but not the sums that each lane holds (two entry sums, a diagonal sum and a
+forward sum per row, 29 bits each) nor the multiply and accumulate pipeline that 889 ps
+needs, whose registers and selects are most of each lane's 1,167 flops and 9,000 cells. A
+registered 21x18 multiply alone maps to about 2,500 cells at this clock. The template needs
+the two entry sums per row, since a slot starts the next column's bank terms before its own
+last terms, and one entry sum per row would make the solve 39 cycles longer than the 530
+cycles allow.
 
-``CORR_LANES`` stays at 2. One lane gives 87,205 cells, still far from the estimate, and it
-halves the products behind every lag sum. A lag-0 sum would then reach 2^19 only when every
-reference sample is -32, so the normalization's right shift and rounding would be all but
-unreachable. Area recovery in the solver would change its architecture and needs a design
-review of its own.
+``CORR_LANES`` stays at 2. One lane gives about 11,650 cells fewer, still far from the
+estimate, and it halves the products behind every lag sum. A lag-0 sum would then reach
+2^19 only when every reference sample is -32, so the normalization's right shift and
+rounding would be all but unreachable.
 
 Cells and corners
 -----------------

@@ -1,0 +1,148 @@
+Release 1.1: solver area recovery
+=================================
+
+Release 1.1 takes cells out of the solver and keeps everything that the block does at its
+pins, cycle for cycle. The solver now runs one column template in all four lanes, decoded
+from a slot counter, a step counter and block and position counters, in place of 1.0's
+per-lane programs with their stalls, scoreboards and the 32-entry pivot file. The matrix
+loader normalizes one lag at a time through one shifter. The lanes, the reciprocal, the
+tap rounding and the bank wrappers are 1.0's.
+
+Release 1.0's commit
+--------------------
+
+A plain ``make signoff`` on commit 763a017 fails on ``record`` alone, because that commit's
+``runs/signoff.csv`` still holds run full-6's figures. Commit af79a5b holds run full-7's
+record with the same RTL, flow and views, so it is release 1.0's commit from now on. On a
+clean clone of af79a5b, with an empty build folder and the current lock, ``signoff lock``
+gave LOCK PASS (0 of 87 locked files missing or changed) and ``make ci THREADS=4`` exited
+with 0: 13 model tests, lock, design and bench, mutants 26 of 30 and coverage passed, the
+flow placed the design, the floorplan check passed and rejected its fault case, and the
+early sign-off passed with 39 exceptions and 1,436 excepted endpoints.
+
+Schedule
+--------
+
+``model/schedule.py`` replays the template cycle by cycle with 1.0's lane latencies and
+prints the slots. Every slot lasts at least 19 steps, the column chain of the chain row's
+scaling (step 0), its last term (step 6) and the reciprocal (13 cycles). Slots 2 to 9 are
+longer, because one lane has three or four rows that take part and up to 16 bank terms.
+
+.. code-block:: text
+
+   slot  length  scale  last  fwd  bank terms  new-L terms
+      0      19      0     4    4           0            0
+      5      28      3     3    3          12            3
+      9      27      2     2    2          16            2
+     15      19      1     1    1           0            0
+     16       1      0     0    0           0            0
+   loading                   43 cycles, with a cycle to enter the wait and one to start
+   factorization            358 cycles, slots 0 (from step 6) to 16
+   back substitution        106 cycles, after 5 of drain
+   last tap                   5 cycles
+   schedule                 517 cycles, start to done
+   fixed wait ahead of the loader  6 cycles, for 523 in all
+
+The first template put the diagonal's terms among the bank terms, as an entry like any
+other. The replay then found the pivot reader and the diagonal's own bank terms on one bank
+in every step of slots 11 to 14, where each lane has a single row in the bank terms. The
+diagonal now collects its terms from the row's newest ``u`` and ``L`` in the slot that makes
+them, without bank reads. A first reader that always read in the last position of a block
+met lane 0's row 8 in slot 6 (``bank 1 cycle 179: bulk(8,0) lane 0 slot 6, reader u(7,1)``).
+It now reads in the position before when the pivot row's bank partner is read there, and the
+replay with the old rule (``model/schedule.py --conflict``) fails with those four conflicts.
+The replay counts 37 cycles in which a result meets a read of its bank and waits one cycle
+in the bank's write buffer, and none in which a second result finds the buffer full.
+
+The RTL's start to done is 523 cycles on every solve, the figure that the wait gives, and
+``model/test_model.py`` holds the RTL's wait to the model's.
+
+Verification
+------------
+
+=========================================  ===================================================
+check                                      result
+=========================================  ===================================================
+locked testbench, 12 runs                  all pass; burst 1,118, solve 530, phase 7 cycles
+solver regression, 2,000 solves            bit exact, done exactly 523 cycles after start
+solver regression on a planted tie fault   fails, 81 of 2,000 solves
+loader against 1.0's loader                equal bank images, exponent and flag on 2,000 lag
+                                           sets at one, two and three correlator lanes
+mutants (first draw on 1.1's RTL)          26 of 30, 16 of 20 in control
+coverage                                   100% of lines, 99.3% of branches
+model tests                                13 pass, the template's two fault cases fail
+=========================================  ===================================================
+
+The solver regression (``make solver-regress``, ``tb/solver_tb.sv`` with cases from
+``model/solver_cases.py``) runs random channels with noise, band-limited channels at the
+pivot floor, faint signals, every exponent and lags built to clip each quantity. At 2,000
+solves it reached every load and tap shift, 779 solves at the pivot floor and clips of D
+(526), u (502), L (626), z (349), y (460), w (477) and the taps (866). Its planted fault
+rounds every product tie upwards; the twelve locked bench cases do not see it, since the
+model gives the same case files with it.
+
+Size
+----
+
+Cells by unit from ``make units`` (flow/synth.tcl with the hierarchy kept), against 1.0's
+table in corr_lanes.rst. The flat synthesis of the flow counts the design without the banks.
+
+===============================================  ===========  ===========
+unit                                             1.0 cells    1.1 cells
+===============================================  ===========  ===========
+solver control, broadcast file, operand select   19,900       6,406
+four solver lanes                                35,737       35,898
+matrix loader                                    9,001        3,452
+reciprocal                                       4,414        4,414
+tap rounding                                     1,782        1,782
+eight bank wrappers                              1,704        1,704
+solver                                           72,538       53,656
+block, kept hierarchy                            110,598      91,642
+block, flat synthesis of the flow                98,861       80,921
+===============================================  ===========  ===========
+
+Both size targets are missed, the solver by 3,656 cells (target 50,000) and the flat block
+by 921 (target 80,000). The lanes now hold two thirds of the solver. Each keeps 1.0's
+pipeline (a 21x18 Booth multiply over three stages, accumulation and clip) and sixteen
+29-bit sums: two entry sums per row, taken by column parity because a slot starts the next
+column's bank terms before its own last terms, a diagonal sum and a forward sum per row.
+The replay shows what one entry sum per row would cost: the bank terms of steps ``N`` to 5
+move behind the forward terms, and the schedule grows by 39 cycles, against a wait of 6.
+
+Placement
+---------
+
+The flow placed the 1.1 netlist on its own outline: 80,921 cells and 493.7 um2 of banks
+give a core of 172.368 um by 123.120 um at 54% starting utilization (1.0: 187.488 um by
+133.920 um).
+
+============================  ==================  ==================
+figure                        1.0 (place-2)       1.1
+============================  ==================  ==================
+setup slack at SS, placed     +9.4 ps             +10.5 ps, TNS 0
+cell area, placed             13,873 um2          11,706 um2
+idle over full-load power     12.5% (synthesis)   11.4% (synthesis)
+============================  ==================  ==================
+
+The idle ratio is taken by ``checks/power_ratio.py`` on the synthesized netlist without
+parasitics, as 1.0's first figure was (idle 0.862 mW, full load 7.573 mW). It fell rather
+than rose as the plan feared; we have not broken the change down by unit.
+
+ECO stage
+---------
+
+In run full-7 the ECO's detailed route stopped on a scan pin without access point (DRT-1231)
+on a flop that the repairs had not touched, a second route in the same session routed every
+net again for about an hour and ended at 128 markers, and the clean stage then routed every
+net afresh in 41 minutes. We have not found why the router loses those access points when it
+starts from routed wires; the pins sat beside new or moved cells, so the router's pin access
+for an untouched cell seems to change with its neighbours, but this was not checked. The ECO
+now routes once. When that route stops on such a pin, it writes the pins to
+``reports/5_eco_stopped.txt`` and the clean stage routes afresh, so the design is routed at
+most once after the ECO's own pass.
+
+Not done
+--------
+
+The back end, sign-off, views and DRC draws of 1.1 have not run to the end, so 1.1 is not
+signed off and its RTL is not frozen.

@@ -13,13 +13,30 @@ The picture is the routed design of run full-7 (`make readme-image`: M2 blue, M3
 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight banks
 stand in two columns near the east edge).
 
-**Status: signed off, release 1.0.** Run full-7 took the frozen RTL from synthesis to GDS with the
-closure changes of this release, and the whole sign-off in both modes at SS, TT and FF gave
-SIGNOFF PASS on commit 763a017 (runs/signoff_full7.rst). The own checks pass on the final
-database, netlist and hand-off views, and each fails on its fault case. `signoff/pending`
-is empty.
+**Status.** Release 1.0 is signed off: commit af79a5b, run full-7 (runs/signoff_full7.rst).
+Main holds the work towards release 1.1, which recovers area in the solver
+(runs/solver_1_1.rst). Its RTL passes the locked testbench at 1.0's figures, the solver
+regression, the mutants and coverage, and the flow through placement; it is not signed off,
+its back end has not run to the end, and both of its size targets are missed. The picture
+and the table below are release 1.0's until 1.1 is signed off.
 
-## Targets and results
+## Release 1.1 against 1.0, so far
+
+| figure | target | 1.0 (full-7) | 1.1 | run |
+|---|---|---|---|---|
+| solver cells, hierarchy kept | at most 50,000 | 72,538 | 53,656 (missed) | `make units` |
+| block cells, flat synthesis | at most 80,000 | 98,861 | 80,921 (missed) | `make synth` |
+| burst, solve, phase cycles | 1,800, 640, 7 | 1,118, 530, 7 | 1,118, 530, 7 | locked testbench |
+| solver regression | bit exact | not run | 2,000 of 2,000 solves, done 523 cycles after start | `make solver-regress` |
+| setup slack at SS, placed | near 0 or better | +9.4 ps (place-2) | +10.5 ps, TNS 0 | `make place` |
+| core | 1.4:1, 54% at the start | 187.488 x 133.920 um | 172.368 x 123.120 um | `make floorplan` |
+| idle over full-load power, synthesis | at most 15% | 12.5% | 11.4% | `make check-power_ratio` on 1_synth.v |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 26, 16; 100%, 99.3% | `make mutants coverage` |
+
+The lanes, which keep 1.0's pipeline and sixteen 29-bit sums each, now hold two thirds of the
+solver. The record gives the cells by unit and why the sums stay.
+
+## Targets and results of release 1.0
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,17 +58,27 @@ is empty.
 | slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 52.9 ps at TT | sign-off, full-7 |
 | scan shift, four-state after reset, scripted places, hand-off views | pass | pass on the final netlist, database and views; each check fails on its fault case | `make own-checks`, full-7 |
 
-Every figure of run full-7 comes from `make signoff` on commit 763a017; those marked sign-off
+Every figure of run full-7 comes from `make signoff` on commit 763a017 (the record landed as
+af79a5b); those marked sign-off
 are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and power in them rest on the banks' typical-only view
 and are estimates.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design as signed off in run full-7: a clean clone of commit 763a017, whose
-`make signoff THREADS=10` gave SIGNOFF PASS (30 checks passed) and passed the own
-checks. The commits after it add only the run's record, figures and pictures. `make
-signoff` from a checkout of the release commit rebuilds every result, and later work keeps
-it that way.
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 | af79a5b | full-7 (runs/signoff_full7.rst) | signed off |
+| 1.1 | not yet | not yet | RTL and flow through placement on main (runs/solver_1_1.rst) |
+
+### Release 1.0
+
+Release 1.0 is the design as signed off in run full-7. The run itself was made on a clean
+clone of commit 763a017 with `SIGNOFF_ARGS=--record`, which renews `runs/signoff.csv`
+without comparing it, so 763a017 still holds full-6's record, and a plain `make signoff`
+there fails on `record` alone. Commit af79a5b holds full-7's record and nothing else that
+the build reads, and it is the release commit. A clean checkout of af79a5b under the current
+lock passes `signoff lock` and `make ci` (runs/solver_1_1.rst). From 1.1 on, the record is
+committed before a release commit is named, and the release run is a plain `make signoff`.
 
 Closed in this release:
 
@@ -97,14 +124,18 @@ are logic instead of flops, and synthesis keeps the sequencer's state binary. Wi
 `u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). Runs full-3 to full-7 are
 built from this commit.
 
+Release 1.1 changes the solver and the matrix loader for the area targets of its plan. Its RTL
+is not frozen yet; the freeze is declared here, with its commit, once the first full pass of
+the new RTL has routed.
+
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `doc/` | specification (`spec.rst`), interface, design review table, integration notes |
-| `model/` | bit-exact Python reference model, the planned solver schedule, bench case generator |
+| `model/` | bit-exact Python reference model, the solver's column template and its replay, bench and solver case generators |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | self-checking top-level testbench, a player of the cases in `tests/cases/` |
+| `tb/` | self-checking top-level testbench, a player of the cases in `tests/cases/`, and the solver-level bench |
 | `constraints/` | `func.sdc`, `func_scan.sdc` (scan ports in functional use) and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
 | `scripts/` | floorplan check and its fault case, DRC window map, scripts for the run records |
@@ -126,12 +157,15 @@ Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME/platform
 make ci
 ```
 
-This runs the model's self-tests, the bench, the mutants, coverage, the flow through detailed
+This runs the model's self-tests, the bench, the mutants, coverage, a short solver regression
+(50 solves) and its planted fault, the flow through detailed
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal bank placement or an unconnected supply), the floorplan check with its fault case,
 and `signoff run --early` on the placed database. `.ci/run` calls it on a clean clone.
 `make place` alone rebuilds the placed database; a stage runs again only when the content of
 its inputs changes. `make signoff` goes on through the back end and the hand-off views and
 runs the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks
-(`make own-checks`, the views check among them) and their fault cases (`make check-faults`).
+(`make own-checks`, the views check among them), the full solver regression (2,000 solves)
+and the fault cases (`make check-faults`, `make solver-fault`). `make units` gives the cells
+by unit from a synthesis that keeps the hierarchy.
 
