@@ -14,7 +14,7 @@ TAIL_BEATS = 4
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 
 RUNS = ['workload', 'idle', 'rate25', 'correlated', 'config_queue', 'reset_core', 'reset_mac',
-        'no_descriptor', 'errors', 'missed', 'backpressure', 'start_position']
+        'no_descriptor', 'errors', 'missed', 'backpressure', 'start_position', 'integrator_clip']
 
 
 # CHANNEL
@@ -42,6 +42,7 @@ PLAIN = Channel({-1: 0.12, 0: 1.0, 1: 0.42, 2: 0.18, 3: -0.08}, 13.0, 1.0)
 SYMMETRIC = Channel({-1: 0.3, 0: 1.0, 1: 0.3, 2: 0.05}, 13.0, 1.0)
 SKEWED = Channel({-1: 0.05, 0: 1.0, 1: 0.85, 2: 0.3}, 12.0, 1.0)
 NARROW = Channel({-3: 0.2, -2: 0.5, -1: 0.85, 0: 1.0, 1: 0.85, 2: 0.5, 3: 0.2}, 5.5, 0.3)
+EARLY = Channel({-1: 1.0, 0: 0.9, 1: 0.1}, 15.0, 1.0)
 
 
 # RUN BUILDER
@@ -425,6 +426,22 @@ def run_start_position():
     return run
 
 
+def run_integrator_clip():
+    run = Run('integrator_clip', 113)
+    cfg = run.config(10, kp=3, ki=15, lock_threshold=0, lock_count=63, lock_timeout=128)
+    run.descriptor(30, 0x1C1, 0x2D4B)
+
+    # Every cycle of the burst carries a valid beat, so the loop runs without a gap from beat 1
+    # until the integrator clips at its negative limit (beat 102). A gap in between would let a
+    # wrong sign of the clip level go unseen.
+    info = run.burst(200, 0x2D4B, 13, EARLY, cfg, valid=1.0, beats=128 + 1 + TAIL_BEATS)
+    assert info['timeout'] and info['loop_saturated']
+    assert max(info['errors']) < 0
+    assert info['cycles'] == list(range(200, 200 + len(info['cycles'])))
+    run.event(info['cycles'][-1] + 200, 4)
+    return run
+
+
 BUILDERS = {name: globals()['run_' + name] for name in RUNS}
 
 # scenario intent, checked against the simulated words: flags (L locked and loaded,
@@ -442,6 +459,7 @@ INTENT = {
     'errors': ['TS', 'LB'],
     'missed': ['M', 'L', 'L'],
     'backpressure': ['N'] * 5 + ['L3', 'N', 'L'],
+    'integrator_clip': ['TS'],
 }
 LETTERS = dict(LOCKED='L', LOCK_TIMEOUT='T', SATURATED='S', PIVOT_FLOOR='P', NO_DESCRIPTOR='N',
                START_IN_BURST='B', MISSED='M')

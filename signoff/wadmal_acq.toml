@@ -107,6 +107,15 @@ modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.400]
 
+# EXTRA BENCHES
+# The only clip of the loop integrator in the locked cases is at its positive limit. This run
+# clips it at the negative limit with every cycle valid, so the mutation check sees the sign of
+# the clip level.
+[[extra_bench]]
+top = "wadmal_acq_tb"
+files = ["tb/wadmal_acq_tb.sv"]
+plusargs = ["+test=integrator_clip"]
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/late_core_reset_at_mac.patch"
