@@ -23,6 +23,7 @@ RESULT = 6                  # OP to a lane register (u, L, y, w), and to the res
 ROUTE = 7                   # OP to a broadcast register (pivot, z) or to the bank write request + 1
 RECIPROCAL = 13             # OP of the pivot's last term to the reciprocal register
 SUM_GAP = 1                 # an accumulation to the next operation on the same sum
+RECIPROCAL_GAP = 7          # one pivot in the reciprocal's six stages at a time
 
 # BACK SUBSTITUTION AND TAPS
 # Release 1.0's window sequence is kept: window 17 of one cycle, windows 16 to 8 of six, 7 to 4
@@ -137,6 +138,7 @@ class Replay:
         self.sums = defaultdict(list)              # (lane, parity, x) -> [(op cycle, label)]
         self.slot_base = {}
         self.register_reads = []
+        self.pivot_inputs = []
         self.loader_cycles = loader_cycles
 
     def fault(self, text):
@@ -226,6 +228,7 @@ class Replay:
             self.write_register('hold%d_%d' % (lane, x), op + RESULT, ('u', row, j))
             if row == j:
                 self.write_register('recip%d' % (j % 2), op + RECIPROCAL, ('R', j))
+                self.pivot_inputs.append((name, op + RESULT, ('D', j)))
             elif row == j + 1:
                 self.write_register('pivot_next1', op + ROUTE, ('u', row, j))
             elif row == j + 2:
@@ -319,6 +322,21 @@ class Replay:
         for (lane, op), names in self.lane_use.items():
             if len(names) > 1:
                 self.fault('lane %d issues %s in one cycle' % (lane, ', '.join(names)))
+
+        # The lane forwards only accumulations between P2, P2H and P3, so no operation on a sum
+        # may follow its last term by one or two cycles.
+        for key, events in self.sums.items():
+            lasts = [op for op, what, label, extra in events if what == 'last']
+            for op, what, label, extra in events:
+                if any(0 < op - last <= 2 for last in lasts):
+                    self.fault('sum %s: %s at %d follows a last term by %d cycles' % (
+                        key, label, op, min(op - last for last in lasts if op > last)))
+
+        # The reciprocal holds only its input stage, so pivots come at least RECIPROCAL_GAP apart.
+        pivots = sorted(cycle for name, cycle, label in self.pivot_inputs)
+        for first, second in zip(pivots, pivots[1:]):
+            if second - first < RECIPROCAL_GAP:
+                self.fault('pivots reach the reciprocal in cycles %d and %d' % (first, second))
 
         # sums: every term of an entry lands before its last term, and nothing else in between
         for key, events in self.sums.items():

@@ -238,6 +238,14 @@ def schedule_template_replays_clean():
     templates[5] = ([(step - 1 if kind == 'bulk' else step, kind, x, k) for step, kind, x, k in ops], length)
     assert schedule.solve_schedule(templates=templates).faults
 
+    # a term on a sum one cycle after that sum's last term, which the lane does not forward
+    replay = schedule.Replay()
+    replay.build()
+    key = next(key for key, events in replay.sums.items() if any(what == 'last' for _, what, _, _ in events))
+    last = min(op for op, what, _, _ in replay.sums[key] if what == 'last')
+    replay.sums[key].append((last + 1, 'term', ('e', 99, 99), 0))
+    assert any('follows a last term' in fault for fault in replay.check())
+
 
 # CASE FILES
 

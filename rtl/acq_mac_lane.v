@@ -22,18 +22,18 @@ module acq_mac_lane (
     input      [20:0] z_value,
     input      [17:0] w_value,
     input      [15:0] recip_value,
-    input      [4:0]  recip_shift,
-    input      [28:0] pre_sum,
+    input      [3:0]  recip_shift,      // bD - 10
+    input      [27:0] pre_sum,
 
     // back substitution partial sums
     input             init_valid,
-    input      [3:0]  init_acc,
+    input             init_odd,         // back substitution sum 1, else sum 0
     input             init_hold,
     input      [1:0]  init_row,
     input             wcap_valid,
     input      [1:0]  wcap_row,
     input             partial_select,
-    output reg [28:0] partial,
+    output reg [27:0] partial,
 
     output reg [20:0] result_q,
     output reg        saturated
@@ -73,10 +73,12 @@ module acq_mac_lane (
     endfunction
 
     // ROW REGISTERS
+    // A term is at most 2^23 in size and a sum has at most 15 terms and one 21-bit entry, so
+    // every sum stays within 28 bits and is formed exactly.
     reg [20:0] hold [0:3];              // u of the newest column, later y
     reg [17:0] lval [0:3];              // L of the newest column, later w
-    reg [28:0] fwd  [0:3];              // forward substitution sums
-    reg [28:0] acc  [0:11];             // entry sums by column parity, diagonal sums at 8..11
+    reg [27:0] fwd  [0:3];              // forward substitution sums
+    reg [27:0] acc  [0:11];             // entry sums by column parity, diagonal sums at 8..11
 
     always @(posedge clk) begin
         partial <= partial_select ? acc[1] : acc[0];
@@ -110,7 +112,7 @@ module acq_mac_lane (
     reg [3:0]  acc1_q;
     reg        first1_q;
     reg        final1_q;
-    reg [4:0]  shift1_q;
+    reg [3:0]  shift1_q;               // rounding shift less 12
     reg [20:0] a_q;
     reg [17:0] b_q;
     reg [20:0] bankv1_q;
@@ -128,7 +130,7 @@ module acq_mac_lane (
         acc1_q <= op_acc;
         first1_q <= op_first;
         final1_q <= op_final;
-        shift1_q <= (op_kind == KIND_SCALE || op_kind == KIND_DIAG) ? recip_shift : 5'd14;
+        shift1_q <= (op_kind == KIND_SCALE || op_kind == KIND_DIAG) ? recip_shift : 4'd2;
         a_q <= a_mux;
         b_q <= b_mux;
         bankv1_q <= bank_value;
@@ -174,12 +176,13 @@ module acq_mac_lane (
 
     // Rounding to nearest with ties away from zero adds 2^(s-1) - 1, plus one unless the
     // product is negative. The correction bit of the top Booth row rides on the same word.
+    wire [4:0] round_shift = 5'd12 + {1'b0, shift1_q};
     reg [20:0] round_mask;
     integer m;
 
     always @(*) begin
         for (m = 0; m < 21; m = m + 1)
-            round_mask[m] = (m + 1 < shift1_q);
+            round_mask[m] = (m + 1 < round_shift);
     end
 
     reg         valid2_q;
@@ -188,15 +191,14 @@ module acq_mac_lane (
     reg [3:0]   acc2_q;
     reg         first2_q;
     reg         final2_q;
-    reg [4:0]   shift2_q;
+    reg [3:0]   shift2_q;
     reg [W-1:0] sum_q;
     reg [W-1:0] carry_q;
     reg [21:0]  round_q;
     reg         round_in_q;
     reg [20:0]  bankv2_q;
-    reg [28:0]  acc_read_q;             // sum for P2, with this cycle's writes applied
     // Sum indices run to 11 only, so the read decodes three or two bits.
-    wire [28:0] acc_port = acc1_q[3] ? acc[{2'b10, acc1_q[1:0]}] : acc[{1'b0, acc1_q[2:0]}];
+    wire [27:0] acc_port = acc2_q[3] ? acc[{2'b10, acc2_q[1:0]}] : acc[{1'b0, acc2_q[2:0]}];
 
     always @(posedge clk) begin
         if (reset)
@@ -235,13 +237,13 @@ module acq_mac_lane (
     reg [3:0]    acc2h_q;
     reg          first2h_q;
     reg          final2h_q;
-    reg [4:0]    shift2h_q;
+    reg [3:0]    shift2h_q;
     reg [20:0]   bankv2h_q;
     reg [W-1:17] high_sum_q;
     reg [W-1:17] high_carry_q;
     reg          low_carry_q;
     reg [16:12]  low_product_q;
-    reg [28:0]   acc_read2h_q;          // sum for P2H, with this cycle's writes applied
+    reg [27:0]   acc_read2h_q;          // sum for P2H, with this cycle's writes applied
 
     always @(posedge clk) begin
         if (reset)
@@ -264,25 +266,49 @@ module acq_mac_lane (
         low_product_q <= low_sum[16:12];
     end
 
-    // P2H: HIGH HALF OF THE ADD AND BASE OF THE FINISHING SUM
+    // P2H: HIGH HALF OF THE ADD AND BASE OF THE SUBTRACT
     wire [W-1:17] high_product = high_sum_q + high_carry_q + {{(W-18){1'b0}}, low_carry_q};
-    wire [28:0]   bank_wide = {{8{bankv2h_q[20]}}, bankv2h_q};
+    wire [27:0]   bank_wide = {{7{bankv2h_q[20]}}, bankv2h_q};
 
     reg         valid3_q;
     reg [2:0]   kind3_q;
     reg [1:0]   row3_q;
     reg [3:0]   acc3_q;
     reg         final3_q;
-    reg [4:0]   shift3_q;
+    reg [3:0]   shift3_q;
     reg [W-1:12] product_q;             // bits 38:12 of the rounded product
-    reg [28:0]  base_q;
-    reg [28:0]  acc_base_q;             // accumulator operand, forwarded from P3
+    reg [27:0]  base_q;                 // sum, entry or forward sum that the term leaves
     reg         scaling3_q;
     reg         chain3_q;
 
-    wire        forward_acc;
-    wire        forward_zero;
-    wire [28:0] accumulated;
+    // Every sum, entry and forward sum passes one subtract in P3, since a lane has one
+    // operation in each stage.
+    wire [27:0] term = {{3{product_q[W-1]}}, product_q[W-1:14]};
+    wire [27:0] difference = base_q - term;
+
+    wire do_acc   = valid3_q && kind3_q == KIND_ACC;
+    wire do_last  = valid3_q && kind3_q == KIND_LAST;
+    wire do_fwd   = valid3_q && kind3_q == KIND_FWD;
+
+    // The sums have one read port, in P2. A sum updated in P2 or P2H is forwarded to the next
+    // accumulation on it. The template never starts a sum or ends it with a last term while a
+    // later operation on it is in P2 or P2H, so only accumulations are forwarded.
+    wire        take_difference = kind2h_q == KIND_ACC && do_acc && acc3_q == acc2h_q;
+    wire        take_entry = kind2h_q == KIND_LAST;
+    wire        take_other = !take_difference && !take_entry;
+    wire [27:0] entry_base = bank_wide + acc_read2h_q;
+    wire [27:0] other_base = (kind2h_q == KIND_ACC) ? acc_read2h_q : first2h_q ? bank_wide : fwd[row2h_q];
+
+    always @(posedge clk) begin
+        acc_read2h_q <= (do_acc && acc3_q == acc2_q) ? difference : acc_port;
+    end
+
+    always @(posedge clk) begin
+        assert (reset || !(valid2_q && (kind2_q == KIND_ACC || kind2_q == KIND_LAST)
+                           && ((init_valid && acc2_q == {3'b000, init_odd}) || (do_last && acc3_q == acc2_q))));
+        assert (reset || !(valid2h_q && kind2h_q == KIND_ACC && do_last && acc3_q == acc2h_q));
+        assert (reset || !(valid2h_q && kind2h_q == KIND_LAST && do_acc && acc3_q == acc2h_q));
+    end
 
     always @(posedge clk) begin
         if (reset)
@@ -300,40 +326,18 @@ module acq_mac_lane (
         scaling3_q <= kind2h_q == KIND_SCALE || kind2h_q == KIND_DIAG;
         chain3_q <= kind2h_q == KIND_CHAIN;
         product_q <= {high_product, low_product_q};
-        if (kind2h_q == KIND_LAST)
-            base_q <= bank_wide + acc_read2h_q;
-        else if (first2h_q)
-            base_q <= bank_wide;
-        else
-            base_q <= fwd[row2h_q];
-        if (forward_acc)
-            acc_base_q <= accumulated;
-        else if (forward_zero)
-            acc_base_q <= 29'd0;
-        else
-            acc_base_q <= acc_read2h_q;
+        // one level of select for each of the two late inputs
+        base_q <= ({28{take_difference}} & difference) | ({28{take_entry}} & entry_base) | ({28{take_other}} & other_base);
     end
 
     // P3: ACCUMULATION, FINISHING SUMS AND SCALING
-    wire [28:0] term = {{4{product_q[W-1]}}, product_q[W-1:14]};
-    assign accumulated = acc_base_q - term;
     // The chain sum has its own subtract, so the select comes after the carry chains.
-    wire [28:0] finished = base_q - term;
-    wire [28:0] chain_finished = pre_sum - term;
-    wire [26:0] scaled = $signed(product_q[W-1:12]) >>> (shift3_q - 5'd12);
+    wire [27:0] chain_finished = pre_sum - term;
+    wire [26:0] scaled = $signed(product_q[W-1:12]) >>> shift3_q;
 
-    wire do_acc   = valid3_q && kind3_q == KIND_ACC;
-    wire do_last  = valid3_q && kind3_q == KIND_LAST;
-    wire do_fwd   = valid3_q && kind3_q == KIND_FWD;
-
-    // A sum updated in P3 is read in P2H by the next operation on it.
-    assign forward_acc = do_acc && acc3_q == acc2h_q;
-    assign forward_zero = do_last && acc3_q == acc2h_q;
-
-    // The sums have one read port, in P1. The value carried to P2 and P2H takes the writes
-    // of each cycle on the way, in the priority of the sum registers. The new sum enters
-    // through the last select, since it arrives late.
-    wire [28:0] init_value = init_hold ? {{8{hold[init_row][20]}}, hold[init_row]} : 29'd0;
+    // Sum writes take the priority clear, start, last term, accumulation.
+    wire [27:0] init_value = init_hold ? {{7{hold[init_row][20]}}, hold[init_row]} : 28'd0;
+    wire [11:0] start_hit = {10'd0, init_valid & init_odd, init_valid & ~init_odd};
 
     function automatic sum_take;
         input       clear_all;
@@ -343,30 +347,20 @@ module acq_mac_lane (
         sum_take = ~clear_all & ~init_hit & ~last_hit & acc_hit;
     endfunction
 
-    function automatic [28:0] sum_other;
+    function automatic [27:0] sum_other;
         input        clear_all;
         input        init_hit;
-        input [28:0] init_sum;
-        input [28:0] kept;
-        sum_other = clear_all ? 29'd0 : init_hit ? init_sum : kept;
+        input [27:0] init_sum;
+        input [27:0] kept;
+        sum_other = clear_all ? 28'd0 : init_hit ? init_sum : kept;
     endfunction
-
-    wire        read_take = sum_take(clear, init_valid && init_acc == acc1_q, do_last && acc3_q == acc1_q, do_acc && acc3_q == acc1_q);
-    wire        read2h_take = sum_take(clear, init_valid && init_acc == acc2_q, do_last && acc3_q == acc2_q, do_acc && acc3_q == acc2_q);
-    wire [28:0] read_other = sum_other(clear, init_valid && init_acc == acc1_q, init_value, (do_last && acc3_q == acc1_q) ? 29'd0 : acc_port);
-    wire [28:0] read2h_other = sum_other(clear, init_valid && init_acc == acc2_q, init_value, (do_last && acc3_q == acc2_q) ? 29'd0 : acc_read_q);
-
-    always @(posedge clk) begin
-        acc_read_q <= read_take ? accumulated : read_other;
-        acc_read2h_q <= read2h_take ? accumulated : read2h_other;
-    end
 
     reg         valid4_q;
     reg [2:0]   kind4_q;
     reg [1:0]   row4_q;
     reg         final4_q;
     reg         narrow4_q;              // 18-bit result format
-    reg [28:0]  finish_q;               // finished sum or scaled product, before the clip
+    reg [27:0]  finish_q;               // finished sum or scaled product, before the clip
 
     always @(posedge clk) begin
         if (reset)
@@ -380,15 +374,15 @@ module acq_mac_lane (
         row4_q <= row3_q;
         final4_q <= final3_q;
         narrow4_q <= scaling3_q | chain3_q;
-        finish_q <= scaling3_q ? {{2{scaled[26]}}, scaled} : chain3_q ? chain_finished : finished;
+        finish_q <= scaling3_q ? {scaled[26], scaled} : chain3_q ? chain_finished : difference;
     end
 
     // P4: CLIP AND RESULT
     // An 18-bit result in range equals its own sign extension to 21 bits, so the three
     // result formats share one select and one clip.
-    wire        finish_sign = finish_q[28];
-    wire        over21 = (finish_q[28:20] != {9{finish_q[20]}});
-    wire        over18 = (finish_q[28:17] != {12{finish_q[17]}});
+    wire        finish_sign = finish_q[27];
+    wire        over21 = (finish_q[27:20] != {8{finish_q[20]}});
+    wire        over18 = (finish_q[27:17] != {11{finish_q[17]}});
     wire [20:0] sat21 = over21 ? {finish_sign, {20{~finish_sign}}} : finish_q[20:0];
     wire [17:0] sat18 = over18 ? {finish_sign, {17{~finish_sign}}} : finish_q[17:0];
     wire        result_over = narrow4_q ? over18 : over21;
@@ -416,9 +410,9 @@ module acq_mac_lane (
 
     always @(posedge clk) begin
         for (i = 0; i < 12; i = i + 1) begin
-            if (clear || (init_valid && init_acc == i[3:0]) || (do_last && acc3_q == i[3:0]) || (do_acc && acc3_q == i[3:0]))
-                acc[i] <= sum_take(clear, init_valid && init_acc == i[3:0], do_last && acc3_q == i[3:0], do_acc && acc3_q == i[3:0])
-                        ? accumulated : sum_other(clear, init_valid && init_acc == i[3:0], init_value, 29'd0);
+            if (clear || start_hit[i] || (do_last && acc3_q == i[3:0]) || (do_acc && acc3_q == i[3:0]))
+                acc[i] <= sum_take(clear, start_hit[i], do_last && acc3_q == i[3:0], do_acc && acc3_q == i[3:0])
+                        ? difference : sum_other(clear, start_hit[i], init_value, 28'd0);
         end
     end
 
@@ -428,7 +422,7 @@ module acq_mac_lane (
         if (done_diag)
             hold[row4_q] <= {{3{sat18[17]}}, sat18};
         if (do_fwd)
-            fwd[row3_q] <= finished;
+            fwd[row3_q] <= difference;
         if (done_scale)
             lval[row4_q] <= sat18;
         if (wcap_valid)

@@ -7,7 +7,7 @@ module acq_reciprocal (
     output            early_valid,      // four cycles ahead of out_valid
     output reg        out_valid,
     output     [15:0] out_recip,        // R, 16 fraction bits
-    output reg [4:0]  out_shift,        // bD + 2
+    output     [3:0]  out_shift,        // bD - 10
     output reg        floor_hit         // pulse, pivot raised to 1024
 );
 
@@ -59,15 +59,22 @@ module acq_reciprocal (
 
     assign early_valid = valid_q[1];
 
+    // The template sends one pivot a column, so a pivot never enters while another is in
+    // flight. Only the input stage holds its pivot. The stages behind it run freely on that
+    // held value, and out_shift is the input stage's own.
+    always @(posedge clk) begin
+        assert (reset || !(in_valid && (valid_q != 5'd0 || out_valid)));
+    end
+
     // STAGE 1: PIVOT FLOOR AND NORMALIZATION
     // The leading one is found on the raw pivot, in parallel with the floor test. A floored
     // pivot is 1024, whose mantissa is 2^17 with bD = 10.
     wire        below_floor = in_pivot[20] | (in_pivot[19:10] == 10'd0);
     reg  [19:0] above;                  // a one above bit b
-    reg  [4:0]  lead;
-    reg  [17:0] normalized;
+    reg  [3:0]  lead;                   // bD - 10
+    reg  [16:0] normalized;             // m below its leading one
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [19:0] aligned;                // bits 19:18 fall off the mantissa
+    reg  [19:0] aligned;                // the leading one lands in bit 17
     /* verilator lint_on UNUSEDSIGNAL */
     reg         hit;
     integer b;
@@ -77,8 +84,8 @@ module acq_reciprocal (
         above[19] = 1'b0;
         for (b = 18; b >= 0; b = b - 1)
             above[b] = above[b+1] | in_pivot[b+1];
-        lead = 5'd0;
-        normalized = 18'd0;
+        lead = 4'd0;
+        normalized = 17'd0;
         aligned = 20'd0;
         hit = 1'b0;
         for (b = 10; b < 20; b = b + 1) begin
@@ -87,24 +94,29 @@ module acq_reciprocal (
                 aligned = in_pivot[19:0] >> (b - 17);
             else
                 aligned = in_pivot[19:0] << (17 - b);
-            lead = lead | (b[4:0] & {5{hit}});
-            normalized = normalized | (aligned[17:0] & {18{hit}});
+            lead = lead | ((b[3:0] - 4'd10) & {4{hit}});
+            normalized = normalized | (aligned[16:0] & {17{hit}});
         end
         if (below_floor) begin
-            lead = 5'd10;
-            normalized = 18'h20000;
+            lead = 4'd0;
+            normalized = 17'd0;
         end
     end
 
-    reg [17:0] mant_q;                  // m, leading one at bit 17
-    reg [4:0]  shift1_q;
+    // The leading one of m is always at bit 17, so it is not stored.
+    reg [16:0] mant_q;
+    reg [3:0]  shift_q;
 
     always @(posedge clk) begin
         if (in_valid) begin
             mant_q <= normalized;
-            shift1_q <= lead + 5'd2;
+            shift_q <= lead;
         end
     end
+
+    wire [17:0] mantissa = {1'b1, mant_q};
+
+    assign out_shift = shift_q;
 
     always @(posedge clk) begin
         if (reset)
@@ -120,26 +132,20 @@ module acq_reciprocal (
     wire [15:0] seed = seed_rom[mant_q[16:11]];
     wire [17:0] seed_ext = {2'b00, seed};
     reg  [15:0] seed_q;
-    reg  [17:0] mant2_q;
-    reg  [4:0]  shift2_q;
     reg  [7:0]  one_q;
     reg  [7:0]  two_q;
     reg  [6:0]  neg_q;
     integer k;
 
     always @(posedge clk) begin
-        if (valid_q[0]) begin
-            seed_q <= seed;
-            mant2_q <= mant_q;
-            shift2_q <= shift1_q;
-            for (k = 0; k < 8; k = k + 1) begin
-                one_q[k] <= seed_ext[2*k] ^ ((k == 0) ? 1'b0 : seed_ext[2*k-1]);
-                two_q[k] <= (seed_ext[2*k+1] & ~seed_ext[2*k] & ~((k == 0) ? 1'b0 : seed_ext[2*k-1]))
-                          | (~seed_ext[2*k+1] & seed_ext[2*k] & ((k == 0) ? 1'b0 : seed_ext[2*k-1]));
-            end
-            for (k = 0; k < 7; k = k + 1)
-                neg_q[k] <= seed_ext[2*k+1];
+        seed_q <= seed;
+        for (k = 0; k < 8; k = k + 1) begin
+            one_q[k] <= seed_ext[2*k] ^ ((k == 0) ? 1'b0 : seed_ext[2*k-1]);
+            two_q[k] <= (seed_ext[2*k+1] & ~seed_ext[2*k] & ~((k == 0) ? 1'b0 : seed_ext[2*k-1]))
+                      | (~seed_ext[2*k+1] & seed_ext[2*k] & ((k == 0) ? 1'b0 : seed_ext[2*k-1]));
         end
+        for (k = 0; k < 7; k = k + 1)
+            neg_q[k] <= seed_ext[2*k+1];
     end
 
     wire [8:0] one_digit = {1'b1, one_q};
@@ -154,8 +160,8 @@ module acq_reciprocal (
 
     always @(*) begin
         for (r = 0; r < 9; r = r + 1) begin
-            mag = one_digit[r] ? {{(W-18){1'b0}}, mant2_q}
-                : two_digit[r] ? {{(W-19){1'b0}}, mant2_q, 1'b0}
+            mag = one_digit[r] ? {{(W-18){1'b0}}, mantissa}
+                : two_digit[r] ? {{(W-19){1'b0}}, mantissa, 1'b0}
                 : {W{1'b0}};
             rows1[r] = (mag ^ {W{neg_digit[r]}}) << (2 * r);
             if (r > 0)
@@ -185,50 +191,28 @@ module acq_reciprocal (
 
     reg [W-1:0] sum1_q;
     reg [W-1:0] carry1_q;
-    reg [15:0]  seed3_q;
-    reg [4:0]   shift3_q;
-    reg [7:0]   one3_q;
-    reg [7:0]   two3_q;
-    reg [6:0]   neg3_q;
 
     always @(posedge clk) begin
-        if (valid_q[1]) begin
-            sum1_q <= s5a;
-            carry1_q <= c5a;
-            seed3_q <= seed_q;
-            shift3_q <= shift2_q;
-            one3_q <= one_q;
-            two3_q <= two_q;
-            neg3_q <= neg_q;
-        end
+        sum1_q <= s5a;
+        carry1_q <= c5a;
     end
 
     // STAGE 4: t = rnd(m * seed, 17)
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [W-1:0] product1_q;            // m * seed + 2^16, t in bits 33:17
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [15:0]  seed4_q;
-    reg  [4:0]   shift4_q;
-    reg  [7:0]   one4_q;
-    reg  [7:0]   two4_q;
-    reg  [6:0]   pos4_q;
+    reg  [6:0]   pos_q;
 
     always @(posedge clk) begin
-        if (valid_q[2]) begin
-            product1_q <= sum1_q + carry1_q;
-            seed4_q <= seed3_q;
-            shift4_q <= shift3_q;
-            one4_q <= one3_q;
-            two4_q <= two3_q;
-            pos4_q <= (one3_q[6:0] | two3_q[6:0]) & ~neg3_q;
-        end
+        product1_q <= sum1_q + carry1_q;
+        pos_q <= (one_q[6:0] | two_q[6:0]) & ~neg_q;
     end
 
     // STAGE 5: seed * (2^17 - t) + 2^15 IN CARRY-SAVE FORM
     wire [16:0] t = product1_q[33:17];
-    wire [8:0]  one4_digit = {1'b1, one4_q};
-    wire [8:0]  two4_digit = {1'b0, two4_q};
-    wire [8:0]  pos4_digit = {2'b10, pos4_q};
+    wire [8:0]  one4_digit = {1'b1, one_q};
+    wire [8:0]  two4_digit = {1'b0, two_q};
+    wire [8:0]  pos4_digit = {2'b10, pos_q};
 
     // The Booth digits of the seed multiply -t, so a row is inverted when its digit is positive.
     reg [W-1:0] rows2 [0:9];
@@ -244,7 +228,7 @@ module acq_reciprocal (
             if (q > 0)
                 rows2[q][2*q-2] = pos4_digit[q-1];
         end
-        rows2[9] = {{(W-33){1'b0}}, seed4_q, pos4_digit[8], 1'b1, 15'd0};
+        rows2[9] = {{(W-33){1'b0}}, seed_q, pos4_digit[8], 1'b1, 15'd0};
     end
 
     wire [W-1:0] u1a = csa_sum  (rows2[0], rows2[1], rows2[2]);
@@ -268,14 +252,10 @@ module acq_reciprocal (
 
     reg [W-1:0] sum2_q;
     reg [W-1:0] carry2_q;
-    reg [4:0]   shift5_q;
 
     always @(posedge clk) begin
-        if (valid_q[3]) begin
-            sum2_q <= u5a;
-            carry2_q <= v5a;
-            shift5_q <= shift4_q;
-        end
+        sum2_q <= u5a;
+        carry2_q <= v5a;
     end
 
     // STAGE 6: R = rnd(seed * (2^17 - t), 16)
@@ -293,10 +273,7 @@ module acq_reciprocal (
     end
 
     always @(posedge clk) begin
-        if (valid_q[4]) begin
-            product2_q <= sum2_q + carry2_q;
-            out_shift <= shift5_q;
-        end
+        product2_q <= sum2_q + carry2_q;
     end
 
 endmodule

@@ -133,7 +133,7 @@ module acq_solver #(
     wire [167:0] bank_data;
     wire [83:0]  lane_result;
     wire [3:0]   lane_saturated;
-    wire [115:0] lane_partial;
+    wire [111:0] lane_partial;
 
     // SEQUENCE
     reg [2:0] state;
@@ -263,6 +263,10 @@ module acq_solver #(
 
     wire [4:0] issue_j = (state == S_BACK) ? back_window : slot;
 
+    reg [3:0] op_q [1:9];
+    reg [4:0] j_q  [1:9];
+    reg [3:0] k_q  [1:9];
+
     // PIVOT ROW READER
     // Block k of pivot row j+1 is read from its bank a block ahead of its terms, into one of
     // two registers by the parity of k. Block 0 is read in the last scaling step.
@@ -305,8 +309,8 @@ module acq_solver #(
     wire       back_issue = (state == S_BACK) && back_window != 5'd0;
     wire       window_start = back_issue && back_cycle == 3'd0;
 
+    // In a window's OP stage, j_q[3] holds the window.
     reg [2:0] window_start_q;
-    reg [4:0] window_q [1:3];
     reg       op_window_odd;            // back substitution window seen by the OP stage
 
     always @(posedge clk) begin
@@ -314,15 +318,12 @@ module acq_solver #(
             window_start_q <= 3'd0;
         else
             window_start_q <= {window_start_q[1:0], window_start};
-        window_q[1] <= back_window;
-        window_q[2] <= window_q[1];
-        window_q[3] <= window_q[2];
         if (window_start_q[2])
-            op_window_odd <= window_q[3][0];
+            op_window_odd <= j_q[3][0];
     end
 
-    wire        init_valid = window_start_q[2] && window_q[3] >= 5'd2;
-    wire [3:0]  init_target = window_q[3][3:0] - 4'd2;
+    wire        init_valid = window_start_q[2] && j_q[3] >= 5'd2;
+    wire [3:0]  init_target = j_q[3][3:0] - 4'd2;
 
     // MAIN STATE
     always @(posedge clk) begin
@@ -389,10 +390,6 @@ module acq_solver #(
     end
 
     // WORD PIPELINE
-    reg [3:0] op_q [1:9];
-    reg [4:0] j_q  [1:9];
-    reg [3:0] k_q  [1:9];
-
     always @(posedge clk) begin
         if (reset) begin
             for (stage = 1; stage <= 9; stage = stage + 1)
@@ -417,25 +414,25 @@ module acq_solver #(
     reg  [20:0] pivot_bulk [0:1];       // u(j+1, k) by the parity of k
     reg  [20:0] z_q [0:1];
     reg  [15:0] recip_q [0:1];
-    reg  [4:0]  recip_shift_q [0:1];
-    reg  [28:0] pre_sum_q;              // lane partial sums in carry-save form
-    reg  [28:0] pre_carry_q;
-    reg  [28:0] pre_q;
-    reg  [3:0]  recip_count;
+    reg  [3:0]  recip_shift_q [0:1];
+    reg  [27:0] pre_sum_q;              // lane partial sums in carry-save form
+    reg  [27:0] pre_carry_q;
+    reg  [27:0] pre_q;
+    reg         recip_odd;              // column parity of the next reciprocal
 
     // four partial sums to two
-    wire [28:0] partial0 = lane_partial[28:0];
-    wire [28:0] partial1 = lane_partial[57:29];
-    wire [28:0] partial2 = lane_partial[86:58];
-    wire [28:0] partial3 = lane_partial[115:87];
-    wire [28:0] partial_xor = partial0 ^ partial1 ^ partial2;
-    wire [28:0] partial_maj = {(partial0[27:0] & partial1[27:0]) | (partial0[27:0] & partial2[27:0]) | (partial1[27:0] & partial2[27:0]), 1'b0};
-    wire [28:0] pre_sum = partial_xor ^ partial_maj ^ partial3;
-    wire [28:0] pre_carry = {(partial_xor[27:0] & partial_maj[27:0]) | (partial_xor[27:0] & partial3[27:0]) | (partial_maj[27:0] & partial3[27:0]), 1'b0};
+    wire [27:0] partial0 = lane_partial[27:0];
+    wire [27:0] partial1 = lane_partial[55:28];
+    wire [27:0] partial2 = lane_partial[83:56];
+    wire [27:0] partial3 = lane_partial[111:84];
+    wire [27:0] partial_xor = partial0 ^ partial1 ^ partial2;
+    wire [27:0] partial_maj = {(partial0[26:0] & partial1[26:0]) | (partial0[26:0] & partial2[26:0]) | (partial1[26:0] & partial2[26:0]), 1'b0};
+    wire [27:0] pre_sum = partial_xor ^ partial_maj ^ partial3;
+    wire [27:0] pre_carry = {(partial_xor[26:0] & partial_maj[26:0]) | (partial_xor[26:0] & partial3[26:0]) | (partial_maj[26:0] & partial3[26:0]), 1'b0};
 
     wire        recip_valid;
     wire [15:0] recip_value;
-    wire [4:0]  recip_shift;
+    wire [3:0]  recip_shift;
     wire        recip_floor;
 
     // RESULT ROUTING
@@ -499,8 +496,8 @@ module acq_solver #(
         if (z_en)
             z_q[res_j[0]] <= z_word;
         if (recip_valid) begin
-            recip_q[recip_count[0]] <= recip_value;
-            recip_shift_q[recip_count[0]] <= recip_shift;
+            recip_q[recip_odd] <= recip_value;
+            recip_shift_q[recip_odd] <= recip_shift;
         end
         if (w_en) begin
             w_q <= w_word;
@@ -517,12 +514,12 @@ module acq_solver #(
 
     always @(posedge clk) begin
         if (reset | flush) begin
-            recip_count <= 4'd0;
+            recip_odd <= 1'b0;
             pivot_floor <= 1'b0;
             w_new <= 1'b0;
         end else begin
             if (recip_valid)
-                recip_count <= recip_count + 4'd1;
+                recip_odd <= ~recip_odd;
             if (recip_floor)
                 pivot_floor <= 1'b1;
             w_new <= w_en;
@@ -732,13 +729,13 @@ module acq_solver #(
                 .recip_shift    (recip_shift_q[~opd_j[0]]),
                 .pre_sum        (pre_q),
                 .init_valid     (init_valid),
-                .init_acc       ({3'b000, window_q[3][0]}),
+                .init_odd       (j_q[3][0]),
                 .init_hold      (lane_of(init_target) == LANE),
                 .init_row       (init_target[3:2]),
                 .wcap_valid     (w_new && lane_of(w_index_q) == LANE),
                 .wcap_row       (w_index_q[3:2]),
                 .partial_select (~op_window_odd),
-                .partial        (lane_partial[l*29 +: 29]),
+                .partial        (lane_partial[l*28 +: 28]),
                 .result_q       (lane_result[l*21 +: 21]),
                 .saturated      (lane_saturated[l])
             );
