@@ -36,6 +36,8 @@ puts "routed slew violations: $slews, capacitance violations: $caps"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
   puts "eco: no violation on the routed database, nothing changed"
   file copy -force $out/5_route.odb $out/5_eco.odb
+  # file copy keeps the source's date, which make would take as an out-of-date result
+  file mtime $out/5_eco.odb [clock seconds]
   close [open $out/reports/5_eco_stopped.txt w]
   close [open $out/reports/5_eco_drc.rpt w]
   exit

@@ -34,6 +34,8 @@ set before [expr {$stopped_pins ? -1 : [markers $out/reports/5_eco_drc.rpt]}]
 if {$before == 0} {
   puts "eco clean: no router marker after the ECO, nothing changed"
   file copy -force $out/5_eco.odb $out/5_eco_clean.odb
+  # file copy keeps the source's date, which make would take as an out-of-date result
+  file mtime $out/5_eco_clean.odb [clock seconds]
   exit
 }
 if {$stopped_pins} {

@@ -86,28 +86,50 @@ Size
 
 Cells by unit from ``make units`` (flow/synth.tcl with the hierarchy kept), against 1.0's
 table in corr_lanes.rst. The flat synthesis of the flow counts the design without the banks.
+The first attempt is the template and the serial loader (commit dc86105). The second keeps
+both and trims the lane, the reciprocal and the control where the template makes logic
+redundant (commit 7d4fefd), each removal with an assertion of the template fact it rests on,
+which ``model/schedule.py`` also checks.
 
-===============================================  ===========  ===========
-unit                                             1.0 cells    1.1 cells
-===============================================  ===========  ===========
-solver control, broadcast file, operand select   19,900       6,406
-four solver lanes                                35,737       35,898
-matrix loader                                    9,001        3,452
-reciprocal                                       4,414        4,414
-tap rounding                                     1,782        1,782
-eight bank wrappers                              1,704        1,704
-solver                                           72,538       53,656
-block, kept hierarchy                            110,598      91,642
-block, flat synthesis of the flow                98,861       80,921
-===============================================  ===========  ===========
+===============================================  ===========  ===========  ===========
+unit                                             1.0          attempt 1    attempt 2
+===============================================  ===========  ===========  ===========
+solver control, broadcast registers              19,900       6,406        6,174
+four solver lanes                                35,737       35,898       30,513
+matrix loader                                    9,001        3,452        3,452
+reciprocal                                       4,414        4,414        3,498
+tap rounding                                     1,782        1,782        1,782
+eight bank wrappers                              1,704        1,704        1,704
+solver                                           72,538       53,656       47,123
+block, kept hierarchy                            110,598      91,642       85,143
+block, flat synthesis of the flow                98,861       80,921       78,526
+===============================================  ===========  ===========  ===========
 
-Both size targets are missed, the solver by 3,656 cells (target 50,000) and the flat block
-by 921 (target 80,000). The lanes now hold two thirds of the solver. Each keeps 1.0's
-pipeline (a 21x18 Booth multiply over three stages, accumulation and clip) and sixteen
-29-bit sums: two entry sums per row, taken by column parity because a slot starts the next
-column's bank terms before its own last terms, a diagonal sum and a forward sum per row.
-The replay shows what one entry sum per row would cost: the bank terms of steps ``N`` to 5
-move behind the forward terms, and the schedule grows by 39 cycles, against a wait of 6.
+The first attempt missed both targets, the solver by 3,656 cells (target 50,000) and the flat
+block by 921 (target 80,000). The lanes then held two thirds of the solver: 1.0's pipeline (a
+21x18 Booth multiply over three stages, accumulation and clip) and sixteen 29-bit sums per
+lane, two entry sums per row taken by column parity because a slot starts the next column's
+bank terms before its own last terms, a diagonal sum and a forward sum per row. The replay
+shows what one entry sum per row would cost: the bank terms of steps ``N`` to 5 move behind
+the forward terms, and the schedule grows by 39 cycles, against a wait of 6, so the sums stay.
+
+The second attempt meets both targets. Its changes, with the cells they saved in the kept
+hierarchy, measured step by step:
+
+* The lane reads a sum in P2 instead of P1, so one of the two registers that carried it
+  forward goes, and it forwards only accumulations, because the template never starts a sum
+  or ends it with its last term while a later operation on that sum is in P2 or P2H. Sums and
+  entries share one subtract (about 1,180 cells in four lanes).
+* Back substitution starts only sums 0 and 1, and every sum is 28 bits wide: a term is at
+  most 2^23 in size, and a sum has at most 15 terms and one 21-bit entry (about 3,980).
+* The reciprocal keeps only its input stage, because the template sends one pivot a column,
+  at least 19 cycles apart (about 420).
+* The rounding shift is carried as ``bD - 10`` in four bits (about 990 in lanes and
+  reciprocal).
+
+Two more changes were tried and taken back: one write buffer for a lane's two banks saved
+108 flops but put a gate on the write data's enable, which was the placed design's worst path
+in 1.0, and the tap rounding's enables saved nothing.
 
 Placement
 ---------
