@@ -357,7 +357,11 @@ register (``u``, ``L``, ``y``) 6 cycles later, a broadcast register (pivot, ``z`
 reciprocal 13 after the pivot's last term, and a sum the next cycle. The model's schedule
 script (model/schedule.py) replays the template with these latencies, counts every bank
 access in every cycle, and fails on a bank conflict, on a value read before it exists or
-after its register was reused, and on a sum that misses a term. It gives the wait.
+after its register was reused, and on a sum that misses a term. It gives the wait. It also
+checks two facts that the lane and the reciprocal rely on: no operation on a sum follows
+that sum's last term by one or two cycles, because the lane forwards only accumulations, and
+pivots reach the reciprocal at least 7 cycles apart, because it holds only its input stage.
+Assertions in the RTL check the same facts.
 
 Back substitution is in row form, as in release 1.0. Each lane sums the terms of its own
 rows, and the four partial sums are added, so only the term from the entry just solved is
@@ -414,18 +418,18 @@ Floorplan
 
 The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
 The floorplan stage derives it from the synthesized netlist, counting each flop at the
-size of its scan twin. For release 1.1's netlist that is 10,795.7 um2 of cells and 493.7 um2
-of banks, so the core is 20,906 um2, which rounds up to 172.368 um by 123.120 um on whole
+size of its scan twin. For release 1.1's netlist that is 10,451.6 um2 of cells and 493.7 um2
+of banks, so the core is 20,269 um2, which rounds up to 169.344 um by 120.960 um on whole
 row pairs and sites (1.0: 186.732 um by 133.380 um at run place-2). The die adds a margin of
-8 rows (2.16 um) top and bottom and the matching width at the sides, 178.416 um by
-127.440 um, which is 22,737 um2. Each bank stripe is a quarter of the core height (30.8 um,
+8 rows (2.16 um) top and bottom and the matching width at the sides, 175.392 um by
+125.280 um, which is 21,973 um2. Each bank stripe is a quarter of the core height (30.2 um,
 against a bank height of 11.2 um), and the lane channel between a stripe's two banks is
 31.0 um wide.
 
 * The solver sits at the east edge in four horizontal stripes, one for each MAC lane. In
   stripe ``l``, bank ``2l+1`` is flush with the east core edge with its pins facing west,
   and bank ``2l`` is mirrored with its pins facing east. The lane's datapath fills the
-  channel between them. The reciprocal and the broadcast file sit at mid-height.
+  channel between them. The reciprocal and the broadcast registers sit at mid-height.
 * Bank read and write registers, lane pipeline registers and correlator accumulators are
   bit-ordered columns whose rows line up with the data pins they serve. Pins are 0.192 um
   apart and rows 0.27 um, so bit ``k`` goes in the row that holds its pin's centre, and
@@ -451,41 +455,40 @@ Planned size
 
 The first estimate for the block was about 50,000 placed cells. Release 1.0 was built at
 about 99,000 (98,861 after synthesis in run full-6). Release 1.1 runs the solver on one
-column template and loads the banks through one shifter, which brings the flat synthesis to
-about 81,000 cells (80,921), and that is the planned size. The plan's targets for 1.1 were
-at most 50,000 cells in the solver and 80,000 in the block, and both are missed. The table
-gives the cells by unit from a synthesis that keeps the hierarchy (``make units``), which
-counts about 12% more than the flat netlist (runs/solver_1_1.rst).
+column template, loads the banks through one shifter, and trims the lanes, the reciprocal
+and the control where the template makes logic redundant. Its flat synthesis is about 78,500
+cells (78,526), and that is the planned size, within the plan's 80,000. The table gives the
+cells by unit from a synthesis that keeps the hierarchy (``make units``), which counts about
+8% more than the flat netlist (runs/solver_1_1.rst). The solver holds 47,123, within the
+plan's 50,000.
 
 ===============================================  ==========  ==========
 unit                                             1.0 cells   1.1 cells
 ===============================================  ==========  ==========
-solver control, broadcast registers              19,900      6,406
-four solver lanes                                35,737      35,898
+solver control, broadcast registers              19,900      6,174
+four solver lanes                                35,737      30,513
 matrix loader                                    9,001       3,452
-reciprocal                                       4,414       4,414
+reciprocal                                       4,414       3,498
 tap rounding                                     1,782       1,782
 eight bank wrappers                              1,704       1,704
 two correlator lanes                             21,570      21,570
-timing recovery                                  6,972       6,898
+timing recovery                                  6,972       6,932
 stream receiver, FIFOs, status, sequencer        7,554       7,554
 preamble generator, ingress                      1,827       1,827
 synchronizers, clock gates, top level            137         137
 ===============================================  ==========  ==========
 
-The solver was the low part of the first estimate. That estimate counted the four lanes'
-multipliers but not the sums that each lane holds (two entry sums, a diagonal sum and a
-forward sum per row, 29 bits each) nor the multiply and accumulate pipeline that 889 ps
-needs, whose registers and selects are most of each lane's 1,167 flops and 9,000 cells. A
-registered 21x18 multiply alone maps to about 2,500 cells at this clock. The template needs
-the two entry sums per row, since a slot starts the next column's bank terms before its own
-last terms, and one entry sum per row would make the solve 39 cycles longer than the 530
-cycles allow.
+The first estimate was low in the solver. It counted the four lanes' multipliers but not the
+sums that each lane holds (two entry sums, a diagonal sum and a forward sum per row, 28 bits
+each) nor the multiply and accumulate pipeline that 889 ps needs, whose registers and selects
+are most of each lane's 1,086 flops and 7,600 cells. A registered 21x18 multiply alone maps to
+about 2,500 cells at this clock. The template needs the two entry sums per row, since a slot
+starts the next column's bank terms before its own last terms, and one entry sum per row
+would make the solve 39 cycles longer than the 530 cycles allow.
 
-``CORR_LANES`` stays at 2. One lane gives about 11,650 cells fewer, still far from the
-estimate, and it halves the products behind every lag sum. A lag-0 sum would then reach
-2^19 only when every reference sample is -32, so the normalization's right shift and
-rounding would be all but unreachable.
+``CORR_LANES`` stays at 2. One lane gives about 11,650 cells fewer, and it halves the
+products behind every lag sum. A lag-0 sum would then reach 2^19 only when every reference
+sample is -32, so the normalization's right shift and rounding would be all but unreachable.
 
 Cells and corners
 -----------------

@@ -15,26 +15,23 @@ stand in two columns near the east edge).
 
 **Status.** Release 1.0 is signed off: commit af79a5b, run full-7 (runs/signoff_full7.rst).
 Main holds the work towards release 1.1, which recovers area in the solver
-(runs/solver_1_1.rst). Its RTL passes the locked testbench at 1.0's figures, the solver
-regression, the mutants and coverage, and the flow through placement; it is not signed off,
-its back end has not run to the end, and both of its size targets are missed. The picture
-and the table below are release 1.0's until 1.1 is signed off.
+(runs/solver_1_1.rst). Its RTL meets both size targets and passes the locked testbench at
+1.0's figures, the solver regression, the mutants and coverage, and the flow through
+placement. It is not signed off yet. The picture and the second table are release 1.0's until
+1.1 is signed off.
 
 ## Release 1.1 against 1.0, so far
 
 | figure | target | 1.0 (full-7) | 1.1 | run |
 |---|---|---|---|---|
-| solver cells, hierarchy kept | at most 50,000 | 72,538 | 53,656 (missed) | `make units` |
-| block cells, flat synthesis | at most 80,000 | 98,861 | 80,921 (missed) | `make synth` |
+| solver cells, hierarchy kept | at most 50,000 | 72,538 | 47,123 | `make units` |
+| block cells, flat synthesis | at most 80,000 | 98,861 | 78,526 | `make synth` |
 | burst, solve, phase cycles | 1,800, 640, 7 | 1,118, 530, 7 | 1,118, 530, 7 | locked testbench |
 | solver regression | bit exact | not run | 2,000 of 2,000 solves, done 523 cycles after start | `make solver-regress` |
-| setup slack at SS, placed | near 0 or better | +9.4 ps (place-2) | +10.5 ps, TNS 0 | `make place` |
-| core | 1.4:1, 54% at the start | 187.488 x 133.920 um | 172.368 x 123.120 um | `make floorplan` |
+| setup slack at SS, placed | near 0 or better | +9.4 ps (place-2) | +11.4 ps, TNS 0 | `make place` |
+| core, die | 1.4:1, 54% at the start; die at most 26,755 um2 | 187.488 x 133.920 um, 26,754 um2 | 169.344 x 120.960 um, 21,973 um2 | `make floorplan` |
 | idle over full-load power, synthesis | at most 15% | 12.5% | 11.4% | `make check-power_ratio` on 1_synth.v |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 26, 16; 100%, 99.3% | `make mutants coverage` |
-
-The lanes, which keep 1.0's pipeline and sixteen 29-bit sums each, now hold two thirds of the
-solver. The record gives the cells by unit and why the sums stay.
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 27, 16; 100%, 99.3% | `make mutants coverage` |
 
 ## Targets and results of release 1.0
 
