@@ -39,7 +39,7 @@ early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench mutants coverage solver-short solver-fault place check-floorplan early
+ci: model-test bench bench-assertions bench-assertions-fault mutants coverage solver-short solver-fault place check-floorplan early
 
 # SIGN-OFF
 # Every stage that its inputs call for, the hand-off views, the whole sign-off run in both modes at
@@ -51,8 +51,10 @@ signoff: final views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory solver-regress || status=1; \
+	$(MAKE) --no-print-directory bench-assertions || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	$(MAKE) --no-print-directory solver-fault || status=1; \
+	$(MAKE) --no-print-directory bench-assertions-fault || status=1; \
 	exit $$status
 
 # Copies the hand-off views that signoff's rebuilt check compares into views/.

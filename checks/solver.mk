@@ -22,7 +22,7 @@ SOLVER_MODULES := acq_solver acq_mac_lane acq_reciprocal acq_tap_round acq_matri
 PYTHON ?= python3
 VERILATOR ?= verilator
 
-.PHONY: solver-regress solver-short solver-fault
+.PHONY: solver-regress solver-short solver-fault bench-assertions bench-assertions-fault
 
 # The kit's bank model with a plain write and without its specify block, the copy that
 # checks/cells.py makes for every simulation of the banks.
@@ -34,7 +34,7 @@ $(SOLVER_OUT)/fakeram7_64x21.v: checks/cells.py
 # state starts random (--x-initial unique, +verilator+rand+reset+2 at run time).
 define solver_build
 	@mkdir -p $(2)
-	@$(VERILATOR) --binary --timing -Wno-fatal --x-assign unique --x-initial unique \
+	@$(VERILATOR) --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique \
 	  --top-module solver_tb -Mdir $(2) -o Vsolver_tb -j $(SOLVER_THREADS) tb/solver_tb.sv \
 	  $(SOLVER_MODULES:%=$(1)/%.v) $(SOLVER_OUT)/fakeram7_64x21.v > $(2)/build.log 2>&1 || \
 	  { tail -n 20 $(2)/build.log; echo "SOLVER FAIL the bench does not build, see $(2)/build.log"; exit 1; }
@@ -86,4 +86,26 @@ solver-fault: $(SOLVER_OUT)/fakeram7_64x21.v
 	  echo "SOLVER FAULT FAIL: the regression passed on $(SOLVER_FAULT)"; exit 1; \
 	else \
 	  echo "SOLVER FAULT FAIL: no mismatch and no result on $(SOLVER_FAULT), see $$log"; exit 1; \
+	fi
+
+# LOCKED BENCH WITH ASSERTIONS
+# Sign-off builds the bench without Verilator's assertions, so the bank and template assertions of
+# the solver are checked here: every run of the bench and of the extra benches, on the RTL and on a
+# copy with the pivot reader's partner rule taken out, where they must fire.
+ASSERT_FAULT ?= tests/faults/reader_partner.patch
+
+bench-assertions:
+	@$(PYTHON) checks/bench_assertions.py --out build/checks/assertions
+
+bench-assertions-fault:
+	@rm -rf build/checks/assertions_fault && mkdir -p build/checks/assertions_fault && cp -r rtl build/checks/assertions_fault/rtl
+	@patch -p1 -F0 -N -s --no-backup-if-mismatch -d build/checks/assertions_fault < $(ASSERT_FAULT) || \
+	  { echo "BENCH ASSERTIONS FAULT FAIL: $(ASSERT_FAULT) does not apply to rtl/"; exit 1; }
+	@if $(PYTHON) checks/bench_assertions.py --rtl build/checks/assertions_fault/rtl --out build/checks/assertions_fault \
+	    > build/checks/assertions_fault/result.log 2>&1; then \
+	  cat build/checks/assertions_fault/result.log; echo "BENCH ASSERTIONS FAULT FAIL: the bench passed $(ASSERT_FAULT)"; exit 1; \
+	elif grep -q 'FAIL .*Assertion failed' build/checks/assertions_fault/result.log; then \
+	  echo "BENCH ASSERTIONS FAULT $(notdir $(basename $(ASSERT_FAULT))) caught: $$(grep -m1 'Assertion failed' build/checks/assertions_fault/result.log | cut -c1-120)"; \
+	else \
+	  cat build/checks/assertions_fault/result.log; echo "BENCH ASSERTIONS FAULT FAIL: no assertion fired on $(ASSERT_FAULT)"; exit 1; \
 	fi

@@ -154,8 +154,9 @@ Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME/platform
 make ci
 ```
 
-This runs the model's self-tests, the bench, the mutants, coverage, a short solver regression
-(50 solves) and its planted fault, the flow through detailed
+This runs the model's self-tests, the bench, the bench again with Verilator's assertions on
+(sign-off builds it without them) and a planted fault that they must catch, the mutants,
+coverage, a short solver regression (50 solves) and its planted fault, the flow through detailed
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal bank placement or an unconnected supply), the floorplan check with its fault case,
 and `signoff run --early` on the placed database. `.ci/run` calls it on a clean clone.
