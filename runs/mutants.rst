@@ -5,21 +5,12 @@ Release 1.1
 -----------
 
 The solver of release 1.1 changes the draw, since the draw follows each expression's own text.
-On the RTL of commit dc86105 with the default draw, ``make mutants`` caught 26 of 30 mutants
-over all modules and 16 of 20 in control logic, and eight survived. Five are 1.0's survivors
-under new numbers (7, 10, 11, 100 and 103 below, 1.0's 7, 10, 11, 102 and 110), with the same
-effect. Bank read data is now used exactly in the cycle it lands, three cycles after its
-request, which makes 10 as harmless as before. The three new ones are below. Mutant 110 is
-now caught by a new case, ``integrator_clip``, which sign-off plays with the locked testbench
-as an extra bench: a burst whose loop integrator clips at its negative limit with every
-cycle valid. On the mutant it fails with::
-
-   ERROR phase at core cycle 310 (305.028 ns): beat of cycle 303: dsp_phase 717d, expected 72ec
-
-With it, ``make mutants`` catches 26 of 30 over all modules and 17 of 20 in control logic.
-Extra benches do not count at a release, where the control figure is 16 of 20, above its bar
-of 14.
-
+On the RTL of commit 7d4fefd with the default draw and the extra bench below, ``make mutants``
+caught 27 of 30 mutants over all modules and 17 of 20 in control logic, and six survived. By
+the locked testbench alone, which is what counts at a release, the figures are 27 of 30 and
+16 of 20. Four survivors are 1.0's under new numbers (10, 11, 101 and 104 below, 1.0's 10, 11,
+102 and 110), with the same effect. Bank read data is now used exactly in the cycle it lands,
+three cycles after its request, which makes 10 as harmless as before. The two new ones:
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +19,24 @@ of 14.
      - change
      - effect
    * - 25
-     - ``acq_solver.v:574``, bit 3 of ``slot`` stuck at 0 in ``{1'b0, lane_row} > slot``
+     - ``acq_solver.v:571``, bit 3 of ``slot`` stuck at 0 in ``{1'b0, lane_row} > slot``
      - Lane 3 issues extra diagonal terms for row 11 in slot 11 and for row 12 in slots 12 to
-       15. Each lands in its row's diagonal sum after that row's last term has read and
-       cleared it, and nothing reads that sum again in the solve.
-   * - 107
-     - ``acq_solver.v:329``, bit 0 of the reset value of ``back_cycle`` inverted
+       15. Each lands in its row's diagonal sum after that row's last term has read it, and
+       nothing reads that sum again in the solve.
+   * - 108
+     - ``acq_solver.v:330``, bit 0 of the reset value of ``back_cycle`` inverted
      - The drain state sets ``back_cycle`` to 0 before the first window, so the reset value is
        never used.
-   * - 110
-     - ``acq_timing_recovery.v:351``, ``loop_beat`` inverted as the condition that updates
-       ``integral_clipped`` and ``integral_negative``
-     - Inverts only the enable of ``integral_negative``, which then follows the integral's
-       sign outside loop beats and holds in them. The loop clips to the positive limit in
-       place of the negative one when it clips negative with no gap since the burst began.
-       The twelve locked cases clip only at the positive limit.
+
+A first draw on the RTL of commit dc86105 left mutant 110 alive as well: ``loop_beat``
+inverted as the enable of ``integral_negative`` in ``acq_timing_recovery.v``. The register then
+follows the integral's sign outside loop beats and holds in them, so the loop clips to the
+positive limit in place of the negative one when it clips negative with no gap since the
+burst began. The twelve locked cases clip only at the positive limit. A new case,
+``integrator_clip``, which sign-off plays with the locked testbench as an extra bench, clips
+the integrator at its negative limit with every cycle valid. On the mutant it fails with::
+
+   ERROR phase at core cycle 310 (305.028 ns): beat of cycle 303: dsp_phase 717d, expected 72ec
 
 Release 1.0
 -----------

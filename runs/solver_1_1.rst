@@ -68,9 +68,11 @@ solver regression, 2,000 solves            bit exact, done exactly 523 cycles af
 solver regression on a planted tie fault   fails, 81 of 2,000 solves
 loader against 1.0's loader                equal bank images, exponent and flag on 2,000 lag
                                            sets at one, two and three correlator lanes
-mutants (first draw on 1.1's RTL)          26 of 30, 16 of 20 in control
+mutants, with the extra bench             27 of 30, 17 of 20 in control (runs/mutants.rst)
 coverage                                   100% of lines, 99.3% of branches
-model tests                                13 pass, the template's two fault cases fail
+model tests                                13 pass, the template's three fault cases fail
+bench with assertions on                   13 runs pass; the reader fault fires the bank
+                                           assertion
 =========================================  ===================================================
 
 The solver regression (``make solver-regress``, ``tb/solver_tb.sv`` with cases from

@@ -31,7 +31,7 @@ placement. It is not signed off yet. The picture and the second table are releas
 | setup slack at SS, placed | near 0 or better | +9.4 ps (place-2) | +11.4 ps, TNS 0 | `make place` |
 | core, die | 1.4:1, 54% at the start; die at most 26,755 um2 | 187.488 x 133.920 um, 26,754 um2 | 169.344 x 120.960 um, 21,973 um2 | `make floorplan` |
 | idle over full-load power, synthesis | at most 15% | 12.5% | 11.4% | `make check-power_ratio` on 1_synth.v |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 27, 16; 100%, 99.3% | `make mutants coverage` |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 27, 17 (27, 16 by the locked bench alone); 100%, 99.3% | `make mutants coverage` |
 
 ## Targets and results of release 1.0
 
