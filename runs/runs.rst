@@ -149,3 +149,33 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 beyond stock
      - 13,926
      - signoff_full7.rst
+   * - place-8
+     - dc86105 (1.1, first size attempt)
+     - detailed placement
+     - +10.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,706
+     - solver_1_1.rst
+   * - full-8
+     - dc86105, flow of d952432
+     - sign-off, SIGNOFF FAIL on ``rebuilt`` and ``record`` alone (views and record of 1.0)
+     - +11.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,687
+     - solver_1_1.rst
+   * - place-9
+     - 7d4fefd (1.1, second size attempt)
+     - detailed placement
+     - +11.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,373
+     - solver_1_1.rst

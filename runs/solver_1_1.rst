@@ -152,6 +152,49 @@ The idle ratio is taken by ``checks/power_ratio.py`` on the synthesized netlist 
 parasitics, as 1.0's first figure was (idle 0.862 mW, full load 7.573 mW). It fell rather
 than rose as the plan feared; we have not broken the change down by unit.
 
+First routed pass (run full-8)
+------------------------------
+
+Run full-8 took the first attempt's RTL (dc86105) from synthesis to GDS with ``make final
+THREADS=10`` on an empty build folder, and ran ``make signoff THREADS=4`` on a clone of
+d952432, which builds the same design. The flow needed no change on the way.
+
+==================  ==========  ==================================================
+stage               full-8 s    result
+==================  ==========  ==================================================
+synthesis           161         80,929 cells with the banks
+floorplan, grid     54          core 172.368 um by 123.120 um
+scan, columns       52
+global placement    425         setup +11.2 ps
+detailed placement  66          setup +10.5 ps, TNS 0
+scan stitching      104         16 chains
+clock tree          254         2,312 hold buffers, setup +8.2 ps, hold +2.6 ps
+global route        598         no overflow, setup -0.9 ps (TNS -1.0 ps), hold +8.3 ps
+detailed route      2,052       21,174 markers after the first pass, 0 after the last
+extraction          57
+ECO                 94          setup +11.2 ps, hold +4.3 ps, no slew or load
+                                violation: nothing changed
+finish              138
+==================  ==========  ==================================================
+
+The whole sign-off gave SIGNOFF FAIL with 29 checks passed and two failed, ``rebuilt`` and
+``record``, which compare with the committed views and figures of release 1.0 and so must
+fail for a new design. Among the figures: setup +11.2 ps at SS (+249.4 ps at TT, +319.8 ps
+at FF), hold +4.3 ps at FF in both modes, 82,057 placed cells, die 22,737 um2, 27.2 mW,
+wire length 499,752 um, and no DRC marker beyond the stock blocks' on the deck's draw.
+
+The static drop doubled against 1.0:
+
+.. code-block:: text
+
+   drop/VSS  2.0806 % (at most 3), 14.6 mV at hold12196 (3.267, 93.96)
+   drop/VDD  2.2454 % (at most 3), 15.7 mV at u_ingress.sample_q[153]$_DFF_P_ (3.807, 85.59)
+
+against 1.14% in full-7, with 14 pin shapes a rail on M9 in place of 16. The worst points
+sit at the west edge, by the ingress registers. It passes, but it leaves the chip's grid
+0.75% of the 3% where 1.0 left 1.86%. We have not yet looked at the grid's strap positions
+on the narrower die.
+
 ECO stage
 ---------
 
