@@ -4,7 +4,24 @@ Integration notes
 Wadmal-ACQ is delivered as a hard macro, ``wadmal_acq``, and the OLT chip places four
 copies, one per PON port. Each copy faces its port's receive DSP on the west edge and the
 MAC on the north edge. These notes give what the chip's top level must provide and what it
-can rely on. Figures come from run full-7 (commit 763a017, runs/signoff_full7.rst).
+can rely on. Figures come from run full-9, release 1.1's routed design (runs/solver_1_1.rst).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes the solver and its matrix loader inside the block and nothing at its pins: the ports, their
+edges and layers, the port budgets, the clocks, the resets, the modes and every output cycle
+for cycle are as in 1.0. For the chip's top level:
+
+* The outline shrinks from 193.536 um by 138.240 um to 175.392 um by 125.280 um, and the
+  pins move with the edges.
+* The M9 supply straps are 14 a rail in place of 16, on the same 12.169 um pitch, and the
+  first pair starts 8.82 um from the west edge in place of 2.63 um.
+* The block's static drop rises from 1.14% to 1.65%, which leaves the chip's grid 1.35% of
+  the 3% rail budget in place of 1.86%.
+* Full-load power falls by 1.2 to 1.7 mW at each corner, and the clock tree latency on
+  ``clk_core`` by about 38 ps at SS.
+* The clk_core scan chains are 749 or 750 flops long in place of 928 or 929.
 
 Views
 -----
@@ -47,12 +64,12 @@ session with the kit's technology LEF, the block's LEF and one corner's Liberty,
 four copies in a row, mirrored in turn, and times them with the functional SDC's port
 budgets mapped onto each copy's pins. It fails when a view does not read, a budgeted pin
 has no arc, or an endpoint is left unconstrained, and it is seen to fail on a model whose
-setup arcs were removed. What it read and timed in run full-7 is in runs/signoff_full7.rst.
+setup arcs were removed. What it read and timed in run full-9 is in runs/solver_1_1.rst.
 
 Placement
 ---------
 
-The outline is 193.536 um by 138.240 um (26,754 um2). Pins are on the edges:
+The outline is 175.392 um by 125.280 um (21,973 um2). Pins are on the edges:
 
 =====================================================  =====  =====
 pins                                                   edge   layer
@@ -73,28 +90,29 @@ pins                                                   edge   layer
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 136.12 um: 16 of
-``VSS`` at x = 2.627 + 12.169 k um and 16 of ``VDD`` at x = 4.627 + 12.169 k um (left
-edges, k = 0 to 15). The chip's M9 straps over a copy must lie on these positions, and each
+The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 123.16 um: 14 of
+``VSS`` at x = 8.820 + 12.169 k um and 14 of ``VDD`` at x = 10.820 + 12.169 k um (left
+edges, k = 0 to 13). The chip's M9 straps over a copy must lie on these positions, and each
 should be fed, since the block's drop figure assumes that every strap is. The block's M8
 straps (0.24 um on a 5.4 um pitch) are internal and take no connection from the chip.
 
-The static drop inside the block is part of the 3% rail budget. Sign-off of run full-7
-measured 1.14% (8.0 mV) inside the block at 28.4 mW, with ideal supplies on all 16 pin shapes of
-each rail, which leaves 1.86% to the chip's grid up to those pins.
+The static drop inside the block is part of the 3% rail budget. Sign-off of run full-9
+measured 1.65% (11.5 mV) inside the block at 27.1 mW, with ideal supplies on all 14 pin shapes
+of each rail, which leaves 1.35% to the chip's grid up to those pins. The worst point is at
+the west edge, by the ingress registers, 5 um from the first strap pair.
 
 =======  ========  =================  ========================
 corner   supply    full-load power    supply current
 =======  ========  =================  ========================
-SS       0.63 V    22.8 mW            36.3 mA
-TT       0.70 V    25.2 mW            36.0 mA
-FF       0.77 V    30.9 mW            40.1 mA
+SS       0.63 V    21.6 mW            34.3 mA
+TT       0.70 V    23.9 mW            34.1 mA
+FF       0.77 V    29.2 mW            38.0 mA
 =======  ========  =================  ========================
 
 The power is the bench's full-load workload on the final netlist with the extracted
 parasitics (``scripts/corner_power.tcl``). The banks' 7.1 mW come from their typical view
 at every corner, so the figures are estimates. Sign-off's own power figure at TT, with its
-own activity, is 28.4 mW.
+own activity, is 27.1 mW.
 
 Clocks and resets
 -----------------
@@ -110,9 +128,9 @@ Clocks and resets
   ========  ====================  ====================
   corner    ``clk_core``          ``clk_mac``
   ========  ====================  ====================
-  SS        267 to 341 ps         138 to 169 ps
-  TT        207 to 266 ps         106 to 129 ps
-  FF        173 to 227 ps         88 to 107 ps
+  SS        230 to 302 ps         143 to 170 ps
+  TT        178 to 239 ps         110 to 130 ps
+  FF        147 to 204 ps         92 to 107 ps
   ========  ====================  ====================
 
 * The port registers' clock arrivals lie within 30 ps of that mean at every corner, which
@@ -123,7 +141,7 @@ Clocks and resets
   alone and in any order. Each pin must reach the block's reset synchronizers within one
   ``clk_core`` period, which the models give as setup arcs to both clocks.
 * ``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
-  between (Wadmal-ACQ interface, Resets). Run full-7 has 928.5 ps of slack on the
+  between (Wadmal-ACQ interface, Resets). Run full-9 has 983.5 ps of slack on the
   1.585 ns that the SDC leaves after the uncertainty at SS. No other output follows a reset
   pin without a clock edge.
 
@@ -137,8 +155,8 @@ then has a budget of 2 ns in and out against its chain's clock.
 =======  ==========  ===========  ==================
 chains   clock       length       ports
 =======  ==========  ===========  ==================
-0-13     clk_core    928 or 929   ``scan_in[0-13]``, ``scan_out[0-13]``
-14-15    clk_mac     258           ``scan_in[14-15]``, ``scan_out[14-15]``
+0-13     clk_core    749 or 750   ``scan_in[0-13]``, ``scan_out[0-13]``
+14-15    clk_mac     258          ``scan_in[14-15]``, ``scan_out[14-15]``
 =======  ==========  ===========  ==================
 
 The chains invert at every flop (the scan flop has only an inverted output). The test
