@@ -179,3 +179,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - not routed
      - 11,373
      - solver_1_1.rst
+   * - full-9
+     - 7d4fefd, flow of 71c5636; release 1.1 (9e7bf4c)
+     - sign-off, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,359
+     - solver_1_1.rst

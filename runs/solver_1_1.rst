@@ -195,6 +195,117 @@ sit at the west edge, by the ingress registers. It passes, but it leaves the chi
 0.75% of the 3% where 1.0 left 1.86%. We have not yet looked at the grid's strap positions
 on the narrower die.
 
+Release run (full-9)
+--------------------
+
+Run full-9 built the second attempt's RTL (7d4fefd). Its synthesis, floorplan and placement
+ran with ``make place THREADS=4`` in a second checkout of the same commit, which judged the
+candidate at placement, and the back end went on from that build folder with ``make final
+THREADS=10`` in the main checkout. ``make views`` and ``make views-commit`` gave commit
+4538a01. ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` then gave SIGNOFF PASS with 30
+checks passed (record not compared), every own check passed and failed on its fault case, and
+``make`` exited with 0. The renewed ``runs/signoff.csv`` was committed alone as 9e7bf4c, the
+release commit. On a clean clone of 9e7bf4c with the build folder reused (every stage found
+up to date by the content of its inputs), a plain ``make signoff THREADS=10`` gave SIGNOFF
+PASS with 31 checks passed, ``record`` among them with 18 of 18 figures equal. The own
+checks, the solver regression and the bench with assertions passed, each fault case was
+rejected, and ``make`` exited with 0. The sign-off and the own checks took 30 minutes with
+other runs beside them.
+
+==================  ==========  ==========  ==================================================
+stage               full-7 s    full-9 s    full-9 result
+==================  ==========  ==========  ==================================================
+global placement    520         432         setup +12.3 ps
+detailed placement  90          69          setup +11.4 ps, TNS 0
+scan stitching      125         98          16 chains
+clock tree          259         233         2,537 hold buffers, setup +11.5 ps, hold +6.7 ps
+global route        725         593         no overflow, setup +2.4 ps, hold +8.2 ps
+detailed route      2,255       1,971       20,021 markers after the first pass, 0 after the
+                                            last
+extraction          64          62
+ECO                 3,607       98          setup +9.9 ps, hold +5.2 ps, no slew or load
+                                            violation: nothing changed
+ECO route afresh    2,482       9           not needed
+finish              151         141
+views               441         360
+==================  ==========  ==========  ==================================================
+
+Release 1.1 against 1.0, from the two release runs' sign-off unless named:
+
+================================  ======================  ======================
+figure                            1.0 (full-7)            1.1 (full-9)
+================================  ======================  ======================
+solver cells, hierarchy kept      72,538                  47,123 (``make units``)
+cells after flat synthesis        98,861                  78,526
+placed cells                      99,394                  80,167
+cell area                         13,925.5 um2            11,359.2 um2
+die                               26,754.4 um2            21,973.1 um2
+setup slack, func, SS / TT / FF   +4.8 / +240.0 / +322.5  +9.9 / +239.3 / +323.5 ps
+hold slack, func, SS / TT / FF    +25.1 / +14.4 / +6.3    +16.0 / +12.5 / +5.2 ps
+hold slack, shift, FF             +6.3 ps                 +5.2 ps
+power at TT                       28.41 mW                27.10 mW
+idle over full-load, routed       12.1%                   13.0% (``make check-power_ratio``)
+static drop                       1.14%                   1.65%
+wire length                       617,102 um              502,897 um
+hold buffers by the clock tree    2,381                   2,537
+SLVT share                        9.3%                    9.8% (``make check-slvt_share``)
+================================  ======================  ======================
+
+The worst setup path at SS in ``func`` (``scripts/timing_paths.tcl``) runs from a lane's
+result-stage position register through the selection of the pivot ``D(j)`` into the
+reciprocal's normalization, 16 logic levels:
+
+.. code-block:: text
+
+   setup clk_core: slack 9.9 ps, u_solver.gen_lane[3].x_q[0][19]$_DFF_P_/QN to u_solver.u_reciprocal.mant_q[6]$_SDFFCE_PP0P_/D, 16 logic levels
+   setup clk_mac: slack 583.4 ps, u_fifo_out.storage[1][41]$_DFFE_PP_/QN to u_status_tx.mac_out_tdata[44]$_SDFFE_PP0P_/D, 4 logic levels
+   hold: slack 5.2 ps (FF), u_correlator.gen_lane[0].u_lane.samples_q[87]$_DFF_P_/QN to u_solver.gen_lane[0].u_lane.valid4_q$_SDFF_PP0_/SI
+
+1.0's worst path, from the pivot row into a bank's write data, is gone with the pivot file.
+Among the clock-gate enables the smallest slack at SS is 76.2 ps, on the stream parser's gate.
+The clock tree stage counted, at FF, 952 endpoints under 10 ps of hold slack (549 port
+inputs, 240 ordinary data, 163 scan shift) against 981 in full-7. The idle ratio rose from
+12.1% to 13.0%, as the plan expected: most of the removed cells were in the solver, which is
+clock-gated in idle.
+
+DRC windows
+-----------
+
+Sign-off's own draw and twelve more (``signoff run --only drc --seed N`` for N from 2 to 13,
+each into its own folder, beside the other runs) ran on full-9's GDS. All passed with no
+marker beyond the stock blocks' rules. Together they cover 216 of the die's 234 windows
+(``scripts/drc_windows.py``); nine draws had covered 193, so the map was still growing when
+we stopped for the release.
+
+.. code-block:: text
+
+   216 of 234 windows checked in 13 runs
+   #################.
+   ####.############.
+   .########.########
+   ##################
+   #############.###.
+   #################.
+   ####.#############
+   #########.########
+   #############.###.
+   .#################
+   ##################
+   .############.###.
+   #############.#.##
+
+The 18 windows that no draw reached, as x and y ranges in um (windows of 9.7 um by 9.6 um):
+
+* the east column, x 165.6 to 175.4, over the outer banks and the die margin: y 9.6 to 19.3,
+  38.5 to 48.2, 67.5 to 86.7, 106.0 to 125.3 (six windows);
+* x 126.7 to 136.4, by the inner bank column: y 0.0 to 19.3, 38.5 to 48.2, 77.1 to 86.7
+  (four windows);
+* the west edge, x 0.0 to 9.7: y 9.6 to 19.3, 28.9 to 38.5, 96.4 to 106.0;
+* x 39.0 to 48.7: y 57.8 to 67.5 and 106.0 to 115.6; x 87.7 to 97.4: y 48.2 to 57.8 and
+  96.4 to 106.0; x 146.2 to 155.9: y 0.0 to 9.6.
+
+As on 1.0's layouts, the east column over the outer banks is the least often drawn.
+
 ECO stage
 ---------
 
@@ -211,5 +322,9 @@ most once after the ECO's own pass.
 Not done
 --------
 
-The back end, sign-off, views and DRC draws of 1.1 have not run to the end, so 1.1 is not
-signed off and its RTL is not frozen.
+* The static drop rose to 1.65% with the first M9 pair 8.8 um in from the west edge, where the
+  worst points lie, and the grid script still derives the strap offset from the bank
+  columns alone.
+* The ECO had nothing to repair in full-8 and full-9, so its single route and the afresh
+  route after DRT-1231 have not been exercised on 1.1.
+* The hold margin at FF is 5.2 ps, on a scan shift path into a lane's pipeline register.

@@ -9,63 +9,106 @@ chip places four copies.
 
 ![routed design](runs/images/route_small.png)
 
-The picture is the routed design of run full-7 (`make readme-image`: M2 blue, M3 green, M4
-yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight banks
-stand in two columns near the east edge).
+The picture is the routed design of run full-9, release 1.1 (`make readme-image`: M2 blue, M3
+green, M4 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight
+banks stand in two columns near the east edge).
 
-**Status.** Release 1.0 is signed off: commit af79a5b, run full-7 (runs/signoff_full7.rst).
-Main holds the work towards release 1.1, which recovers area in the solver
-(runs/solver_1_1.rst). Its RTL meets both size targets and passes the locked testbench at
-1.0's figures, the solver regression, the mutants and coverage, and the flow through
-placement. It is not signed off yet. The picture and the second table are release 1.0's until
-1.1 is signed off.
+**Status: signed off, release 1.1.** Run full-9 took release 1.1's RTL (7d4fefd) from
+synthesis to GDS, and a plain `make signoff THREADS=10` on a clean clone of the release commit
+9e7bf4c gave SIGNOFF PASS in both modes at SS, TT and FF, with 31 checks passed and the
+recorded figures repeated (runs/solver_1_1.rst). The own checks pass on the final database,
+netlist and hand-off views, the solver regression passes, and each fails on its fault case.
+`signoff/pending` is empty. Release 1.0 (af79a5b, run full-7) stays buildable from its own
+commit.
 
-## Release 1.1 against 1.0, so far
-
-| figure | target | 1.0 (full-7) | 1.1 | run |
-|---|---|---|---|---|
-| solver cells, hierarchy kept | at most 50,000 | 72,538 | 47,123 | `make units` |
-| block cells, flat synthesis | at most 80,000 | 98,861 | 78,526 | `make synth` |
-| burst, solve, phase cycles | 1,800, 640, 7 | 1,118, 530, 7 | 1,118, 530, 7 | locked testbench |
-| solver regression | bit exact | not run | 2,000 of 2,000 solves, done 523 cycles after start | `make solver-regress` |
-| setup slack at SS, placed | near 0 or better | +9.4 ps (place-2) | +11.4 ps, TNS 0 | `make place` |
-| core, die | 1.4:1, 54% at the start; die at most 26,755 um2 | 187.488 x 133.920 um, 26,754 um2 | 169.344 x 120.960 um, 21,973 um2 | `make floorplan` |
-| idle over full-load power, synthesis | at most 15% | 12.5% | 11.4% | `make check-power_ratio` on 1_synth.v |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 26, 18; 100%, 99.1% | 27, 17 (27, 16 by the locked bench alone); 100%, 99.3% | `make mutants coverage` |
-
-## Targets and results of release 1.0
+## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +4.8 ps at SS (+240.0 at TT, +322.5 at FF), `func` | sign-off, full-7 |
-| hold, extracted | 0 ps | +25.1 / +14.4 / +6.3 ps at SS / TT / FF, `func`; +6.3 ps at FF in `shift` | sign-off, full-7 |
-| `rst_core_n` falling to `mac_in_tready` low | 1.615 ns | 0.657 ns at SS (+928.5 ps of slack on the 1.585 ns left after uncertainty) | sign-off, full-7 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-7 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +9.9 ps at SS (+239.3 at TT, +323.5 at FF), `func` | sign-off, full-9 |
+| hold, extracted | 0 ps | +16.0 / +12.5 / +5.2 ps at SS / TT / FF, `func`; +5.2 ps at FF in `shift` | sign-off, full-9 |
+| `rst_core_n` falling to `mac_in_tready` low | 1.615 ns | 0.602 ns at SS (+983.5 ps of slack on the 1.585 ns left after uncertainty) | sign-off, full-9 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-9 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| placed cells | about 99,000 planned (doc/spec.rst, Planned size; first estimate about 50,000) | 98,861 cells after synthesis at `CORR_LANES` = 2, 99,394 placed | sign-off, full-7 |
-| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 187.488 um x 133.920 um core, die 26,754.4 um2, 54% at the start, 57.8% routed | sign-off, full-7 |
-| SLVT share | at most 35% of cells | 9.3% (9,279 of 99,394) | `make check-slvt_share`, full-7 |
-| idle over full-load cell power at TT | at most 15% | 12.1% (2.198 over 18.103 mW), routed, extracted | `make check-power_ratio`, full-7 |
-| static IR drop | 3% | 1.14% (8.0 mV) at 28.4 mW | sign-off, full-7 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% and 90.0%; the six survivors are analysed in runs/mutants.rst | sign-off, full-7 |
-| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-7 |
-| routing | no marker | 0 after the router's last pass and in sign-off's routing check | full-7 |
-| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (185 of 280 over 5 draws on full-7; 275 over 31 draws on full-6); LVS clean | sign-off, full-7 |
-| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 52.9 ps at TT | sign-off, full-7 |
-| scan shift, four-state after reset, scripted places, hand-off views | pass | pass on the final netlist, database and views; each check fails on its fault case | `make own-checks`, full-7 |
+| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,526 after flat synthesis, 80,167 placed; solver 47,123 | sign-off, full-9; `make units` |
+| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 169.344 um x 120.960 um core, die 21,973.1 um2, 54% at the start, 58.2% routed | sign-off, full-9 |
+| SLVT share | at most 35% of cells | 9.8% (7,826 of 80,167) | `make check-slvt_share`, full-9 |
+| idle over full-load cell power at TT | at most 15% | 13.0% (2.184 over 16.782 mW), routed, extracted | `make check-power_ratio`, full-9 |
+| static IR drop | 3% | 1.65% (11.5 mV) at 27.1 mW | sign-off, full-9 |
+| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-9 |
+| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0% with the extra bench (80.0% in control by the locked bench alone); six survivors analysed in runs/mutants.rst | sign-off, full-9 |
+| coverage | 90% of lines and branches | 100.0% of lines, 99.3% of branches | sign-off, full-9 |
+| routing | no marker | 0 after the router's last pass and in sign-off's routing check | full-9 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (216 of 234 windows over 13 draws on full-9); LVS clean | sign-off, full-9 |
+| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 49.7 ps at TT | sign-off, full-9 |
+| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the bench with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-9 |
 
-Every figure of run full-7 comes from `make signoff` on commit 763a017 (the record landed as
-af79a5b); those marked sign-off
-are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and power in them rest on the banks' typical-only view
-and are estimates.
+Every figure of run full-9 comes from `make signoff` on commit 9e7bf4c; those marked sign-off
+are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and
+power in them rest on the banks' typical-only view and are estimates.
+
+## Release 1.1 against 1.0
+
+| figure | 1.0 (full-7) | 1.1 (full-9) |
+|---|---|---|
+| solver cells, hierarchy kept | 72,538 | 47,123 |
+| cells after flat synthesis | 98,861 | 78,526 |
+| cell area, die | 13,925.5 um2, 26,754.4 um2 | 11,359.2 um2, 21,973.1 um2 |
+| setup slack at SS, TT, FF | +4.8, +240.0, +322.5 ps | +9.9, +239.3, +323.5 ps |
+| hold slack at SS, TT, FF | +25.1, +14.4, +6.3 ps | +16.0, +12.5, +5.2 ps |
+| power at TT, idle ratio | 28.41 mW, 12.1% | 27.10 mW, 13.0% |
+| static drop | 1.14% | 1.65% |
+| wire length | 617,102 um | 502,897 um |
+
+The record (runs/solver_1_1.rst) gives cells by unit, the worst paths, hold buffers by class,
+stage run times and the second size attempt that met both targets.
 
 ## Releases
 
-| release | commit | run | state |
+| release | commit | run | record |
 |---|---|---|---|
-| 1.0 | af79a5b | full-7 (runs/signoff_full7.rst) | signed off |
-| 1.1 | not yet | not yet | RTL and flow through placement on main (runs/solver_1_1.rst) |
+| 1.1 | 9e7bf4c | full-9 | runs/solver_1_1.rst |
+| 1.0 | af79a5b | full-7 | runs/signoff_full7.rst |
+
+### Release 1.1
+
+Release 1.1 recovers area in the solver without changing anything at the pins. The solver
+runs one column template in all four lanes (doc/spec.rst, Schedule), the matrix loader
+normalizes one lag at a time, and the lanes, the reciprocal and the control lose the logic
+that the template makes redundant. The release commit holds its own record, and the plain
+sign-off above ran on it. The commits after it add only the run's record, figures, pictures
+and notes.
+
+Closed in this release:
+
+- The solver is 47,123 cells with the hierarchy kept (72,538 in 1.0) and the block 78,526
+  after flat synthesis (98,861), both within the plan's targets of 50,000 and 80,000.
+- The model's schedule script replays the template with 1.0's lane latencies and fails on a
+  bank conflict, a value read after reuse, a missed term and the two facts that the lanes
+  and the reciprocal rely on; the RTL waits exactly what it gives (review R15 to R18).
+- A solver-level regression of 2,000 random solves checks the solver bit exactly against the
+  model, and the locked bench also runs with the RTL's assertions on.
+- Surviving mutant 110 of the first draw is caught by a new extra bench case,
+  `integrator_clip`.
+- The ECO routes at most once, and a route that stops on a pin without access point is
+  routed afresh once by the next stage.
+- Release 1.0's commit is af79a5b, which holds its own record.
+
+Open, with the reasons in runs/solver_1_1.rst:
+
+- The static drop rose from 1.14% to 1.65%: the first M9 pair now lies 8.8 um in from the
+  west edge, where the worst points are, leaving the chip's grid 1.35% of the 3%.
+- The ECO had nothing to repair in full-8 and full-9, so its new single route has not run on
+  1.1, and the cause of DRT-1231 on untouched scan pins is still not known.
+- The DRC deck has checked 216 of the 234 windows of the full-9 GDS in 13 draws, and the map
+  was still growing (193 after nine draws). The 18 windows left, six of them in the east
+  column over the outer banks, are listed in runs/solver_1_1.rst.
+- Six mutants survive, none visible at the ports (runs/mutants.rst).
+- Sign-off does not search shift-mode crossings, and the hand-off has no shift timing model.
+- The timing models carry no on-chip variation.
+- The banks have only a typical view, so every figure through them is an estimate.
+- `make -n signoff` runs the recipe, since it calls `$(MAKE)`.
 
 ### Release 1.0
 
@@ -77,7 +120,7 @@ the build reads, and it is the release commit. A clean checkout of af79a5b under
 lock passes `signoff lock` and `make ci` (runs/solver_1_1.rst). From 1.1 on, the record is
 committed before a release commit is named, and the release run is a plain `make signoff`.
 
-Closed in this release:
+Closed in release 1.0:
 
 - The outline is in the locked limits as a goal, die area at most 26,755 um2, and the design
   meets it (26,754.4 um2).
@@ -92,7 +135,7 @@ Closed in this release:
 - The hand-off views are built into one folder, the SDCs are plain SDC, and
   `make check-views` reads them as the chip's top level will (doc/integration.rst).
 
-Open, with the reasons in runs/signoff_full7.rst:
+Open at release 1.0, with the reasons in runs/signoff_full7.rst:
 
 - The DRC deck has checked 185 of the 280 windows of the full-7 GDS in five draws. Five
   windows of the east column, over the east banks, were in none of 36 draws on the full-6
@@ -112,7 +155,13 @@ Open, with the reasons in runs/signoff_full7.rst:
 
 ## RTL freeze
 
-The RTL is frozen at commit f20eaa0. From there on, an RTL change needs a reason from a
+Release 1.1's RTL is frozen at commit 7d4fefd, the second size attempt, whose first full pass
+(run full-9) has routed. From there on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message. The first attempt's RTL (dc86105)
+routed in run full-8. Both changed the solver and the matrix loader for the area targets of
+release 1.1's plan; every other module is 1.0's.
+
+Release 1.0's RTL was frozen at commit f20eaa0. From there on, an RTL change needed a reason from a
 report, a review finding or a failing test, named in its commit message. The last change
 before the freeze came from the sign-off `rtl` check run on the stitched placement: the
 status FIFO now stores only its 57 varying bits, the reciprocal's constant Booth digits
@@ -120,10 +169,6 @@ are logic instead of flops, and synthesis keeps the sequencer's state binary. Wi
 `rtl` and `equiv` pass on the synthesized netlist (one compare point,
 `u_solver.u_matrix_loader.shift_q[5]`, rests on random cycles). Runs full-3 to full-7 are
 built from this commit.
-
-Release 1.1 changes the solver and the matrix loader for the area targets of its plan. Its RTL
-is not frozen yet; the freeze is declared here, with its commit, once the first full pass of
-the new RTL has routed.
 
 ## Layout of the repository
 
