@@ -71,13 +71,13 @@ Placement
 
 The outline is 175.392 um by 125.280 um (21,973 um2). Pins are on the edges:
 
-=====================================================  =====  =====
-pins                                                   edge   layer
-=====================================================  =====  =====
-``dsp_*`` (472)                                        west   M4
-``mac_*``, ``clk_mac``, ``rst_mac_n`` (135)            north  M5
-``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south  M5
-=====================================================  =====  =====
+=========================================================  =====  =====
+pins                                                       edge   layer
+=========================================================  =====  =====
+``dsp_*`` (472)                                            west   M4
+``mac_*``, ``clk_mac``, ``rst_mac_n`` (135)                north  M5
+``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``    south  M5
+=========================================================  =====  =====
 
 * The block may be placed at R0 or mirrored about its vertical axis (MY), which puts the
   DSP pins on the east edge. Both keep the M9 straps vertical and on the pitch below.

@@ -5,8 +5,9 @@ Release 1.1 takes cells out of the solver and keeps everything that the block do
 pins, cycle for cycle. The solver now runs one column template in all four lanes, decoded
 from a slot counter, a step counter and block and position counters, in place of 1.0's
 per-lane programs with their stalls, scoreboards and the 32-entry pivot file. The matrix
-loader normalizes one lag at a time through one shifter. The lanes, the reciprocal, the
-tap rounding and the bank wrappers are 1.0's.
+loader normalizes one lag at a time through one shifter. The lanes and the reciprocal keep
+1.0's pipeline and lose only the logic that the template makes redundant; the tap rounding
+and the bank wrappers are 1.0's.
 
 Release 1.0's commit
 --------------------
@@ -68,7 +69,7 @@ solver regression, 2,000 solves            bit exact, done exactly 523 cycles af
 solver regression on a planted tie fault   fails, 81 of 2,000 solves
 loader against 1.0's loader                equal bank images, exponent and flag on 2,000 lag
                                            sets at one, two and three correlator lanes
-mutants, with the extra bench             27 of 30, 17 of 20 in control (runs/mutants.rst)
+mutants, with the extra bench              27 of 30, 17 of 20 in control (runs/mutants.rst)
 coverage                                   100% of lines, 99.3% of branches
 model tests                                13 pass, the template's three fault cases fail
 bench with assertions on                   13 runs pass; the reader fault fires the bank
@@ -136,21 +137,20 @@ in 1.0, and the tap rounding's enables saved nothing.
 Placement
 ---------
 
-The flow placed the 1.1 netlist on its own outline: 80,921 cells and 493.7 um2 of banks
-give a core of 172.368 um by 123.120 um at 54% starting utilization (1.0: 187.488 um by
-133.920 um).
+Each attempt was placed on its own outline, derived from its netlist, before any routing.
 
-============================  ==================  ==================
-figure                        1.0 (place-2)       1.1
-============================  ==================  ==================
-setup slack at SS, placed     +9.4 ps             +10.5 ps, TNS 0
-cell area, placed             13,873 um2          11,706 um2
-idle over full-load power     12.5% (synthesis)   11.4% (synthesis)
-============================  ==================  ==================
+============================  ====================  ====================  ====================
+figure                        1.0 (place-2)         attempt 1 (place-8)   attempt 2 (place-9)
+============================  ====================  ====================  ====================
+core                          186.732 x 133.380     172.368 x 123.120     169.344 x 120.960
+setup slack at SS, placed     +9.4 ps               +10.5 ps, TNS 0       +11.4 ps, TNS 0
+cell area, placed             13,873 um2            11,706 um2            11,373 um2
+idle over full-load power     12.5% (synthesis)     11.4% (synthesis)     11.4% (synthesis)
+============================  ====================  ====================  ====================
 
 The idle ratio is taken by ``checks/power_ratio.py`` on the synthesized netlist without
-parasitics, as 1.0's first figure was (idle 0.862 mW, full load 7.573 mW). It fell rather
-than rose as the plan feared; we have not broken the change down by unit.
+parasitics, as 1.0's first figure was (attempt 2: idle 0.854 mW, full load 7.522 mW). On the
+routed and extracted design of full-9 it is 13.0%, against 12.1% in full-7.
 
 First routed pass (run full-8)
 ------------------------------
@@ -229,6 +229,8 @@ ECO route afresh    2,482       9           not needed
 finish              151         141
 views               441         360
 ==================  ==========  ==========  ==================================================
+
+.. image:: images/route_full9.png
 
 Release 1.1 against 1.0, from the two release runs' sign-off unless named:
 
