@@ -15,7 +15,7 @@ banks stand in two columns near the east edge).
 
 **Status: signed off, release 1.1.** Run full-9 took release 1.1's RTL (7d4fefd) from
 synthesis to GDS, and a plain `make signoff THREADS=10` on a clean clone of the release commit
-9e7bf4c gave SIGNOFF PASS in both modes at SS, TT and FF, with 31 checks passed and the
+9e7bf4c, with the run's build folder reused (every stage found up to date), gave SIGNOFF PASS in both modes at SS, TT and FF, with 31 checks passed and the
 recorded figures repeated (runs/solver_1_1.rst). The own checks pass on the final database,
 netlist and hand-off views, the solver regression passes, and each fails on its fault case.
 `signoff/pending` is empty. Release 1.0 (af79a5b, run full-7) stays buildable from its own
