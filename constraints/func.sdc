@@ -46,48 +46,50 @@ set_output_delay {*}$mac_outside -min 0 $mac_outputs
 
 # RESETS
 # Both resets are asynchronous at the pins and, in functional use, reach only the set pins of the
-# reset synchronizers: their own domain's, and the copy clocked by the other domain, which asserts
-# at once so that no port takes a transfer while the other side is in reset. The paths are bounded
-# to one core period. Removal is not checked, because the release is taken again by each
-# synchronizer's second flop.
+# reset synchronizers: their own domain's, and for the core reset also the copy on clk_mac, which
+# asserts at once so that mac_in_tready closes with the pin. The paths are bounded to one core period.
+# Removal is not checked, because the release is taken again by each synchronizer's second flop.
 set reset_core_pins [get_pins {u_reset_core.stage*/SETN u_reset_core_mac.stage*/SETN}]
-set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN u_reset_mac_core.stage*/SETN}]
+set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_core_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
 set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
 
-# The other domain's copy also holds its set pins while the own synchronizer's output is asserted,
-# so its release waits for the own domain to leave reset. That path crosses clocks and is bounded
-# like the pin.
+# The copy also holds its set pins while the core's own synchronizer output is asserted, so its
+# release waits for the core to leave reset. That path crosses clocks and is bounded like the pin.
 set core_copy_pins [get_pins {u_reset_core_mac.stage*/SETN}]
-set mac_copy_pins [get_pins {u_reset_mac_core.stage*/SETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $core_copy_pins
 set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_copy_pins
-set_false_path -hold -from [get_clocks clk_mac] -to $mac_copy_pins
 
-# RESET TO OUTPUT
-# rst_core_n falling clears mac_in_tready through the set pins of the clk_mac copy, with no clock edge,
-# and the MAC's registers must see the port low within one clk_mac period of the pin (doc/interface.rst,
-# Resets). The bound includes the port's 1.6 ns output budget, which leaves 1.585 ns from pin to pin
-# after the uncertainty. The timer follows set arcs only when asked. rst_mac_n reaches no output without
-# a clock edge.
+# COPY OF THE CORE RESET ON CLK_MAC
+# The timer follows set and clear arcs only when asked. With them followed, the copy's asynchronous
+# rise reaches three places, and no other D pin (doc/interface.rst, Resets):
+# - mac_in_tready, with no clock edge. The MAC's registers must see the port low within one clk_mac
+#   period of the pin. The bound includes the port's 1.6 ns output budget, which leaves 1.585 ns from
+#   pin to pin after the uncertainty.
+# - the falling-edge register that samples the port for the handshake. It is bounded like the port,
+#   so the register sees the fall no later than the MAC's registers do. Its metastability settles in
+#   the half period before the rising edge that uses it.
+# - the clear pins of the flush synchronizer, whose release the synchronizer's second flop takes
+#   again. Removal is not checked.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 3215.02 -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
+set ready_sample_pins [get_pins {u_stream_rx.u_sample_ready.q*/D}]
+set_max_delay 1615.02 -ignore_clock_latency -from [get_ports rst_core_n] -to $ready_sample_pins
+set_false_path -hold -from [get_ports rst_core_n] -to $ready_sample_pins
+set flush_clear_pins [get_pins {u_flush_core_mac.stage*/RESETN}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $flush_clear_pins
+set_false_path -hold -from [get_ports rst_core_n] -to $flush_clear_pins
 
-# With set arcs followed, clk_core paths also run through the clk_mac copy to the clk_mac registers.
-# They carry no event, because a clock edge only ever releases u_reset_core, and the release leaves the
-# copy's output as it is. They are bounded to the clk_mac period like the other crossings, and their
-# hold is not checked.
+# With set arcs followed, clk_core paths also run through the copy to those three places. They carry
+# no event, because a clock edge only ever releases u_reset_core, and the release leaves the copy's
+# output as it is. They are bounded to the clk_mac period like the other crossings, and their hold is
+# not checked.
 set core_copy_outputs [get_pins {u_reset_core_mac.stage*/QN}]
 set_max_delay 3215.02 -ignore_clock_latency -from [get_clocks clk_core] -through $core_copy_outputs
 set_false_path -hold -from [get_clocks clk_core] -through $core_copy_outputs
-
-# The clk_core copy of the MAC reset leads to no output, so its set arcs stay off, as the timer has them
-# by default. They would only carry clk_mac paths of the same kind into the clk_core registers.
-set_disable_timing -from SETN -to QN [get_cells {u_reset_mac_core.stage*$_DFF_PN1_}]
 
 # CLOCK CROSSINGS
 # Only the two-flop synchronizers take signals from the other clock: both FIFOs' Gray pointers and

@@ -57,7 +57,7 @@ set_output_delay {*}$mac_outside -min 0 $mac_outputs
 # full-3 it missed by up to 112 ps at SS, since the pins were timed against the other clock's
 # mean arrival and the clk_core tree is 170 ps longer than the clk_mac tree.
 set reset_core_pins [get_pins {u_reset_core.stage*/SETN u_reset_core_mac.stage*/SETN}]
-set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN u_reset_mac_core.stage*/SETN}]
+set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_core_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
@@ -68,6 +68,13 @@ set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
 # output budget.
 set_max_delay 3615.02 -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
+
+# The pin also reaches the falling-edge register that samples mac_in_tready and the clear pins of
+# the flush synchronizer, neither of which is a scan flop. Those paths are bounded to one shift
+# period, and their hold and removal are not checked.
+set core_reset_mac_pins [get_pins {u_stream_rx.u_sample_ready.q*/D u_flush_core_mac.stage*/RESETN}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_mac_pins
+set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_mac_pins
 
 # CLOCK CROSSINGS
 # The first stages of the two-flop synchronizers are scan flops, which take SI throughout the

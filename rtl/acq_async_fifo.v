@@ -8,7 +8,7 @@ module acq_async_fifo #(
   // WRITE SIDE
   input              wr_clk,
   input              wr_reset,       // own domain reset
-  input              wr_peer_reset,  // read domain reset in the write clock domain
+  input              wr_peer_reset,  // read domain reset, synchronized to wr_clk
   input              wr_en,
   input  [WIDTH-1:0] wr_data,
   output             wr_ready,
@@ -17,7 +17,7 @@ module acq_async_fifo #(
   // READ SIDE
   input              rd_clk,
   input              rd_reset,
-  input              rd_peer_reset,  // write domain reset in the read clock domain
+  input              rd_peer_reset,  // write domain reset, synchronized to rd_clk
   input              rd_en,
   output [WIDTH-1:0] rd_data,
   output reg         rd_valid,
@@ -40,8 +40,8 @@ module acq_async_fifo #(
   reg                   rd_flush_q;
 
   // WRITE SIDE
-  // The read domain's reset asserts asynchronously and masks the ready flop at
-  // once, so no word is taken after the reader has started to flush. The own
+  // The read domain's reset closes the ready flop's output at once, so no word
+  // is taken after the reader has started to flush. The own
   // reset is left out here, because the reader sees it only a few cycles later
   // and must not find the write pointer moving on an asynchronous edge.
   assign wr_flush = wr_reset | wr_peer_reset;
@@ -54,9 +54,7 @@ module acq_async_fifo #(
   wire                full_next      = wr_gray_next == rd_gray_wrapped;
 
   // STORAGE
-  // Clocked only when a word can be written. The enable leaves out the read
-  // domain's reset, which asserts asynchronously and must not reach the
-  // gate's latch.
+  // Clocked only when a word can be written.
   wire storage_clk;
 
   acq_clock_gate u_gate_storage (

@@ -8,7 +8,7 @@ module acq_stream_rx (
   input      [63:0] mac_in_tdata,
   input             mac_in_tvalid,
   input             mac_in_tlast,
-  input             fifo_wr_ready,   // also drives mac_in_tready
+  input             mac_in_tready,
   input             fifo_wr_flush,
   output            fifo_wr_en,
   output     [64:0] fifo_wr_data,
@@ -43,13 +43,26 @@ module acq_stream_rx (
   output reg [3:0]  bad_count
 );
 
+  // HANDSHAKE
+  // mac_in_tready falls with rst_core_n between clk_mac edges. The MAC's input register sees the
+  // port through its 1.6 ns budget, which is half a clk_mac period, so a transfer is decided from
+  // the port's level at the falling edge before each rising edge. The falling edge also gives the
+  // level half a period to settle before any flop uses it.
+  wire ready_seen;
+
+  acq_sample_fall u_sample_ready (
+    .clk (clk_mac),
+    .d   (mac_in_tready),
+    .q   (ready_seen)
+  );
+
   // PACKET FILTER ON CLK_MAC
   // A packet cut by a flush is dropped up to its tlast, so the parser never
   // starts in the middle of a packet.
   reg in_packet;
   reg discard;
 
-  wire accept         = mac_in_tvalid & fifo_wr_ready;
+  wire accept         = mac_in_tvalid & ready_seen;
   wire in_packet_next = accept ? !mac_in_tlast : in_packet;
 
   always @(posedge clk_mac) begin
@@ -62,7 +75,7 @@ module acq_stream_rx (
     end
   end
 
-  assign fifo_wr_en   = mac_in_tvalid & !discard;
+  assign fifo_wr_en   = accept & !discard;
   assign fifo_wr_data = {mac_in_tlast, mac_in_tdata};
 
   // PARSER

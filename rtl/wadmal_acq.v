@@ -37,7 +37,7 @@ module wadmal_acq #(
   wire reset_core;
   wire reset_mac;
   wire reset_core_at_mac;   // asserts with rst_core_n, releases after reset_core
-  wire reset_mac_at_core;   // asserts with rst_mac_n, releases after reset_mac
+  wire core_flush_at_mac;   // reset_core_at_mac, asserted two clk_mac edges late
   wire reset_mac_in_core;   // reset_mac through two clk_core flops
 
   acq_reset_sync u_reset_core (
@@ -55,10 +55,8 @@ module wadmal_acq #(
   );
 
   // RESET CROSSINGS
-  // Each domain sees the other's reset assert straight from its pin, so that
-  // mac_in_tready and the status FIFO's write side close at once. The release
-  // waits for the other domain's own synchronized reset and is then taken
-  // again on the local clock.
+  // The clk_mac copy of the core reset asserts with the pin and closes mac_in_tready at once.
+  // Its release waits for the core's own synchronized reset and is taken again on clk_mac.
   acq_reset_sync u_reset_core_mac (
     .clk       (clk_mac),
     .reset_n   (rst_core_n & !reset_core),
@@ -66,15 +64,18 @@ module wadmal_acq #(
     .reset     (reset_core_at_mac)
   );
 
-  acq_reset_sync u_reset_mac_core (
-    .clk       (clk_core),
-    .reset_n   (rst_mac_n & !reset_mac),
+  // Flops that keep their value through a core reset take the copy only after two more clk_mac
+  // flops, so the asynchronous fall of the pin never reaches their D inputs. The flush still ends
+  // with the copy.
+  acq_flush_sync u_flush_core_mac (
+    .clk       (clk_mac),
+    .request   (reset_core_at_mac),
     .test_mode (test_mode),
-    .reset     (reset_mac_at_core)
+    .flush     (core_flush_at_mac)
   );
 
-  // The parser keeps its queue through a MAC reset, so its flush must not
-  // assert on an asynchronous edge. It takes the synchronized copy.
+  // The parser keeps its queue and the status word counters keep their counts through a MAC
+  // reset, so the core side takes the MAC reset only after two clk_core flops.
   acq_sync u_sync_reset_mac (
     .clk (clk_core),
     .d   (reset_mac),
@@ -240,6 +241,7 @@ module wadmal_acq #(
   // INPUT STREAM
   wire        fifo_in_wr_en;
   wire [64:0] fifo_in_wr_data;
+  wire        fifo_in_wr_ready;
   wire        fifo_in_wr_flush;
   wire        fifo_in_rd_en;
   wire [64:0] fifo_in_rd_data;
@@ -253,10 +255,10 @@ module wadmal_acq #(
     .test_mode     (test_mode),
     .wr_clk        (clk_mac),
     .wr_reset      (reset_mac),
-    .wr_peer_reset (reset_core_at_mac),
+    .wr_peer_reset (core_flush_at_mac),
     .wr_en         (fifo_in_wr_en),
     .wr_data       (fifo_in_wr_data),
-    .wr_ready      (mac_in_tready),
+    .wr_ready      (fifo_in_wr_ready),
     .wr_flush      (fifo_in_wr_flush),
     .rd_clk        (clk_core),
     .rd_reset      (reset_core),
@@ -266,6 +268,9 @@ module wadmal_acq #(
     .rd_valid      (fifo_in_rd_valid),
     .rd_flush      (fifo_in_rd_flush)
   );
+
+  // The port falls with rst_core_n itself, between clk_mac edges.
+  assign mac_in_tready = fifo_in_wr_ready & !reset_core_at_mac;
 
   wire        queue_pop;
   wire        queue_nonempty;
@@ -292,7 +297,7 @@ module wadmal_acq #(
     .mac_in_tdata        (mac_in_tdata),
     .mac_in_tvalid       (mac_in_tvalid),
     .mac_in_tlast        (mac_in_tlast),
-    .fifo_wr_ready       (mac_in_tready),
+    .mac_in_tready       (mac_in_tready),
     .fifo_wr_flush       (fifo_in_wr_flush),
     .fifo_wr_en          (fifo_in_wr_en),
     .fifo_wr_data        (fifo_in_wr_data),
@@ -410,7 +415,7 @@ module wadmal_acq #(
     .test_mode     (test_mode),
     .wr_clk        (clk_core),
     .wr_reset      (reset_core),
-    .wr_peer_reset (reset_mac_at_core),
+    .wr_peer_reset (reset_mac_in_core),
     .wr_en         (fifo_out_wr_en),
     .wr_data       (fifo_out_wr_data),
     .wr_ready      (fifo_out_wr_ready),
@@ -418,7 +423,7 @@ module wadmal_acq #(
     .wr_flush      (),
     .rd_clk        (clk_mac),
     .rd_reset      (reset_mac),
-    .rd_peer_reset (reset_core_at_mac),
+    .rd_peer_reset (core_flush_at_mac),
     .rd_en         (fifo_out_rd_en),
     .rd_data       (fifo_out_rd_data),
     .rd_valid      (fifo_out_rd_valid),

@@ -36,21 +36,21 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_core.stage", "u_reset_core_mac.stage"]
 modes = ["func"]
-reason = "The core reset pin reaches only the set pins of its two reset synchronizers, the clk_core one and the copy on clk_mac"
+reason = "The core reset pin reaches only the set pins of its two reset synchronizers, the clk_core one and the copy on clk_mac. The copy's output reaches clk_mac flops only through the flush synchronizer u_flush_core_mac and the falling-edge sample of mac_in_tready"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_mac_n"]
-to = ["u_reset_mac.stage", "u_reset_mac_core.stage"]
+to = ["u_reset_mac.stage"]
 modes = ["func"]
-reason = "The MAC reset pin reaches only the set pins of its two reset synchronizers, the clk_mac one and the copy on clk_core"
+reason = "The MAC reset pin reaches only the set pins of its clk_mac reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_core.stage[1]", "u_reset_mac.stage[1]"]
-to = ["u_reset_core_mac.stage", "u_reset_mac_core.stage"]
+from = ["u_reset_core.stage[1]"]
+to = ["u_reset_core_mac.stage"]
 modes = ["func"]
-reason = "Each domain's synchronized reset holds the set pins of its copy in the other domain, so the copy releases only after the own domain has left reset, and its two flops take the release again on their clock"
+reason = "The core's synchronized reset holds the set pins of its copy on clk_mac, so the copy releases only after the core has left reset, and its two flops take the release again on clk_mac"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,7 +66,7 @@ reason = "The read side's flush is a level held through the whole reset and is t
 scheme = "synchroniser"
 from = ["u_reset_mac.stage[1]"]
 to = ["u_sync_reset_mac.stage_1"]
-reason = "The synchronized MAC reset, a level of at least 8 clk_mac cycles, passes two clk_core flops before it flushes the parser"
+reason = "The synchronized MAC reset, a level of at least 8 clk_mac cycles, passes two clk_core flops before it flushes the parser and closes the status FIFO's write side"
 
 [[crossing]]
 scheme = "qualified"
