@@ -33,17 +33,20 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/solver.mk
 include checks/loader.mk
+include checks/reset_crossing.mk
 include flow/backend.mk
 
 early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench bench-assertions bench-assertions-fault mutants coverage solver-short solver-fault place check-floorplan early
+ci: model-test bench bench-assertions bench-assertions-fault reset-crossing reset-crossing-fault mutants coverage solver-short \
+  solver-fault place check-floorplan early
 
 # SIGN-OFF
 # Every stage that its inputs call for, the hand-off views, the whole sign-off run in both modes at
-# both corners, the project's own checks and the solver regression with their fault cases.
+# both corners, the project's own checks, the solver regression and the reset crossing bench with
+# their fault cases.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final views
@@ -52,9 +55,11 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory solver-regress || status=1; \
 	$(MAKE) --no-print-directory bench-assertions || status=1; \
+	$(MAKE) --no-print-directory reset-crossing || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	$(MAKE) --no-print-directory solver-fault || status=1; \
 	$(MAKE) --no-print-directory bench-assertions-fault || status=1; \
+	$(MAKE) --no-print-directory reset-crossing-fault || status=1; \
 	exit $$status
 
 # Copies the hand-off views that signoff's rebuilt check compares into views/.
@@ -63,4 +68,4 @@ views-commit: views
 	cp $(addprefix build/views/,$(COMMITTED_VIEWS)) views/
 
 clean:
-	rm -rf build/flow build/units build/signoff build/solver build/loader
+	rm -rf build/flow build/units build/signoff build/solver build/loader build/reset_crossing

@@ -12,6 +12,10 @@ import cells
 RUN_SECONDS = 120
 
 
+# Extra benches of their own top and the make target that runs them with assertions
+OWN_RUNNERS = {"reset_crossing_tb": "reset-crossing"}
+
+
 def plusargs():
     """The bench's own runs, then those of sign-off's extra benches of the same top."""
     design = json.loads(Path("design.json").read_text())
@@ -19,6 +23,9 @@ def plusargs():
     config = Path("signoff/wadmal_acq.toml").read_text()
     for block in re.findall(r"\[\[extra_bench\]\](.*?)(?=\n\[|\Z)", config, re.S):
         top = re.search(r'top\s*=\s*"([^"]+)"', block)
+        if top is not None and top.group(1) in OWN_RUNNERS:
+            print(f"extra bench {top.group(1)} runs with assertions in make {OWN_RUNNERS[top.group(1)]}")
+            continue
         if top is None or top.group(1) != design["bench"]["top"]:
             raise cells.SetupError("an extra bench of another top cannot run here")
         runs += re.findall(r'"(\+[^"]+)"', re.search(r"plusargs\s*=\s*\[(.*?)\]", block, re.S).group(1))

@@ -116,6 +116,12 @@ top = "wadmal_acq_tb"
 files = ["tb/wadmal_acq_tb.sv"]
 plusargs = ["+test=integrator_clip"]
 
+# The MAC input across a core reset, with a MAC whose input register sees mac_in_tready 1.6 ns late:
+# packets cut by rst_core_n at seven fall times around a clk_mac edge (doc/interface.rst, Resets).
+[[extra_bench]]
+top = "reset_crossing_tb"
+files = ["tb/reset_crossing_tb.sv"]
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/late_core_reset_at_mac.patch"
