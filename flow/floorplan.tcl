@@ -131,8 +131,8 @@ foreach inst $banks {
 puts [format "floorplan: lane channel %.3f um" $channel_width]
 
 # KEEP-OUTS
-# Rows stop 4 sites and 4 rows short of each bank, which leaves the bank pins their access on M4 and
-# keeps the register columns clear of the bank edge.
+# Rows stop 20 sites (1.08 um) and 4 rows short of each bank, which leaves the bank pins their access
+# on M4 and keeps the register columns clear of the bank edge.
 set halo_x [expr {20 * $site_width}]
 set halo_y [expr {4 * $row_height}]
 
