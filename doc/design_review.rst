@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL was written, by working
-concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found while the RTL was written. R15 to R18 come from the review of release 1.1's solver area recovery. Each row names
+concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found
+while the RTL was written. R15 to R18 come from the review of release 1.1's solver area
+recovery, and R19 from the review of the reset crossings after release 1.1. Each row names
 the failing case, its severity, the fix now in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are ``+test=NAME`` entries of
 design.json.
@@ -117,7 +119,7 @@ design.json.
        ``rst_core_n`` falls, before the plain two-flop copy of the core reset arrives, is
        flushed without a trace.
      - medium
-     - The other domain's copy of each reset asserts asynchronously, so ``mac_in_tready``
+     - The ``clk_mac`` copy of the core reset asserts asynchronously, so ``mac_in_tready``
        falls with the pin.
      - ``reset_core``: a configuration packet, a descriptor and three starts offered from
        the first edges after ``rst_core_n`` falls; the bench's input ready checker; the
@@ -166,3 +168,21 @@ design.json.
        template's last step, so any change of timing moves ``dsp_tap_load`` off cycle 530.
      - the locked testbench's exact 530 cycles; the solver regression's exact start to
        done count; the mutants check
+   * - R19
+     - ``rst_core_n`` falls 0.1 to 1.5 ns before a ``clk_mac`` edge on which the MAC offers a
+       configuration's last beat. The MAC's register sees ``mac_in_tready`` high through its
+       1.6 ns budget and retires the packet, while the packet filter and the FIFO pointer,
+       which took the port's asynchronous fall at that edge, do not take the beat. The
+       descriptor sent after the reset is dropped as the rest of a cut packet, and the tail
+       of a packet whose first beat was cut this way is queued. The status FIFO's read
+       pointer and the ``dropped`` and ``bad_count`` counters took the other domain's reset
+       asynchronously in their D logic in the same way.
+     - high
+     - The block counts a transfer from the port's level at the ``clk_mac`` falling edge
+       before each rising edge (``acq_sample_fall``). Flops that keep their value through
+       the other domain's reset take it through two flops of their own clock
+       (``acq_flush_sync`` on ``clk_mac``, ``acq_sync`` on ``clk_core``).
+     - ``make reset-crossing``: 21 cut packets at fall times 0.1 to 3.1 ns before the edge,
+       which fail on release 1.1's RTL and on the planted fault of
+       ``make reset-crossing-fault``; ``reset_core``; the bound from ``rst_core_n`` to the
+       sampling register in both modes' sign-off timing

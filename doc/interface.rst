@@ -5,7 +5,8 @@ The block faces the receive DSP on its west edge and the MAC on its north edge. 
 ports run on ``clk_core`` and the MAC ports on ``clk_mac``. All outputs come straight from
 flops, except ``mac_in_tready``, which is a flop ANDed with the ``clk_mac`` copy of the core
 reset so that it falls as soon as ``rst_core_n`` does. On ``rst_mac_n`` it falls at the next
-``clk_mac`` edge, since the MAC drives no ``tvalid`` during its own reset. Arithmetic is specified in the specification (doc/spec.rst).
+``clk_mac`` edge, since the MAC drives no ``tvalid`` during its own reset. Arithmetic is
+specified in the specification (doc/spec.rst).
 
 Ports
 -----
@@ -21,7 +22,7 @@ port                       dir  width   clock       meaning
 ``dsp_valid``              in   1       clk_core    the beat on ``dsp_sample`` is valid
 ``dsp_start``              in   1       clk_core    first preamble beat, with ``dsp_valid``
 ``dsp_start_position``     in   6       clk_core    sample index of the first preamble symbol
-``dsp_phase``              out  16      clk_core    interpolator phase word
+``dsp_phase``              out  16      clk_core    interpolator phase word (below)
 ``dsp_tap``                out  160     clk_core    16 signed ten-bit taps, tap i in [10i+9:10i]
 ``dsp_tap_load``           out  1       clk_core    one-cycle pulse, new taps on ``dsp_tap``
 ``mac_in_tdata``           in   64      clk_mac     descriptor and configuration stream
@@ -41,7 +42,14 @@ port                       dir  width   clock       meaning
 ``dsp_tap`` holds the last loaded taps and changes only in the cycle in which
 ``dsp_tap_load`` is high. ``dsp_phase`` changes only after a loop beat. Both are 0 after a
 core reset. ``dsp_tap_load`` rises exactly 530 ``clk_core`` cycles after the last beat of the
-correlation window, in every burst, because the solver's schedule does not depend on the data. ``scan_en`` and ``test_mode`` are 0 in functional use. In functional use the
+correlation window (high after edge E + 529 for a last window beat captured on edge E,
+counted as for the phase path), in every burst, because the solver's schedule does not
+depend on the data.
+
+``dsp_phase`` is the interpolator's sampling delay in units of 2^-16 of a symbol period,
+modulo one period. A larger word samples later.
+
+``scan_en`` and ``test_mode`` are 0 in functional use. In functional use the
 scan ports keep the budgets of the data ports of their chain's clock: 355 ps in and 400 ps
 out for chains 0 to 13 on ``clk_core``, 1.6 ns each way for chains 14 and 15 on ``clk_mac``.
 
@@ -137,8 +145,13 @@ queue full                                          parser stops, ``mac_in_tread
 ``mac_in_tvalid`` gaps                              any gap, within or between packets
 ``rst_core_n`` in mid-burst                         burst abandoned, no status word
 ``rst_core_n`` in mid-packet                        rest of the packet dropped up to ``tlast``
+``rst_core_n`` with a beat on the next rising       taken if ``mac_in_tready`` was high at the
+``clk_mac`` edge                                    falling edge before it, then flushed with
+                                                    its packet (Resets)
 ``rst_core_n`` with a status word offered            word and ``mac_out_tvalid`` held until taken
-``rst_mac_n`` in mid-packet                         partial packet discarded, parser at header
+``rst_mac_n`` in mid-packet                         partial packet discarded, parser at header;
+                                                    a bad packet whose bad beat the parser took
+                                                    stays counted
 ``rst_mac_n`` in mid-burst                          burst runs on, its word dropped and counted if
                                                     the flush still lasts
 ``mac_in_tvalid`` in the first cycle after a reset  held off by ``mac_in_tready`` until both
@@ -161,3 +174,20 @@ so the MAC's registers see the port low at every edge that comes one period or m
 the pin falls. It holds in ``func`` and in ``shift``. No other output follows a reset pin
 without a clock edge, because ``rst_mac_n`` reaches ``mac_in_tready`` only through a
 ``clk_mac`` flop and every other output comes from a flop.
+
+The block counts a transfer at a ``clk_mac`` rising edge where ``mac_in_tvalid`` is high and
+``mac_in_tready`` was high at the falling edge before it, half a period (1.608 ns) earlier.
+That is the level that the MAC's input register sees through its 1.6 ns budget. Between
+resets the port changes only just after rising edges, so this is the usual handshake. A
+core reset therefore acts on the MAC input from the first rising edge after
+``rst_core_n`` falls if the port has fallen by the falling edge before it, and from the
+second rising edge otherwise. A beat on the first rising edge in the second case is taken
+by both sides and flushed with the input FIFO. If it is not its packet's last beat, the
+rest of the packet is dropped up to ``tlast`` after the reset, and if it is, the next
+packet is taken whole.
+
+Agreement on that first edge rests on the MAC's input register seeing the port half a
+period before its edge. A register that sees the port later, through a path shorter than
+the budget, can find the port low where the block has taken the beat, when the port falls
+between the falling edge and that register's own sampling point. The MAC then offers the
+beat again after the reset, and the block parses it as the first beat of a packet.

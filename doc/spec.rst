@@ -30,15 +30,22 @@ Resets
 
 ``rst_core_n`` and ``rst_mac_n`` are active low and asynchronous at the pins. Each goes
 through a two-flop synchronizer (``acq_reset_sync``) in its own domain. Its output is the
-domain's synchronous reset. Every other flop has a synchronous reset or none, so every
-datapath flop can be a scan flop (ASAP7 has no scan flop with an asynchronous reset).
+domain's synchronous reset. Every other flop but the two of ``acq_flush_sync`` has a
+synchronous reset or none, so every datapath flop can be a scan flop (ASAP7 has no scan
+flop with an asynchronous reset).
 
 * The core leaves reset on the second rising edge of ``clk_core`` after ``rst_core_n``
-  rises. ``dsp_valid`` and ``dsp_start`` sampled before that edge are ignored.
-* Each reset is also synchronized into the other domain by a second synchronizer clocked by
-  that domain. It asserts as soon as the pin falls and releases only after the own domain
-  has left reset. While either reset is active, both FIFOs are held empty on both sides and
-  ``mac_in_tready`` is low, so no beat is taken while the core is in reset.
+  rises. ``dsp_valid`` and ``dsp_start`` sampled on or before that edge are ignored.
+* The core reset has a copy on ``clk_mac``, a second ``acq_reset_sync`` whose set pins take
+  the pin, so it asserts as soon as the pin falls. It releases two ``clk_mac`` edges after
+  the core has left reset. The copy closes ``mac_in_tready`` at once and reaches no other
+  output or D input but the falling-edge register that samples ``mac_in_tready``.
+* Flops on ``clk_mac`` that keep their value through a core reset (the packet filter and
+  both FIFOs' ``clk_mac`` sides) take the copy through ``acq_flush_sync``, two more
+  ``clk_mac`` flops, which assert it two edges late and release it with the copy.
+* The MAC reset reaches ``clk_core`` through a plain two-flop synchronizer (``acq_sync``).
+  It flushes the input FIFO's read side and the parser, and closes the status FIFO's
+  write side.
 * The minimum reset pulse is 8 cycles of ``clk_mac`` (25.7 ns), with both clocks running,
   so that the other domain always sees it.
 * Every clock gate's enable is ORed with its domain's synchronized reset inside
@@ -52,26 +59,42 @@ A reset of one domain alone does the following.
 ``rst_core_n`` alone
   The sequencer returns to IDLE, the descriptor queue empties, the staged configuration
   returns to its reset values, any burst in progress is abandoned without a status word,
-  and ``dsp_tap`` and ``dsp_phase`` return to 0. Both FIFOs are flushed. On the
-  ``clk_mac`` side the in-packet flag stays as it was, so the rest of a packet that the
-  reset cut is dropped up to its ``tlast``. The status output register on the ``clk_mac``
-  side keeps a word that it holds, with ``mac_out_tvalid``, until ``mac_out_tready``
-  takes it.
+  and ``dsp_tap`` and ``dsp_phase`` return to 0. Both FIFOs are flushed.
+  ``mac_in_tready`` falls with the pin. A beat that the MAC sees taken on the first
+  ``clk_mac`` edge after the fall (interface, Resets) is taken by the block too and flushed.
+  On the ``clk_mac`` side the in-packet flag stays as it was, so the rest of a packet that
+  the reset cut is dropped up to its ``tlast``.
+
+  The status FIFO's ``clk_mac`` side is held empty from the fourth ``clk_mac`` edge after
+  ``rst_core_n`` falls (the fifth when the fall comes too close to the first edge for the
+  flush synchronizer to take it). A word that it offers on the edges before still enters
+  the output register and is delivered. The output register keeps a word that it holds,
+  with ``mac_out_tvalid``, until ``mac_out_tready`` takes it. A status word made after the
+  core leaves reset, while the ``clk_mac`` side is still releasing, waits in the FIFO and
+  is delivered.
 ``rst_mac_n`` alone
   Both FIFOs are flushed, the packet parser returns to its header state, and the
   ``clk_mac`` side (in-packet flag, status output register) is cleared. The descriptor
-  queue, the staged configuration and a burst in progress are kept. A status word that
-  the core produces while the flush lasts is dropped and counted.
+  queue, the staged configuration and a burst in progress are kept. Words already in the
+  status FIFO or the output register when ``rst_mac_n`` falls are lost without a count,
+  and so is a word that enters the FIFO on the first two ``clk_core`` edges after the fall
+  (three when the fall comes too close to the first edge for the synchronizer to take
+  it). The sequence number shows the gap. The status FIFO takes words again from the
+  fourth ``clk_core`` edge after the ``clk_mac`` side leaves reset (the second ``clk_mac``
+  edge after the pin rises). A word made between is dropped and counted.
 
 Modes
 ~~~~~
 
 ``func`` is the functional mode. In ``shift`` both clocks run at 200 MHz (5 ns) with
 ``scan_en`` = 1 and ``test_mode`` = 1. Capture runs with ``func`` timing. ``test_mode``
-forces every clock gate open through its test enable and makes both reset synchronizers
-pass the pin straight through. The block has full scan in 16 chains, 14 on ``clk_core``
-and 2 on ``clk_mac``. A chain never mixes the two clocks, so no lockup latch is needed,
-and chain lengths are balanced within each domain.
+forces every clock gate open through its test enable and makes the reset and flush
+synchronizers pass their inputs straight through. The block has full scan in 16 chains,
+14 on ``clk_core`` and 2 on ``clk_mac``. A chain never mixes the two clocks, so no lockup
+latch is needed, and chain lengths are balanced within each domain. The flops of the
+reset and flush synchronizers have asynchronous set or clear pins, and the register that
+samples ``mac_in_tready`` takes the falling edge, so these have no scan twin and stay out
+of the chains.
 
 Burst sequence
 --------------
@@ -83,6 +106,9 @@ state    action and exit
 =======  ==============================================================================
 IDLE     queue empty. A queued descriptor opens the ingress clock gate, and one cycle
          later the state moves to ARMED. A start in that cycle is a start in IDLE.
+         A descriptor whose handshake finds the input FIFO empty and the queue not
+         full is armed for a start captured 8 ``clk_core`` cycles after the handshake.
+         An earlier start can meet IDLE.
 ARMED    waits for ``dsp_start`` with ``dsp_valid``. That beat is beat 0 of the burst
          and goes to LOCK. If the descriptor's arrival limit expires first, the
          descriptor is dropped and reported as missed (REPORT).
@@ -95,6 +121,11 @@ REPORT   one status word is queued for the MAC, the descriptor is popped, and th
          moves to ARMED if another descriptor is queued, else to IDLE.
 =======  ==============================================================================
 
+REPORT is one cycle. It follows the edge that raises ``dsp_tap_load``, the fifth
+``clk_core`` edge after a time-out beat's capture edge, or the expiry cycle. A start
+captured on the edge that begins REPORT counts for its word, and one captured on the
+next edge meets the next state.
+
 Beats are counted in valid beats, never in cycles, so the arithmetic does not depend on
 the gaps in ``dsp_valid``. Beat ``n`` of a burst is the ``n``-th valid beat after the
 start beat (beat 0). Only the arrival limit counts cycles.
@@ -106,7 +137,8 @@ Starts outside ARMED
   NO_DESCRIPTOR and tag 0. A descriptor that arrives later waits in ARMED for the next
   start.
 * A ``dsp_start`` in LOCK, WINDOW, SOLVE, LOAD or REPORT is otherwise ignored and sets
-  START_IN_BURST in the current burst's status word.
+  START_IN_BURST in the current burst's status word. A start in the REPORT of a missed
+  descriptor sets START_IN_BURST in its MISSED word.
 * A start in ARMED in the same cycle as the arrival limit expires is taken as a start.
 * ``dsp_start`` without ``dsp_valid`` is ignored.
 
@@ -116,8 +148,9 @@ Arrival limit
 A granted burst can stay silent (a discovery grant, an absent ONU). Each descriptor
 carries an arrival limit in units of 16 ``clk_core`` cycles, counted from the first cycle
 in ARMED, so a limit of ``N`` expires in the ``16N``-th ARMED cycle. When it expires, the descriptor is discarded and a status word with its tag and
-the flag MISSED is queued. The next descriptor is armed at once, so a late start for the
-missed burst cannot take the next burst's seed. An arrival limit of 0 means no limit.
+the flag MISSED is queued. The next descriptor is armed at once, so the next burst's start
+finds its own descriptor. A start that comes after the expiry is taken as the next
+descriptor's burst. An arrival limit of 0 means no limit.
 
 Latency budget at 50G
 ~~~~~~~~~~~~~~~~~~~~~
@@ -217,7 +250,7 @@ the shared exponent from lag 0. Let ``b0`` be the index of the leading one of ``
    norm(v) = sat21( v * 2^sh )             when sh >= 0
    norm(v) = sat21( rnd(v, -sh) )          when sh < 0
 
-so that ``r'[0] = norm(R[0])`` lies in [2^18, 2^19). This leaves one headroom bit in the
+so that ``r'[0] = norm(R[0])`` lies in [2^18, 2^19]. This leaves one headroom bit in the
 21-bit mantissa for diagonal loading, so the loading is applied in full at every signal
 level. The matrix and right-hand side are
 
@@ -374,7 +407,9 @@ A configuration packet updates the staged configuration only when its ``tlast`` 
 on the third beat. Each descriptor copies the staged configuration into its queue entry
 when it is queued. A burst therefore runs with the configuration that preceded its
 descriptor in the stream, however far the MAC runs ahead. The queue holds 4 descriptors.
-While it is full the parser stops and the input FIFO back-pressures the MAC.
+While it is full the parser stops and the input FIFO back-pressures the MAC. The parser
+holds one more word, so with no burst the block takes 13 one-beat descriptors before
+``mac_in_tready`` falls.
 
 ===============  =====  ==========  =======================================
 field            bits   reset       meaning
@@ -393,6 +428,12 @@ rate             1      0           0 for 49.7664 Gb/s, 1 for 24.8832 Gb/s
 Samples are symbol-spaced at both rates, so the rate changes no arithmetic. It is echoed
 in the status word so that the MAC can match records to its grants.
 
+A solve flagged SATURATED or PIVOT_FLOOR can load unusable taps. On strongly band-limited
+channels, such as (0.5, 1.0, 0.5) and (0.1, 0.8, 1.0, 0.4), loads of 6 and more can clip
+``L`` or floor pivots in some bursts, and the taps then leave about half the decisions
+wrong, where floating-point least squares leaves few. Such channels need a load of 5 (the
+reset value) or less, which adds at least 2^-5 of lag 0 to every pivot.
+
 Streams and crossings
 ---------------------
 
@@ -406,7 +447,11 @@ one in the output register), and the sixth is dropped. No other signal crosses. 
 The input FIFO only delivers packets in step. A flush by either reset returns the parser
 to its header state. An in-packet flag and a discard flag on the ``clk_mac`` side, reset
 only by ``rst_mac_n``, drop the rest of a packet that a core reset cut, up to its
-``tlast``. A packet cut by a reset is not counted as a bad packet.
+``tlast``. The filter and the FIFO's write pointer count a transfer from
+``mac_in_tready``'s level at the ``clk_mac`` falling edge before each rising edge, which
+is the level that the MAC's input register sees (interface, Resets). A bad packet is
+counted when the parser takes the beat that shows it to be bad, so a packet that a reset
+cuts after that beat stays counted, and one cut before it is not.
 
 The status path ends in an output register on the ``clk_mac`` side, reset only by
 ``rst_mac_n``. A core reset flushes the FIFO but not this register, so ``mac_out_tvalid``
