@@ -463,8 +463,8 @@ Floorplan
 
 The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
 The floorplan stage derives it from the synthesized netlist, counting each flop at the
-size of its scan twin. For release 1.1's netlist that is 10,451.6 um2 of cells and 493.7 um2
-of banks, so the core is 20,269 um2, which rounds up to 169.344 um by 120.960 um on whole
+size of its scan twin. For release 1.2's netlist that is 10,444.2 um2 of cells and 493.7 um2
+of banks, so the core is 20,255 um2, which rounds up to 169.344 um by 120.960 um on whole
 row pairs and sites (1.0: 186.732 um by 133.380 um at run place-2). The die adds a margin of
 8 rows (2.16 um) top and bottom and the matching width at the sides, 175.392 um by
 125.280 um, which is 21,973 um2. Each bank stripe is a quarter of the core height (30.2 um,
@@ -502,7 +502,7 @@ The first estimate for the block was about 50,000 placed cells. Release 1.0 was 
 about 99,000 (98,861 after synthesis in run full-6). Release 1.1 runs the solver on one
 column template, loads the banks through one shifter, and trims the lanes, the reciprocal
 and the control where the template makes logic redundant. Its flat synthesis is about 78,500
-cells (78,526), and that is the planned size, within the plan's 80,000. The table gives the
+cells (78,508 in release 1.2), and that is the planned size, within the plan's 80,000. The table gives the
 cells by unit from a synthesis that keeps the hierarchy (``make units``), which counts about
 8% more than the flat netlist (runs/solver_1_1.rst). The solver holds 47,123, within the
 plan's 50,000.
