@@ -89,6 +89,7 @@ def icarus_models(cells, ports):
 VERILATOR_BODIES = {
     "SDFH": "  always @(posedge CLK) QN <= ~(SE ? SI : D);",
     "DFFHQN": "  always @(posedge CLK) QN <= ~D;",
+    "DFFLQN": "  always @(negedge CLK) QN <= ~D;",
     "DFFASRHQN": ("  always @(posedge CLK or negedge RESETN or negedge SETN)\n"
                   "    if (!SETN) QN <= 1'b0;\n"
                   "    else if (!RESETN) QN <= 1'b1;\n"
