@@ -4,10 +4,26 @@ Integration notes
 Wadmal-ACQ is delivered as a hard macro, ``wadmal_acq``, and the OLT chip places four
 copies, one per PON port. Each copy faces its port's receive DSP on the west edge and the
 MAC on the north edge. These notes give what the chip's top level must provide and what it
-can rely on. Figures come from run full-9, release 1.1's routed design (runs/solver_1_1.rst).
+can rely on. Figures come from run full-10, release 1.2's routed design
+(runs/reset_crossing_1_2.rst).
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+Release 1.2 changes how the block takes the core reset on the ``clk_mac`` side. The outline,
+the pins, the grid, the port budgets and the clocks are as in 1.1. For the chip's top level:
+
+* The block counts a transfer on ``mac_in_*`` from ``mac_in_tready``'s level at the
+  ``clk_mac`` falling edge before each rising edge (Wadmal-ACQ interface, Resets). Between
+  resets this is the usual handshake. The MAC's input path for ``mac_in_tready`` should take
+  its full budget (Clocks and resets below).
+* The timing models give ``rst_core_n`` one more setup arc, to the ``clk_mac`` falling edge
+  (the register that samples ``mac_in_tready``).
+* The path from ``rst_core_n`` to ``mac_in_tready`` is 0.771 ns at SS (0.602 ns in 1.1),
+  within the 1.615 ns of the interface.
+
+Changes from release 1.0 to 1.1
+-------------------------------
 
 Release 1.1 changes the solver and its matrix loader inside the block and nothing at its pins: the ports, their
 edges and layers, the port budgets, the clocks, the resets, the modes and every output cycle
@@ -64,7 +80,8 @@ session with the kit's technology LEF, the block's LEF and one corner's Liberty,
 four copies in a row, mirrored in turn, and times them with the functional SDC's port
 budgets mapped onto each copy's pins. It fails when a view does not read, a budgeted pin
 has no arc, or an endpoint is left unconstrained, and it is seen to fail on a model whose
-setup arcs were removed. What it read and timed in run full-9 is in runs/solver_1_1.rst.
+setup arcs were removed. What it read and timed in run full-10 is in
+runs/reset_crossing_1_2.rst.
 
 Placement
 ---------
@@ -96,10 +113,11 @@ edges, k = 0 to 13). The chip's M9 straps over a copy must lie on these position
 should be fed, since the block's drop figure assumes that every strap is. The block's M8
 straps (0.24 um on a 5.4 um pitch) are internal and take no connection from the chip.
 
-The static drop inside the block is part of the 3% rail budget. Sign-off of run full-9
-measured 1.65% (11.5 mV) inside the block at 27.1 mW, with ideal supplies on all 14 pin shapes
-of each rail, which leaves 1.35% to the chip's grid up to those pins. The worst point is at
-the west edge, by the ingress registers, 5 um from the first strap pair.
+The static drop inside the block is part of the 3% rail budget. Sign-off of run full-10
+measured 1.67% (11.7 mV, on ``VDD``) inside the block at 27.1 mW, with ideal supplies on all
+14 pin shapes of each rail, which leaves 1.33% to the chip's grid up to those pins. The worst
+point is at the west edge, by the input buffers of the DSP pins, 5.5 um from the first
+strap pair.
 
 =======  ========  =================  ========================
 corner   supply    full-load power    supply current
@@ -128,9 +146,9 @@ Clocks and resets
   ========  ====================  ====================
   corner    ``clk_core``          ``clk_mac``
   ========  ====================  ====================
-  SS        230 to 302 ps         143 to 170 ps
-  TT        178 to 239 ps         110 to 130 ps
-  FF        147 to 204 ps         92 to 107 ps
+  SS        230 to 309 ps         141 to 165 ps
+  TT        177 to 247 ps         106 to 126 ps
+  FF        147 to 214 ps         87 to 104 ps
   ========  ====================  ====================
 
 * The port registers' clock arrivals lie within 30 ps of that mean at every corner, which
@@ -141,9 +159,13 @@ Clocks and resets
   alone and in any order. Each pin must reach the block's reset synchronizers within one
   ``clk_core`` period, which the models give as setup arcs to both clocks.
 * ``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
-  between (Wadmal-ACQ interface, Resets). Run full-9 has 983.5 ps of slack on the
-  1.585 ns that the SDC leaves after the uncertainty at SS. No other output follows a reset
-  pin without a clock edge.
+  between (Wadmal-ACQ interface, Resets). The block counts a transfer from the port's level
+  at the ``clk_mac`` falling edge before each rising edge, so on the first edge after the
+  fall it agrees with a MAC whose input register sees the port through the whole 1.6 ns
+  budget. The MAC's path from ``mac_in_tready`` to its register should therefore take that
+  budget. With a shorter path the two sides can disagree on a beat offered on that edge.
+  Run full-10 has 814.3 ps of slack on the 1.585 ns that the SDC leaves after the
+  uncertainty at SS. No other output follows a reset pin without a clock edge.
 
 Test
 ----

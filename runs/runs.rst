@@ -189,3 +189,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 beyond stock
      - 11,359
      - solver_1_1.rst
+   * - full-10
+     - 080a04b, flow of c71b46e; release 1.2 (62a7979)
+     - sign-off, SIGNOFF PASS
+     - +11.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,352
+     - reset_crossing_1_2.rst
