@@ -60,8 +60,9 @@ A reset of one domain alone does the following.
   The sequencer returns to IDLE, the descriptor queue empties, the staged configuration
   returns to its reset values, any burst in progress is abandoned without a status word,
   and ``dsp_tap`` and ``dsp_phase`` return to 0. Both FIFOs are flushed.
-  ``mac_in_tready`` falls with the pin. A beat that the MAC sees taken on the first
-  ``clk_mac`` edge after the fall (interface, Resets) is taken by the block too and flushed.
+  ``mac_in_tready`` falls with the pin. A beat on the first ``clk_mac`` edge after the fall
+  is taken if the port was still high at the falling edge before it (interface, Resets),
+  and is flushed.
   On the ``clk_mac`` side the in-packet flag stays as it was, so the rest of a packet that
   the reset cut is dropped up to its ``tlast``.
 
