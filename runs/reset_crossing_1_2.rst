@@ -156,10 +156,35 @@ input FIFO's storage gate now takes its enable from the falling-edge register, w
 DRC windows
 -----------
 
-Sign-off's own draw and further draws (``signoff run --only drc --seed N``, each into its own
-folder) ran on full-10's GDS; all passed with no marker beyond the stock blocks' rules.
-``scripts/drc_windows.py`` counts the windows that they reached together; the README gives
-the count at the release.
+Sign-off's own draw in the release run and 17 more (``signoff run --only drc --seed N`` for N
+from 2 to 18, each into its own folder, at two threads beside the other runs) ran on
+full-10's GDS. All passed with no marker beyond the stock blocks' rules. Together they cover
+223 of the die's 234 windows (``scripts/drc_windows.py``); the first 12 draws had covered 213.
+
+.. code-block:: text
+
+   223 of 234 windows checked in 18 runs
+   #################.
+   ##################
+   ##################
+   ##################
+   #############.###.
+   #################.
+   ##################
+   #################.
+   #############.####
+   ##################
+   ##################
+   .############.###.
+   #############.#.##
+
+The 11 windows that no draw reached, as x and y ranges in um (windows of 9.7 um by 9.6 um):
+
+* the east column, x 165.6 to 175.4, over the outer banks and the die margin: y 9.6 to 19.3,
+  48.2 to 57.8, 67.5 to 86.7 and 115.6 to 125.3 (five windows);
+* x 126.7 to 136.4, by the inner bank column: y 0.0 to 19.3, 38.5 to 48.2 and 77.1 to 86.7
+  (four windows);
+* x 0.0 to 9.7, y 9.6 to 19.3, and x 146.2 to 155.9, y 0.0 to 9.6.
 
 Not done
 --------
@@ -170,5 +195,6 @@ Not done
   budget only.
 * The ``rst_mac_n`` timing on ``clk_core`` (words lost on the first two edges, the FIFO taking
   words again from the fourth edge) was derived from the RTL and has no test of its own.
-* The static drop, the DRC window map, the six surviving mutants, the shift-mode crossings,
+* The 11 DRC windows above were in no draw.
+* The static drop, the six surviving mutants, the shift-mode crossings,
   the models without OCV and the typical-only banks stand as in release 1.1.

@@ -9,76 +9,125 @@ chip places four copies.
 
 ![routed design](runs/images/route_small.png)
 
-The picture is the routed design of run full-9, release 1.1 (`make readme-image`: M2 blue, M3
+The picture is the routed design of run full-10, release 1.2 (`make readme-image`: M2 blue, M3
 green, M4 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight
 banks stand in two columns near the east edge).
 
-**Status: signed off, release 1.1.** Run full-9 took release 1.1's RTL (7d4fefd) from
+**Status: signed off, release 1.2.** Run full-10 took release 1.2's RTL (080a04b) from
 synthesis to GDS, and a plain `make signoff THREADS=10` on a clean clone of the release commit
-9e7bf4c, with the run's build folder reused (every stage found up to date), gave SIGNOFF PASS in both modes at SS, TT and FF, with 31 checks passed and the
-recorded figures repeated (runs/solver_1_1.rst). The own checks pass on the final database,
-netlist and hand-off views, the solver regression passes, and each fails on its fault case.
-`signoff/pending` is empty. Release 1.0 (af79a5b, run full-7) stays buildable from its own
-commit.
+62a7979, with the run's build folder reused (every stage found up to date), gave SIGNOFF PASS
+in both modes at SS, TT and FF, with 31 checks passed and the recorded figures repeated
+(runs/reset_crossing_1_2.rst). The own checks pass on the final database, netlist and
+hand-off views, the solver regression and the reset crossing bench pass, and each fails on
+its fault case. `signoff/pending` is empty. Releases 1.1 (9e7bf4c, run full-9) and 1.0
+(af79a5b, run full-7) stay buildable from their own commits.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +9.9 ps at SS (+239.3 at TT, +323.5 at FF), `func` | sign-off, full-9 |
-| hold, extracted | 0 ps | +16.0 / +12.5 / +5.2 ps at SS / TT / FF, `func`; +5.2 ps at FF in `shift` | sign-off, full-9 |
-| `rst_core_n` falling to `mac_in_tready` low | 1.615 ns | 0.602 ns at SS (+983.5 ps of slack on the 1.585 ns left after uncertainty) | sign-off, full-9 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-9 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +11.9 ps at SS (+252.9 at TT, +371.5 at FF), `func` | sign-off, full-10 |
+| hold, extracted | 0 ps | +20.5 / +14.8 / +5.6 ps at SS / TT / FF, `func`; +5.6 ps at FF in `shift` | sign-off, full-10 |
+| `rst_core_n` falling to `mac_in_tready` low | 1.615 ns | 0.771 ns at SS (+814.3 ps of slack on the 1.585 ns left after uncertainty) | sign-off, full-10 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-10 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,526 after flat synthesis, 80,167 placed; solver 47,123 | sign-off, full-9; `make units` |
-| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 169.344 um x 120.960 um core, die 21,973.1 um2, 54% at the start, 58.2% routed | sign-off, full-9 |
-| SLVT share | at most 35% of cells | 9.8% (7,826 of 80,167) | `make check-slvt_share`, full-9 |
-| idle over full-load cell power at TT | at most 15% | 13.0% (2.184 over 16.782 mW), routed, extracted | `make check-power_ratio`, full-9 |
-| static IR drop | 3% | 1.65% (11.5 mV) at 27.1 mW | sign-off, full-9 |
-| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-9 |
-| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0% with the extra bench (80.0% in control by the locked bench alone); six survivors analysed in runs/mutants.rst | sign-off, full-9 |
-| coverage | 90% of lines and branches | 100.0% of lines, 99.3% of branches | sign-off, full-9 |
-| routing | no marker | 0 after the router's last pass and in sign-off's routing check | full-9 |
-| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (216 of 234 windows over 13 draws on full-9); LVS clean | sign-off, full-9 |
-| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 49.7 ps at TT | sign-off, full-9 |
-| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the bench with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-9 |
+| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,500 after flat synthesis, 80,139 placed; solver 47,123 (1.1, unchanged since) | sign-off, full-10; `make units` at full-9 |
+| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 169.344 um x 120.960 um core, die 21,973.1 um2, 54% at the start, 58.2% routed | sign-off, full-10 |
+| SLVT share | at most 35% of cells | 10.1% (8,080 of 80,139) | `make check-slvt_share`, full-10 |
+| idle over full-load cell power at TT | at most 15% | 13.0% (2.174 over 16.780 mW), routed, extracted | `make check-power_ratio`, full-10 |
+| static IR drop | 3% | 1.67% (11.7 mV) at 27.1 mW | sign-off, full-10 |
+| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-10 |
+| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0%, with or without the extra benches; six survivors analysed in runs/mutants.rst | sign-off, full-10 |
+| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-10 |
+| routing | no marker | 0 after the router's last pass, after the ECO's route and in sign-off's routing check | full-10 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (223 of 234 windows over 18 draws on full-10); LVS clean | sign-off, full-10 |
+| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 51.8 ps at TT | sign-off, full-10 |
+| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the benches with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-10 |
+| MAC input across a core reset | the block and the MAC agree on every transfer (doc/interface.rst, Resets) | 21 of 21 cut packets, pin falling 0.1 to 3.1 ns before the edge, MAC register 1.6 ns late; the planted fault fails | `make reset-crossing reset-crossing-fault`, full-10 |
 
-Every figure of run full-9 comes from `make signoff` on commit 9e7bf4c; those marked sign-off
+Every figure of run full-10 comes from `make signoff` on commit 62a7979; those marked sign-off
 are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and
 power in them rest on the banks' typical-only view and are estimates.
 
-## Release 1.1 against 1.0
+## Release 1.2 against 1.1
 
-| figure | 1.0 (full-7) | 1.1 (full-9) |
+| figure | 1.1 (full-9) | 1.2 (full-10) |
 |---|---|---|
-| solver cells, hierarchy kept | 72,538 | 47,123 |
-| cells after flat synthesis | 98,861 | 78,526 |
-| cell area, die | 13,925.5 um2, 26,754.4 um2 | 11,359.2 um2, 21,973.1 um2 |
-| setup slack at SS, TT, FF | +4.8, +240.0, +322.5 ps | +9.9, +239.3, +323.5 ps |
-| hold slack at SS, TT, FF | +25.1, +14.4, +6.3 ps | +16.0, +12.5, +5.2 ps |
-| power at TT, idle ratio | 28.41 mW, 12.1% | 27.10 mW, 13.0% |
-| static drop | 1.14% | 1.65% |
-| wire length | 617,102 um | 502,897 um |
+| cells after flat synthesis, placed | 78,526, 80,167 | 78,500, 80,139 |
+| cell area, die | 11,359.2 um2, 21,973.1 um2 | 11,351.9 um2, 21,973.1 um2 |
+| setup slack at SS, TT, FF | +9.9, +239.3, +323.5 ps | +11.9, +252.9, +371.5 ps |
+| hold slack at SS, TT, FF | +16.0, +12.5, +5.2 ps | +20.5, +14.8, +5.6 ps |
+| `rst_core_n` to `mac_in_tready` | 0.602 ns | 0.771 ns |
+| power at TT, idle ratio | 27.10 mW, 13.0% | 27.09 mW, 13.0% |
+| static drop | 1.65% | 1.67% |
+| wire length | 502,897 um | 509,506 um |
 
-The record (runs/solver_1_1.rst) gives cells by unit, the worst paths, hold buffers by class,
-stage run times and the second size attempt that met both targets.
+The record (runs/reset_crossing_1_2.rst) gives the cause and the fix, the bench results before
+and after, the stages of run full-10 and the worst paths.
 
 ## Releases
 
 | release | commit | run | record |
 |---|---|---|---|
+| 1.2 | 62a7979 | full-10 | runs/reset_crossing_1_2.rst |
 | 1.1 | 9e7bf4c | full-9 | runs/solver_1_1.rst |
 | 1.0 | af79a5b | full-7 | runs/signoff_full7.rst |
+
+### Release 1.2
+
+Release 1.2 mends the crossing of the core reset into the `clk_mac` side. In 1.1 the packet
+filter and the input FIFO's write pointer decided a transfer at the first `clk_mac` edge
+after `rst_core_n` fell from the asynchronous fall of `mac_in_tready` itself, while the MAC
+decides it from the port through its 1.6 ns input path. A configuration's last beat taken by
+the MAC on that edge was not taken by the block, so the next descriptor was dropped as the
+rest of a cut packet, and the tail of a packet whose first beat was cut this way was queued.
+The status FIFO's read side and the `dropped` and `bad_count` counters took the other
+domain's reset asynchronously in their D logic in the same way.
+
+Closed in this release:
+
+- The block counts a transfer from `mac_in_tready`'s level at the `clk_mac` falling edge
+  before each rising edge, the level that the MAC's input register sees through its 1.6 ns
+  budget (doc/interface.rst, Resets). The port still falls with the pin.
+- No flop that keeps its value through a reset takes the other domain's reset
+  asynchronously: the `clk_mac` side takes the core reset through `acq_flush_sync`, and the
+  `clk_core` side takes the MAC reset through a two-flop synchronizer (review R19).
+- `make reset-crossing` cuts packets with `rst_core_n` at seven fall times around a `clk_mac`
+  edge against a MAC that sees the port 1.6 ns late. It fails on 1.1's RTL and on its
+  planted fault, and passes on 1.2's.
+- The specification and the interface state the reset timing at the MAC ports, and a set
+  of sentences that were false or left a rule to guess are corrected.
+- The ECO repaired a routed design for the first time since its route was made single
+  (3 cells resized, 37 buffers), and that route ended with no marker.
+
+The release commit 62a7979 holds only the record of run full-10, and the plain sign-off above
+ran on it. The commits after it add only the run's record, figures, pictures and notes.
+
+Open, with the reasons in runs/reset_crossing_1_2.rst:
+
+- Agreement on the first `clk_mac` edge after `rst_core_n` falls rests on the MAC's register
+  seeing `mac_in_tready` at the end of its 1.6 ns budget. A MAC with a shorter input path can
+  see the port low where the block took the beat (doc/interface.rst, Resets;
+  doc/integration.rst).
+- The `rst_mac_n` timing on `clk_core` edges in the specification was derived from the RTL
+  and has no test of its own.
+- The DRC deck has checked 223 of the 234 windows of the full-10 GDS in 18 draws (213 after
+  twelve). The 11 windows left, five of them in the east column over the outer banks, are
+  listed in runs/reset_crossing_1_2.rst.
+- The items left open at release 1.1 stand: the static drop with the first M9 pair near the
+  west edge, the unknown cause of DRT-1231, six surviving mutants, no search of shift-mode
+  crossings and no shift timing model, models without OCV, typical-only banks, and
+  `make -n signoff` running recipes.
 
 ### Release 1.1
 
 Release 1.1 recovers area in the solver without changing anything at the pins. The solver
 runs one column template in all four lanes (doc/spec.rst, Schedule), the matrix loader
 normalizes one lag at a time, and the lanes, the reciprocal and the control lose the logic
-that the template makes redundant. The release commit holds its own record, and the plain
-sign-off above ran on it. The commits after it add only the run's record, figures, pictures
-and notes.
+that the template makes redundant. The release commit 9e7bf4c holds its own record, and a
+plain sign-off ran on it (runs/solver_1_1.rst). The commits after it added only the run's
+record, figures, pictures and notes.
 
 Closed in this release:
 
@@ -155,6 +204,10 @@ Open at release 1.0, with the reasons in runs/signoff_full7.rst:
 
 ## RTL freeze
 
+Release 1.2's RTL is frozen at commit 080a04b, whose first full pass (run full-10) has
+routed. Its change against 1.1 came from a failing test (the reset crossing bench) and review
+finding R19, and touches only the reset crossings and the stream receiver's handshake.
+
 Release 1.1's RTL is frozen at commit 7d4fefd, the second size attempt, whose first full pass
 (run full-9) has routed. From there on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The first attempt's RTL (dc86105)
@@ -177,7 +230,7 @@ built from this commit.
 | `doc/` | specification (`spec.rst`), interface, design review table, integration notes |
 | `model/` | bit-exact Python reference model, the solver's column template and its replay, bench and solver case generators |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | self-checking top-level testbench, a player of the cases in `tests/cases/`, and the solver-level bench |
+| `tb/` | self-checking top-level testbench, a player of the cases in `tests/cases/`, the solver-level bench and the reset crossing bench |
 | `constraints/` | `func.sdc`, `func_scan.sdc` (scan ports in functional use) and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
 | `scripts/` | floorplan check and its fault case, DRC window map, scripts for the run records |
