@@ -503,8 +503,8 @@ The first estimate for the block was about 50,000 placed cells. Release 1.0 was 
 about 99,000 (98,861 after synthesis in run full-6). Release 1.1 runs the solver on one
 column template, loads the banks through one shifter, and trims the lanes, the reciprocal
 and the control where the template makes logic redundant. Its flat synthesis is about 78,500
-cells (78,500 at sign-off of release 1.2), and that is the planned size, within the plan's 80,000. The table gives the
-cells by unit from a synthesis that keeps the hierarchy (``make units``), which counts about
+cells (78,526 in release 1.1 and 78,500 in 1.2), and that is the planned size, within the
+plan's 80,000. The table gives the cells by unit from a synthesis that keeps the hierarchy (``make units``), which counts about
 8% more than the flat netlist (runs/solver_1_1.rst). The solver holds 47,123, within the
 plan's 50,000.
 
