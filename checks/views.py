@@ -191,7 +191,7 @@ def main():
         if unconstrained:
             failures.append(f"{corner}: {len(unconstrained)} unconstrained endpoints, such as {unconstrained[0]}")
         fields = summary.group(1).split()
-        if fields[1] != "0" or "missing" in fields:
+        if fields[1] != "0":
             failures.append(f"{corner}: {summary.group(1)}")
         figures.append(f"{corner} {summary.group(1)}")
         print(f"{corner}: {len(arcs)} arcs, latency clk_core {latency.get('clk_core', 0):.1f} ps, "

@@ -53,20 +53,7 @@ foreach {line name} [regexp -all -inline -line {^  (\S+)$} $setup_report] {
 }
 report_checks -path_delay max -group_path_count 4 -digits 1
 report_checks -path_delay min -group_path_count 4 -digits 1
-set reset ""
-for {set copy 0} {$copy < $copies} {incr copy} {
-  set ends [find_timing_paths -from [get_ports u${copy}_rst_core_n] -to [get_ports u${copy}_mac_in_tready] -path_delay max]
-  if {![llength $ends]} {
-    set reset missing
-    break
-  }
-  set slack [get_property [lindex $ends 0] slack]
-  if {$reset eq "" || $slack < $reset} {
-    set reset $slack
-  }
-}
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "VIEWS overlaps %d setup %.1f ps hold %.1f ps reset-to-tready %s" \
-  [expr {$overlaps / 2}] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] \
-  [expr {$reset eq "missing" ? "missing" : [format "%.1f ps" $reset]}]]
+puts [format "VIEWS overlaps %d setup %.1f ps hold %.1f ps" \
+  [expr {$overlaps / 2}] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]

@@ -47,8 +47,9 @@ set_output_delay {*}$mac_outside -min 0 $mac_outputs
 # RESETS
 # Both resets are asynchronous at the pins and, in functional use, reach only the set pins of the
 # reset synchronizers: their own domain's, and for the core reset also the copy on clk_mac, which
-# asserts at once so that mac_in_tready closes with the pin. The paths are bounded to one core period.
-# Removal is not checked, because the release is taken again by each synchronizer's second flop.
+# asserts at once so that mac_in_tready can close within the same clk_mac cycle. The paths are
+# bounded to one core period. Removal is not checked, because the release is taken again by each
+# synchronizer's second flop.
 set reset_core_pins [get_pins {u_reset_core.stage*/SETN u_reset_core_mac.stage*/SETN}]
 set reset_mac_pins [get_pins {u_reset_mac.stage*/SETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_core_pins
@@ -64,26 +65,22 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
 
 # COPY OF THE CORE RESET ON CLK_MAC
 # The timer follows set and clear arcs only when asked. With them followed, the copy's asynchronous
-# rise reaches three places, and no other D pin (doc/interface.rst, Resets):
-# - mac_in_tready, with no clock edge. The MAC's registers must see the port low within one clk_mac
-#   period of the pin. The bound includes the port's 1.6 ns output budget, which leaves 1.585 ns from
-#   pin to pin after the uncertainty.
-# - the falling-edge register that samples the port for the handshake. It is bounded like the port,
-#   so the register sees the fall no later than the MAC's registers do. Its metastability settles in
-#   the half period before the rising edge that uses it.
+# rise reaches two places (doc/interface.rst, Resets):
+# - the D pin of the port latch, which is open while clk_mac is high and holds mac_in_tready from
+#   each falling edge to the next rising edge. The path is bounded to one core period. The timer
+#   does not follow an unclocked rise through an open latch, so the port and the packet filter see
+#   the copy only as launched by the latch's opening edge or borrowed by its clocked release.
 # - the clear pins of the flush synchronizer, whose release the synchronizer's second flop takes
 #   again. Removal is not checked.
 set ::sta_preset_clear_arcs_enabled 1
-set_max_delay 3215.02 -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
-set ready_sample_pins [get_pins {u_stream_rx.u_sample_ready.q*/D}]
-set_max_delay 1615.02 -ignore_clock_latency -from [get_ports rst_core_n] -to $ready_sample_pins
-set_false_path -hold -from [get_ports rst_core_n] -to $ready_sample_pins
+set port_latch_input [get_pins u_hold_core_reset.u_cell/D]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $port_latch_input
+set_false_path -hold -from [get_ports rst_core_n] -to $port_latch_input
 set flush_clear_pins [get_pins {u_flush_core_mac.stage*/RESETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $flush_clear_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $flush_clear_pins
 
-# With set arcs followed, clk_core paths also run through the copy to those three places. They carry
+# With set arcs followed, clk_core paths also run through the copy to the same places. They carry
 # no event, because a clock edge only ever releases u_reset_core, and the release leaves the copy's
 # output as it is. They are bounded to the clk_mac period like the other crossings, and their hold is
 # not checked.

@@ -19,5 +19,5 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
 
-# The thin x1p and xp cells crowd the pins, and DFFHQx4 and DFFLQx4 have no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# The thin x1p and xp cells crowd the pins, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

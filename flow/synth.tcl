@@ -30,10 +30,9 @@ foreach vt {LVT RVT SLVT} {
 set flop_liberty $out/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set bank_liberty $platform/lib/NLDM/fakeram7_64x21.lib
 
-# Cells kept out of mapping. DFFHQx4 and DFFLQx4 have no scan twin, so every rising-edge flop maps to
-# DFFHQN and the one falling-edge flop to DFFLQN.
+# Cells kept out of mapping. DFFHQx4 has no scan twin, so every flop maps to DFFHQN.
 # The thin x1p and xp cells crowd the pins, and scan flops and clock gates are placed by hand.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 set liberty_args {}

@@ -44,17 +44,8 @@ module acq_stream_rx (
 );
 
   // HANDSHAKE
-  // mac_in_tready falls with rst_core_n between clk_mac edges. The MAC's input register sees the
-  // port through its 1.6 ns budget, which is half a clk_mac period, so a transfer is decided from
-  // the port's level at the falling edge before each rising edge. The falling edge also gives the
-  // level half a period to settle before any flop uses it.
-  wire ready_seen;
-
-  acq_sample_fall u_sample_ready (
-    .clk (clk_mac),
-    .d   (mac_in_tready),
-    .q   (ready_seen)
-  );
+  // mac_in_tready holds its level from each clk_mac falling edge to the next rising edge, so a
+  // transfer is decided from the level that the MAC sees at the same edge.
 
   // PACKET FILTER ON CLK_MAC
   // A packet cut by a flush is dropped up to its tlast, so the parser never
@@ -62,7 +53,7 @@ module acq_stream_rx (
   reg in_packet;
   reg discard;
 
-  wire accept         = mac_in_tvalid & ready_seen;
+  wire accept         = mac_in_tvalid & mac_in_tready;
   wire in_packet_next = accept ? !mac_in_tlast : in_packet;
 
   always @(posedge clk_mac) begin

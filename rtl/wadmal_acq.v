@@ -55,7 +55,7 @@ module wadmal_acq #(
   );
 
   // RESET CROSSINGS
-  // The clk_mac copy of the core reset asserts with the pin and closes mac_in_tready at once.
+  // The clk_mac copy of the core reset asserts with the pin and closes mac_in_tready through a latch.
   // Its release waits for the core's own synchronized reset and is taken again on clk_mac.
   acq_reset_sync u_reset_core_mac (
     .clk       (clk_mac),
@@ -269,8 +269,19 @@ module wadmal_acq #(
     .rd_flush      (fifo_in_rd_flush)
   );
 
-  // The port falls with rst_core_n itself, between clk_mac edges.
-  assign mac_in_tready = fifo_in_wr_ready & !reset_core_at_mac;
+  // The port follows the clk_mac copy of the core reset only while clk_mac is high, and holds its
+  // level from each falling edge to the next rising edge, which the MAC and the packet filter both
+  // take. A core reset that reaches the latch by a falling edge closes the port for the next rising
+  // edge; one that comes later closes it just after that edge, whose beat both sides take.
+  wire reset_core_at_port;
+
+  acq_latch_high u_hold_core_reset (
+    .clk (clk_mac),
+    .d   (reset_core_at_mac),
+    .q   (reset_core_at_port)
+  );
+
+  assign mac_in_tready = fifo_in_wr_ready & !reset_core_at_port;
 
   wire        queue_pop;
   wire        queue_nonempty;
