@@ -69,11 +69,13 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
 # - the D pin of the port latch, which is open while clk_mac is high and holds mac_in_tready from
 #   each falling edge to the next rising edge. The path is bounded to one core period. The timer
 #   does not follow an unclocked rise through an open latch, so the port and the packet filter see
-#   the copy only as launched by the latch's opening edge or borrowed by its clocked release.
+#   the copy only as launched by the latch's opening edge or borrowed by its clocked release. A rise
+#   that reaches the latch just before it closes can move the port inside the MAC's 1.6 ns budget
+#   (doc/interface.rst, Resets).
 # - the clear pins of the flush synchronizer, whose release the synchronizer's second flop takes
 #   again. Removal is not checked.
 set ::sta_preset_clear_arcs_enabled 1
-set port_latch_input [get_pins u_hold_core_reset.u_cell/D]
+set port_latch_input [get_pins u_ready_latch.u_cell/D]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $port_latch_input
 set_false_path -hold -from [get_ports rst_core_n] -to $port_latch_input
 set flush_clear_pins [get_pins {u_flush_core_mac.stage*/RESETN}]

@@ -63,16 +63,10 @@ set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
 set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
 
-# With test_mode at 1, rst_core_n reaches mac_in_tready through gates alone, since the flush
-# synchronizer then passes its request straight to the input FIFO's write side. The path is bounded
-# to one shift period from pin to pin, to which the bound adds the port's 2 ns output budget.
-set_max_delay 7000 -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
-set_false_path -hold -from [get_ports rst_core_n] -to [get_ports mac_in_tready]
-
-# The pin also reaches the port latch and the clear pins of the flush synchronizer, neither of which
-# is a scan flop. Those paths are bounded to one shift period, and their hold and removal are not
-# checked.
-set core_reset_mac_pins [get_pins {u_hold_core_reset.u_cell/D u_flush_core_mac.stage*/RESETN}]
+# The pin also reaches the D pin of the port latch, directly and through the flush synchronizer,
+# which test_mode makes transparent, and the synchronizer's clear pins. Neither is a scan flop.
+# Those paths are bounded to one shift period, and their hold and removal are not checked.
+set core_reset_mac_pins [get_pins {u_ready_latch.u_cell/D u_flush_core_mac.stage*/RESETN}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_mac_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_mac_pins
 

@@ -269,19 +269,15 @@ module wadmal_acq #(
     .rd_flush      (fifo_in_rd_flush)
   );
 
-  // The port follows the clk_mac copy of the core reset only while clk_mac is high, and holds its
-  // level from each falling edge to the next rising edge, which the MAC and the packet filter both
-  // take. A core reset that reaches the latch by a falling edge closes the port for the next rising
-  // edge; one that comes later closes it just after that edge, whose beat both sides take.
-  wire reset_core_at_port;
-
-  acq_latch_high u_hold_core_reset (
+  // The port latch is open while clk_mac is high and holds mac_in_tready from each falling edge to
+  // the next rising edge, which the MAC and the packet filter both take. A core reset that reaches
+  // it by a falling edge closes the port for the next rising edge; one that comes later closes it
+  // just after that edge, whose beat both sides take.
+  acq_latch_high u_ready_latch (
     .clk (clk_mac),
-    .d   (reset_core_at_mac),
-    .q   (reset_core_at_port)
+    .d   (fifo_in_wr_ready & !reset_core_at_mac),
+    .q   (mac_in_tready)
   );
-
-  assign mac_in_tready = fifo_in_wr_ready & !reset_core_at_port;
 
   wire        queue_pop;
   wire        queue_nonempty;
