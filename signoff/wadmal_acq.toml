@@ -121,8 +121,9 @@ top = "wadmal_acq_tb"
 files = ["tb/wadmal_acq_tb.sv"]
 plusargs = ["+test=integrator_clip"]
 
-# The MAC input across a core reset, with a MAC whose input register sees mac_in_tready 1.6 ns late:
-# packets cut by rst_core_n at seven fall times around a clk_mac edge (doc/interface.rst, Resets).
+# The MAC input across a core reset, with MAC input registers that take mac_in_tready 1.6, 1.0 and
+# 0.5 ns before the clk_mac edge and at the edge: packets cut by rst_core_n at 21 fall times around
+# the edge (doc/interface.rst, Resets).
 [[extra_bench]]
 top = "reset_crossing_tb"
 files = ["tb/reset_crossing_tb.sv"]

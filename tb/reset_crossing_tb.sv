@@ -5,30 +5,54 @@ module reset_crossing_tb;
   localparam int RESET_CYCLES = 10;  // clk_mac cycles of every reset, over the minimum of 8
   localparam int WINDOW = 2000;      // clk_core cycles from the descriptor's offer to the check
   localparam int BEAT_WAIT = 100;    // clk_mac edges that a beat may wait for a transfer
+  localparam int KINDS = 5;
+  localparam int REGISTERS = 4;
+  localparam int OFFSETS = 21;
   localparam logic [15:0] CUT_TAG = 16'h6666;
 
-  // rst_core_n falls this long before the clk_mac edge M1. Up to 1.5 ns the MAC's input register
-  // still sees mac_in_tready high at M1, and from 1.7 ns on it sees it low.
-  real offsets [7] = '{0.1, 0.5, 1.0, 1.5, 1.7, 2.5, 3.1};
+  // The MAC's input registers take mac_in_tready this long before the clk_mac rising edge, from
+  // the full 1.6 ns budget down to the edge itself.
+  real leads [REGISTERS] = '{1.6, 1.0, 0.5, 0.0};
+
+  // rst_core_n falls this long before the clk_mac edge M1. The falling edge is 1.608 ns before M1,
+  // so up to 1.607 ns the port must stay high to M1 and from 1.613 ns on it must be low there.
+  real offsets [OFFSETS] = '{0.021, 0.1, 0.3, 0.496, 0.5, 0.521, 0.8, 0.996, 1.0, 1.004, 1.2,
+                             1.5, 1.504, 1.596, 1.601, 1.604, 1.607, 1.613, 1.7, 2.5, 3.1};
 
   // STREAM WORDS
   localparam logic [63:0] CONFIG_HEAD = {4'h2, 60'd0};
   localparam logic [63:0] CONFIG_LOOP = 64'h0000_0258_0c01_2c14;    // kp 4, ki 1, threshold 300, count 12, time-out 600
   localparam logic [63:0] CONFIG_WINDOW = 64'h0000_0001_0206_0100;  // window 256, load 6, tap_shift 2, rate 1
 
+  // Window 256, load 1, tap_shift 0 and rate 0, with reserved bits set so that the beat reads as a
+  // one-beat descriptor tagged CUT_TAG with limit 1 if the parser takes it for a header.
+  localparam logic [63:0] CONFIG_TAGGED = {4'h1, 12'd0, CUT_TAG, 5'd0, 3'd0, 4'd0, 4'd1, 6'd0, 10'd256};
+
   function automatic logic [63:0] descriptor(logic [15:0] tag, logic [15:0] limit);
     return {4'h1, 12'd0, tag, limit, 1'b0, 15'h2d5b};
   endfunction
 
-  // A MISSED word after a core reset, with rate and the unfilled fields 0
-  function automatic logic [63:0] missed_word(logic [15:0] tag, logic [3:0] bad_packets);
-    return {4'h8, tag, 1'b0, 7'd0, 1'b1, 3'd0, 6'd0, 10'd0, 4'd0, bad_packets, 8'd0};
+  // A MISSED word after a core reset, with the unfilled fields 0
+  function automatic logic [63:0] missed_word(logic [15:0] tag, logic rate, logic [3:0] bad_packets);
+    return {4'h8, tag, rate, 7'd0, 1'b1, 3'd0, 6'd0, 10'd0, 4'd0, bad_packets, 8'd0};
   endfunction
 
   function automatic string describe(logic [63:0] word);
     return $sformatf("%h (type %h, tag %h, rate %b, flags %b, MISSED %b, dropped %0d, bad %0d, sequence %0d)",
                      word, word[63:60], word[59:44], word[43], word[42:36], word[35], word[15:12],
                      word[11:8], word[7:0]);
+  endfunction
+
+  function automatic string register_name(int r);
+    if (leads[r] == 0.0)
+      return "register at the edge";
+    return $sformatf("register %.1f ns ahead", leads[r]);
+  endfunction
+
+  function automatic string level(logic value);
+    string name;
+    name = value ? "high" : "low";
+    return name;
   endfunction
 
   // CLOCKS
@@ -38,6 +62,7 @@ module reset_crossing_tb;
   real mac_half = 1.608;
   logic clk_core = 1'b0;
   logic clk_mac = 1'b0;
+  logic [REGISTERS-1:0] seen = '0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -45,11 +70,21 @@ module reset_crossing_tb;
     forever #(core_half) clk_core = ~clk_core;
   end
 
+  // The MAC's registers are loaded here in the low half, each at its own lead. The last one is
+  // loaded just before clk_mac rises, so it never sees a change that the rising edge itself makes.
   initial begin
+    real ahead;
     #1.230;
     forever begin
-      clk_mac = ~clk_mac;
+      clk_mac = 1'b1;
       #(mac_half);
+      clk_mac = 1'b0;
+      ahead = mac_half;
+      foreach (leads[r]) begin
+        #(ahead - leads[r]);
+        ahead = leads[r];
+        seen[r] = mac_in_tready;
+      end
     end
   end
 
@@ -80,6 +115,7 @@ module reset_crossing_tb;
 
   // RESULTS
   int errors = 0;
+  int runs = 0;
   string run_name = "start";
 
   function automatic void fail(string detail);
@@ -90,17 +126,23 @@ module reset_crossing_tb;
   // WATCHDOG
   initial begin
     #1;
-    #(3 * $size(offsets) * (WINDOW * 2 * core_half + 4 * BEAT_WAIT * mac_half));
+    #(KINDS * REGISTERS * OFFSETS * (WINDOW * 2 * core_half + 4 * BEAT_WAIT * mac_half));
     fail("watchdog, the runs did not end");
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
 
   // MAC MODEL
-  // The MAC's input register sees mac_in_tready through its 1.6 ns input budget.
-  wire ready_seen;
+  // The MAC counts a transfer from the register that the run picks.
+  int mac = 0;
 
-  assign #1.6 ready_seen = mac_in_tready;
+  function automatic string seen_levels();
+    string levels;
+    levels = {register_name(0), " ", level(seen[0])};
+    for (int r = 1; r < REGISTERS; r++)
+      levels = {levels, ", ", register_name(r), " ", level(seen[r])};
+    return levels;
+  endfunction
 
   task automatic offer(logic [63:0] data, bit last);
     mac_in_tvalid = 1'b1;
@@ -122,8 +164,8 @@ module reset_crossing_tb;
     do begin
       @(posedge clk_mac);
       edges++;
-    end while (!ready_seen && edges < BEAT_WAIT);
-    if (!ready_seen)
+    end while (!seen[mac] && edges < BEAT_WAIT);
+    if (!seen[mac])
       fail($sformatf("beat %h not taken in %0d clk_mac cycles", data, BEAT_WAIT));
     #0.1;
     idle();
@@ -154,9 +196,16 @@ module reset_crossing_tb;
       ready_checks++;
       if (mac_in_tready)
         fail($sformatf("mac_in_tready high %.3f ns after rst_core_n fell", $realtime - core_fall));
-      else if (ready_seen)
-        fail($sformatf("the MAC sees mac_in_tready high %.3f ns after rst_core_n fell", $realtime - core_fall));
+      else if (seen != '0)
+        fail($sformatf("the MAC sees mac_in_tready high %.3f ns after rst_core_n fell (%s)",
+                       $realtime - core_fall, seen_levels()));
     end
+
+  // ONE LEVEL PER EDGE
+  // Every MAC register within the 1.6 ns budget must see the same level at each rising edge.
+  always @(posedge clk_mac)
+    if (core_fall < 1.0e9 && seen != '0 && seen != '1)
+      fail($sformatf("MAC registers disagree at %.3f ns (%s)", $realtime, seen_levels()));
 
   // RUNS
   // Both resets together, then a few idle cycles with the MAC seeing mac_in_tready high.
@@ -170,11 +219,11 @@ module reset_crossing_tb;
     #0.3;
     rst_core_n = 1'b1;
     rst_mac_n = 1'b1;
-    while (edges < BEAT_WAIT && !ready_seen) begin
+    while (edges < BEAT_WAIT && !seen[mac]) begin
       @(posedge clk_mac);
       edges++;
     end
-    if (!ready_seen)
+    if (!seen[mac])
       fail($sformatf("mac_in_tready still low %0d clk_mac cycles after reset", BEAT_WAIT));
     repeat (4) @(posedge clk_mac);
   endtask
@@ -182,16 +231,21 @@ module reset_crossing_tb;
   // kind 0: the last beat of a configuration packet is on offer when rst_core_n falls
   // kind 1: the first beat of a two-beat packet of type 5
   // kind 2: the first beat of a two-beat descriptor
+  // kind 3: the first beat of a configuration packet with rate 1
+  // kind 4: the last beat of a configuration packet that reads as a descriptor on its own
   task automatic run_case(int kind, real offset, logic [15:0] tag);
     logic [63:0] packet [$];
     int cut;
+    bit legal;
+    bit open;
     bit taken;
+    bit whole;
     real offered;
     logic [63:0] expected;
-    int found = 0;
 
     packet = '{descriptor(CUT_TAG, 1), descriptor(CUT_TAG, 1)};
     cut = 0;
+    legal = 1'b0;
     case (kind)
       0: begin
         packet = '{CONFIG_HEAD, CONFIG_LOOP, CONFIG_WINDOW};
@@ -202,9 +256,19 @@ module reset_crossing_tb;
         packet[0][63:60] = 4'h5;
         run_name = "type 5 head";
       end
-      default: run_name = "two-beat descriptor head";
+      2: run_name = "two-beat descriptor head";
+      3: begin
+        packet = '{CONFIG_HEAD, CONFIG_LOOP, CONFIG_WINDOW};
+        legal = 1'b1;
+        run_name = "configuration head";
+      end
+      default: begin
+        packet = '{CONFIG_HEAD, CONFIG_LOOP, CONFIG_TAGGED};
+        cut = 2;
+        run_name = "tagged configuration tlast";
+      end
     endcase
-    run_name = $sformatf("%s, fall %.1f ns before M1", run_name, offset);
+    run_name = $sformatf("%s, %s, fall %.3f ns before M1", run_name, register_name(mac), offset);
 
     // Beats ahead of the cut one are taken normally, the last of them at edge M0.
     @(posedge clk_mac);
@@ -212,6 +276,8 @@ module reset_crossing_tb;
     for (int i = 0; i < cut; i++)
       send(packet[i], 1'b0);
     offer(packet[cut], cut == packet.size() - 1);
+    if (!mac_in_tready)
+      fail($sformatf("mac_in_tready low when beat %0d goes on the pins", cut));
     fork
       begin
         #(2 * mac_half - 0.1 - offset);
@@ -223,11 +289,14 @@ module reset_crossing_tb;
 
     // Edge M1
     @(posedge clk_mac);
-    taken = ready_seen;
+    open = offset < mac_half;
+    taken = seen[mac];
     if (taken)
       $display("%s: the MAC counts beat %0d at M1", run_name, cut);
     else
       $display("%s: the MAC holds beat %0d at M1", run_name, cut);
+    if (taken != open)
+      fail($sformatf("the MAC sees mac_in_tready %s at M1, expected %s", level(taken), level(open)));
     #0.1;
     if (taken) begin
       idle();
@@ -243,35 +312,38 @@ module reset_crossing_tb;
     send(descriptor(tag, 2), 1'b1);
     #(offered + WINDOW * 2 * core_half - $realtime);
 
-    // A packet that the MAC sent whole after the reset is malformed and counted as bad. A cut one is
-    // not counted. Nothing is dropped, so the words since the core reset are numbered from 0.
-    expected = missed_word(tag, (cut == 0 && !taken) ? 4'd1 : 4'd0);
-    foreach (words[i]) begin
-      expected[7:0] = 8'(i);
-      if (words[i][7:0] != 8'(i))
-        fail($sformatf("status word %s is word %0d since the core reset", describe(words[i]), i));
+    // A packet that the MAC sends whole after the reset is parsed. A configuration sets the rate of
+    // the descriptor after it, and the other packets here are malformed and counted as bad. Otherwise
+    // the descriptor has the reset rate of 0, because the core reset restores the staged
+    // configuration and the rest of a cut packet is dropped unparsed.
+    whole = cut == 0 && !taken;
+    expected = missed_word(tag, whole && legal && packet[2][32], (whole && !legal) ? 4'd1 : 4'd0);
+    if (words.size() == 0)
+      fail($sformatf("no status word within %0d clk_core cycles, expected %s", WINDOW, describe(expected)));
+    else if (words[0] !== expected)
+      fail($sformatf("first status word %s, expected %s", describe(words[0]), describe(expected)));
+    foreach (words[i])
       if (words[i][59:44] == CUT_TAG)
         fail($sformatf("status word with the cut packet's tag: %s", describe(words[i])));
-      if (words[i][59:44] == tag) begin
-        found++;
-        if (words[i] !== expected)
-          fail($sformatf("status word %s, expected %s", describe(words[i]), describe(expected)));
-      end
-    end
-    if (found == 0)
-      fail($sformatf("no MISSED word with tag %h within %0d clk_core cycles", tag, WINDOW));
-    if (words.size() != 1)
+    if (words.size() > 1)
       fail($sformatf("%0d status words, expected 1", words.size()));
     words.delete();
   endtask
 
   initial begin
-    for (int kind = 0; kind < 3; kind++)
-      foreach (offsets[i]) begin
-        reset_both();
-        run_case(kind, offsets[i], 16'h1000 + 16'(16 * kind + i));
-      end
-    $display("%0d runs, mac_in_tready checked at %0d clk_mac edges in core reset", 3 * $size(offsets), ready_checks);
+    for (int kind = 0; kind < KINDS; kind++)
+      foreach (leads[r])
+        foreach (offsets[i]) begin
+          // A fall on the register's own sampling instant is skipped, since the order of the two
+          // in one time step is the simulator's choice.
+          if (offsets[i] > leads[r] - 0.0005 && offsets[i] < leads[r] + 0.0005)
+            continue;
+          mac = r;
+          reset_both();
+          run_case(kind, offsets[i], 16'h1000 + 16'(runs));
+          runs++;
+        end
+    $display("%0d runs, mac_in_tready checked at %0d clk_mac edges in core reset", runs, ready_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
