@@ -62,3 +62,30 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
   puts [format "gate enable %s: slack %.1f ps from %s" [get_full_name $inst] [get_property $end slack] \
     [get_full_name [get_property $end startpoint]]]
 }
+
+# PORT LATCH WINDOW
+# A core reset that reaches the port latch just before it closes moves mac_in_tready after the
+# falling edge. The latch closes at its clock pin's late falling arrival, and the port follows the
+# latch's D pin through the latch and the port buffer. The MAC's budget begins its output delay
+# before the next rising edge at the mean clock arrival. The window is how late the port can move.
+set latch u_ready_latch.u_cell
+set period [get_property [get_clocks clk_mac] period]
+set close [get_property [get_pins $latch/CLK] arrival_max_fall]
+set d_arrival [get_property [lindex [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $latch/D]] 0] points] end] arrival]
+set through 0
+set out 0
+foreach path_end [find_timing_paths -path_delay max -through [get_pins $latch/Q] -to [get_ports mac_in_tready] \
+                    -group_path_count 2 -endpoint_path_count 2] {
+  set points [get_property $path_end points]
+  set q_arrival [get_property [lindex $points 0] arrival]
+  set out [expr {max($out, [get_property [lindex $points end] arrival] - $q_arrival)}]
+  if {$q_arrival > $d_arrival} { set through [expr {max($through, $q_arrival - $d_arrival)}] }
+}
+if {$through == 0} {
+  error "no path through the port latch was launched from its D pin"
+}
+set pass [expr {$through + $out}]
+set output_delay [dict get {func 1600 shift 2000} $mode]
+set budget [expr {$period + [mean_clock_arrival clk_mac] - $output_delay}]
+puts [format "port latch window: closes %.1f ps after the falling edge, passes to the pin in %.1f ps, budget from %.1f ps after it, port up to %.1f ps late" \
+  [expr {$close - $period / 2}] $pass [expr {$budget - $period / 2}] [expr {$close + $pass - $budget}]]
