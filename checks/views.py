@@ -125,9 +125,7 @@ def top_constraints(sdc, latency):
                                     line))
             continue
         skipped += 1
-    # The chip's own setting: the two clocks are asynchronous. Without it the top would time the
-    # model's clk_core arc to mac_in_tready, which comes from the reset copy's set pin and carries no
-    # event, against clk_mac.
+    # The chip's own setting: the two clocks are asynchronous.
     lines.append("set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_mac]")
     return "\n".join(lines) + "\n", ports_in, ports_out, skipped
 

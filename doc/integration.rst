@@ -4,23 +4,35 @@ Integration notes
 Wadmal-ACQ is delivered as a hard macro, ``wadmal_acq``, and the OLT chip places four
 copies, one per PON port. Each copy faces its port's receive DSP on the west edge and the
 MAC on the north edge. These notes give what the chip's top level must provide and what it
-can rely on. Figures come from run full-10, release 1.2's routed design
-(runs/reset_crossing_1_2.rst).
+can rely on. Figures come from run full-11, release 1.3's routed design
+(runs/port_latch_1_3.rst).
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-Release 1.2 changes how the block takes the core reset on the ``clk_mac`` side. The outline,
-the pins, the grid, the port budgets and the clocks are as in 1.1. For the chip's top level:
+Release 1.3 changes how ``mac_in_tready`` follows the core reset. The port budgets and the
+clocks are as in 1.2. For the chip's top level:
 
-* The block counts a transfer on ``mac_in_*`` from ``mac_in_tready``'s level at the
-  ``clk_mac`` falling edge before each rising edge (Wadmal-ACQ interface, Resets). Between
-  resets this is the usual handshake. The MAC's input path for ``mac_in_tready`` should take
-  its full budget (Clocks and resets below).
-* The timing models give ``rst_core_n`` one more setup arc, to the ``clk_mac`` falling edge
-  (the register that samples ``mac_in_tready``).
-* The path from ``rst_core_n`` to ``mac_in_tready`` is 0.771 ns at SS (0.602 ns in 1.1),
-  within the 1.615 ns of the interface.
+* The outline grows from 175.392 um by 125.280 um to 176.148 um by 125.820 um, because the
+  floorplan is sized from the synthesized netlist, and the pins and the M9 straps move with
+  the edges (Placement and Power below).
+
+* ``mac_in_tready`` comes from a latch that is open while ``clk_mac`` is high, so it holds
+  one level from each falling edge to the next rising edge, and the block counts a transfer
+  from that level (Wadmal-ACQ interface, Resets). A MAC register anywhere in the 1.6 ns
+  input budget agrees with the block on every transfer, except after a core reset that
+  reaches the latch just before it closes (Clocks and resets below).
+* The models have no arc from ``rst_core_n`` to ``mac_in_tready``, which the top no longer
+  times. The pin keeps its setup arcs to both clocks.
+
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 changed how the block takes the core reset on the ``clk_mac`` side. The outline,
+the pins, the grid, the port budgets and the clocks were as in 1.1. The block counted a
+transfer from ``mac_in_tready``'s level at the ``clk_mac`` falling edge before each rising
+edge, the models gave ``rst_core_n`` a setup arc to that falling edge, and the path from
+``rst_core_n`` to ``mac_in_tready`` was 0.771 ns at SS.
 
 Changes from release 1.0 to 1.1
 -------------------------------
@@ -72,21 +84,22 @@ the mean clock arrival at the block's registers as in sign-off. They read in a t
 the final netlist. With the Liberty models, which have no registers, the same budgets count
 from the clock pin plus the model's clock tree latency (see Clocks and resets), and the
 reset and crossing bounds inside the block are already part of the models' arcs. The
-functional reset bound to ``mac_in_tready`` passes the set arcs of a reset synchronizer,
-which a timer follows only when asked (OpenSTA: ``sta_preset_clear_arcs_enabled``).
+bounds from ``rst_core_n`` to the port latch and to the flush synchronizer pass the set arcs
+of a reset synchronizer, which a timer follows only when asked (OpenSTA:
+``sta_preset_clear_arcs_enabled``).
 
 ``make check-views`` reads the views as the chip's top level will: in a fresh OpenROAD
 session with the kit's technology LEF, the block's LEF and one corner's Liberty, it places
 four copies in a row, mirrored in turn, and times them with the functional SDC's port
 budgets mapped onto each copy's pins. It fails when a view does not read, a budgeted pin
 has no arc, or an endpoint is left unconstrained, and it is seen to fail on a model whose
-setup arcs were removed. What it read and timed in run full-10 is in
-runs/reset_crossing_1_2.rst.
+setup arcs were removed. What it read and timed in run full-11 is in
+runs/port_latch_1_3.rst.
 
 Placement
 ---------
 
-The outline is 175.392 um by 125.280 um (21,973 um2). Pins are on the edges:
+The outline is 176.148 um by 125.820 um (22,163 um2). Pins are on the edges:
 
 =========================================================  =====  =====
 pins                                                       edge   layer
@@ -107,48 +120,44 @@ pins                                                       edge   layer
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 123.16 um: 14 of
-``VSS`` at x = 8.820 + 12.169 k um and 14 of ``VDD`` at x = 10.820 + 12.169 k um (left
+The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 123.70 um: 14 of
+``VSS`` at x = 9.576 + 12.169 k um and 14 of ``VDD`` at x = 11.576 + 12.169 k um (left
 edges, k = 0 to 13). The chip's M9 straps over a copy must lie on these positions, and each
 should be fed, since the block's drop figure assumes that every strap is. The block's M8
 straps (0.24 um on a 5.4 um pitch) are internal and take no connection from the chip.
 
-The static drop inside the block is part of the 3% rail budget. Sign-off of run full-10
-measured 1.67% (11.7 mV, on ``VDD``) inside the block at 27.1 mW, with ideal supplies on all
-14 pin shapes of each rail, which leaves 1.33% to the chip's grid up to those pins. The worst
-point is at the west edge, by the input buffers of the DSP pins, 5.5 um from the first
-strap pair.
+The static drop inside the block is part of the 3% rail budget. Sign-off of run full-11
+measured 1.93% (13.5 mV) inside the block at 27.0 mW, with ideal supplies on all 14 pin
+shapes of each rail, which leaves 1.07% to the chip's grid up to those pins.
 
 =======  ========  =================  ========================
 corner   supply    full-load power    supply current
 =======  ========  =================  ========================
-SS       0.63 V    21.6 mW            34.3 mA
-TT       0.70 V    23.9 mW            34.1 mA
-FF       0.77 V    29.2 mW            38.0 mA
+SS       0.63 V    21.4 mW            34.0 mA
+TT       0.70 V    23.8 mW            34.1 mA
+FF       0.77 V    29.1 mW            37.8 mA
 =======  ========  =================  ========================
 
 The power is the bench's full-load workload on the final netlist with the extracted
 parasitics (``scripts/corner_power.tcl``). The banks' 7.1 mW come from their typical view
 at every corner, so the figures are estimates. Sign-off's own power figure at TT, with its
-own activity, is 27.1 mW.
+own activity, is 27.0 mW.
 
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1.125 GHz) enters on the south edge and ``clk_mac`` (311.04 MHz) on the
   north edge. The two are asynchronous, and the block crosses them internally. The top
-  declares them asynchronous and times no path between them through the block. A model
-  has a ``clk_core`` arc to ``mac_in_tready`` from the reset copy's set pin, which carries
-  no event.
+  declares them asynchronous and times no path between them through the block.
 * Port budgets count from the mean clock arrival at the block's registers. The models give
   the clock tree latency from each clock pin (min and max clock tree path, rise):
 
   ========  ====================  ====================
   corner    ``clk_core``          ``clk_mac``
   ========  ====================  ====================
-  SS        230 to 309 ps         141 to 165 ps
-  TT        177 to 247 ps         106 to 126 ps
-  FF        147 to 214 ps         87 to 104 ps
+  SS        247 to 314 ps         140 to 165 ps
+  TT        190 to 247 ps         106 to 125 ps
+  FF        157 to 211 ps         86 to 103 ps
   ========  ====================  ====================
 
 * The port registers' clock arrivals lie within 30 ps of that mean at every corner, which
@@ -158,14 +167,19 @@ Clocks and resets
   least 8 ``clk_mac`` cycles (25.7 ns) with both clocks running. Either reset can be applied
   alone and in any order. Each pin must reach the block's reset synchronizers within one
   ``clk_core`` period, which the models give as setup arcs to both clocks.
-* ``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
-  between (Wadmal-ACQ interface, Resets). The block counts a transfer from the port's level
-  at the ``clk_mac`` falling edge before each rising edge, so on the first edge after the
-  fall it agrees with a MAC whose input register sees the port through the whole 1.6 ns
-  budget. The MAC's path from ``mac_in_tready`` to its register should therefore take that
-  budget. With a shorter path the two sides can disagree on a beat offered on that edge.
-  Run full-10 has 814.3 ps of slack on the 1.585 ns that the SDC leaves after the
-  uncertainty at SS. No other output follows a reset pin without a clock edge.
+* ``mac_in_tready`` comes from a latch that is open while ``clk_mac`` is high. A core reset
+  that reaches it while ``clk_mac`` is high closes the port for the next rising edge, and
+  one that reaches it while ``clk_mac`` is low closes the port just after that edge, whose
+  beat the block takes and flushes (Wadmal-ACQ interface, Resets). ``rst_core_n`` reaches
+  the latch within one ``clk_core`` period, so a fall at least 0.889 ns before a falling
+  edge of ``clk_mac`` closes the port for the rising edge after it.
+* A reset that reaches the latch just before it closes moves the port after the start of
+  the MAC's 1.6 ns budget, by up to 151.7 ps at SS, 100.3 ps at TT and 73.9 ps at FF in
+  run full-11. A MAC register with a path near the full budget can then see the port high
+  on an edge where the block takes no beat. The timer cannot time the asynchronous fall
+  against the clock, so these figures come from the latch's closing edge and its delay to
+  the pin (``scripts/timing_paths.tcl``). No other output follows a reset pin without a
+  clock edge.
 
 Test
 ----

@@ -3,9 +3,11 @@ Wadmal-ACQ interface
 
 The block faces the receive DSP on its west edge and the MAC on its north edge. The DSP
 ports run on ``clk_core`` and the MAC ports on ``clk_mac``. All outputs come straight from
-flops, except ``mac_in_tready``, which is a flop ANDed with the ``clk_mac`` copy of the core
-reset so that it falls as soon as ``rst_core_n`` does. On ``rst_mac_n`` it falls at the next
-``clk_mac`` edge, since the MAC drives no ``tvalid`` during its own reset. Arithmetic is
+flops, except ``mac_in_tready``, which comes from a latch that is open while ``clk_mac`` is
+high. The latch takes the input FIFO's space and the ``clk_mac`` copy of the core reset, so
+the port holds one level from each falling edge of ``clk_mac`` to the next rising edge. On
+``rst_mac_n`` it falls just after the next rising edge, since the MAC drives no ``tvalid``
+during its own reset. Arithmetic is
 specified in the specification (doc/spec.rst).
 
 Ports
@@ -145,9 +147,10 @@ queue full                                          parser stops, ``mac_in_tread
 ``mac_in_tvalid`` gaps                              any gap, within or between packets
 ``rst_core_n`` in mid-burst                         burst abandoned, no status word
 ``rst_core_n`` in mid-packet                        rest of the packet dropped up to ``tlast``
-``rst_core_n`` with a beat on the next rising       taken if ``mac_in_tready`` was high at the
-``clk_mac`` edge                                    falling edge before it, then flushed with
-                                                    its packet (Resets)
+``rst_core_n`` with a beat on the next rising       not taken if the reset reaches the port
+``clk_mac`` edge                                    latch while ``clk_mac`` is high, else taken
+                                                    by both sides and flushed with its packet
+                                                    (Resets)
 ``rst_core_n`` with a status word offered            word and ``mac_out_tvalid`` held until taken
 ``rst_mac_n`` in mid-packet                         partial packet discarded, parser at header;
                                                     a bad packet whose bad beat the parser took
@@ -164,30 +167,40 @@ Resets
 ------
 
 ``mac_in_tready`` is low at every ``clk_mac`` edge after one at which ``rst_mac_n`` was low,
-and it falls with ``rst_core_n`` itself, so it is low at every ``clk_mac`` edge while the core
-is in reset. After either reset ends, ``mac_in_tready`` rises within 4 ``clk_mac`` cycles of
-the later domain leaving reset, provided the FIFO has room.
+and low at every rising edge while the core is in reset, except possibly the first one
+after ``rst_core_n`` falls, as the table below gives. After either reset ends, ``mac_in_tready``
+rises within 4 ``clk_mac`` cycles of the later domain leaving reset, provided the FIFO has
+room.
 
-``mac_in_tready`` falls at most 1.615 ns after ``rst_core_n`` falls, with no clock edge in
-between. The limit is the ``clk_mac`` period (3.215 ns) less the MAC's 1.6 ns input budget,
-so the MAC's registers see the port low at every edge that comes one period or more after
-the pin falls. It holds in ``func`` and in ``shift``. No other output follows a reset pin
-without a clock edge, because ``rst_mac_n`` reaches ``mac_in_tready`` only through a
-``clk_mac`` flop and every other output comes from a flop.
+The port comes from a latch that is open while ``clk_mac`` is high and holds from each
+falling edge to the next rising edge. Between resets its input changes only just after
+rising edges, so the latch passes it on at once and this is the usual handshake. The block
+counts a transfer at a rising edge from ``mac_in_tvalid`` and the latch's level at that
+edge, which is the level that a MAC register sees anywhere within its 1.6 ns input
+budget. The ``clk_mac`` copy of the core reset asserts as soon as ``rst_core_n`` falls and
+reaches the latch's input at most 0.889 ns after the pin, in ``func`` and in ``shift``.
 
-The block counts a transfer at a ``clk_mac`` rising edge where ``mac_in_tvalid`` is high and
-``mac_in_tready`` was high at the falling edge before it, half a period (1.608 ns) earlier.
-That is the level that the MAC's input register sees through its 1.6 ns budget. Between
-resets the port changes only just after rising edges, so this is the usual handshake. A
-core reset therefore acts on the MAC input from the first rising edge after
-``rst_core_n`` falls if the port has fallen by the falling edge before it, and from the
-second rising edge otherwise. A beat on the first rising edge in the second case is taken
-by both sides and flushed with the input FIFO. If it is not its packet's last beat, the
-rest of the packet is dropped up to ``tlast`` after the reset, and if it is, the next
-packet is taken whole.
+================================  ==========================  ==============================
+the copy reaches the latch        ``mac_in_tready``           next rising edge
+================================  ==========================  ==============================
+while ``clk_mac`` is high         falls at once, low from     no transfer
+                                  the falling edge
+while ``clk_mac`` is low          held to the next rising     the beat on offer is taken by
+                                  edge, falls just after it   both sides
+================================  ==========================  ==============================
 
-Agreement on that first edge rests on the MAC's input register seeing the port half a
-period before its edge. A register that sees the port later, through a path shorter than
-the budget, can find the port low where the block has taken the beat, when the port falls
-between the falling edge and that register's own sampling point. The MAC then offers the
-beat again after the reset, and the block parses it as the first beat of a packet.
+So a fall of ``rst_core_n`` at least 0.889 ns before a falling edge of ``clk_mac`` closes the
+port for the rising edge after it, and a fall after that falling edge closes it for the
+rising edge after the next falling edge. A beat taken on the first rising edge is flushed
+with the input FIFO. If it is not its packet's last beat, the rest of the packet is
+dropped up to ``tlast`` after the reset, and if it is, the next packet is taken whole.
+
+A copy that reaches the latch just before it closes moves the port after the falling edge.
+In release 1.3 (run full-11) the latch closes 194.2 ps after the ``clk_mac`` pin's falling
+edge at the slow corner and passes its input to the pin 138.2 ps later, while the MAC's
+1.6 ns budget begins 180.7 ps after that edge at the mean clock arrival. A fall that reaches
+the latch in its last 151.7 ps therefore changes the port up to 151.7 ps inside the budget
+(100.3 ps at TT, 73.9 ps at FF, none in ``shift``). A MAC register with a path near the full
+budget can then see the port high where the block, which takes the latch's level, does not
+take the beat. As at any register that takes an asynchronous input, the timer does not time
+the fall against the clock. No other output follows a reset pin without a clock edge.

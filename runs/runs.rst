@@ -199,3 +199,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 beyond stock
      - 11,352
      - reset_crossing_1_2.rst
+   * - full-11
+     - 2265ec4; release 1.3 (e8a1cdf)
+     - sign-off, SIGNOFF PASS
+     - +2.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,404
+     - port_latch_1_3.rst

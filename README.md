@@ -9,70 +9,116 @@ chip places four copies.
 
 ![routed design](runs/images/route_small.png)
 
-The picture is the routed design of run full-10, release 1.2 (`make readme-image`: M2 blue, M3
+The picture is the routed design of run full-11, release 1.3 (`make readme-image`: M2 blue, M3
 green, M4 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight
 banks stand in two columns near the east edge).
 
-**Status: signed off, release 1.2.** Run full-10 took release 1.2's RTL (080a04b) from
-synthesis to GDS, and a plain `make signoff THREADS=10` on a clean clone of the release commit
-62a7979, with the run's build folder reused (every stage found up to date), gave SIGNOFF PASS
-in both modes at SS, TT and FF, with 31 checks passed and the recorded figures repeated
-(runs/reset_crossing_1_2.rst). The own checks pass on the final database, netlist and
-hand-off views, the solver regression and the reset crossing bench pass, and each fails on
-its fault case. `signoff/pending` is empty. Releases 1.1 (9e7bf4c, run full-9) and 1.0
-(af79a5b, run full-7) stay buildable from their own commits.
+**Status: signed off, release 1.3, with one listed miss.** Run full-11 took release 1.3's RTL
+(2265ec4) from synthesis to GDS, and `make signoff THREADS=14 SIGNOFF_ARGS=--record` on that
+tree gave SIGNOFF PASS in both modes at SS, TT and FF, with 30 checks passed; its record is the
+release commit e8a1cdf (runs/port_latch_1_3.rst). The own checks pass on the final database,
+netlist and hand-off views, the solver regression and the reset crossing bench pass, and each
+fails on its fault case. A plain `make signoff` on a clean clone of e8a1cdf was not repeated.
+The miss: after a core reset that reaches the port latch in its last 151.7 ps before it closes
+(SS), `mac_in_tready` changes inside the MAC's 1.6 ns budget (below, and doc/interface.rst,
+Resets). `signoff/pending` is empty. Releases 1.2 (62a7979, run full-10), 1.1 (9e7bf4c, run
+full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +11.9 ps at SS (+252.9 at TT, +371.5 at FF), `func` | sign-off, full-10 |
-| hold, extracted | 0 ps | +20.5 / +14.8 / +5.6 ps at SS / TT / FF, `func`; +5.6 ps at FF in `shift` | sign-off, full-10 |
-| `rst_core_n` falling to `mac_in_tready` low | 1.615 ns | 0.771 ns at SS (+814.3 ps of slack on the 1.585 ns left after uncertainty) | sign-off, full-10 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-10 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +2.2 ps at SS (+249.6 at TT, +329.3 at FF), `func` | sign-off, full-11 |
+| hold, extracted | 0 ps | +18.8 / +15.1 / +8.0 ps at SS / TT / FF, `func`; +8.6 ps at FF in `shift` | sign-off, full-11 |
+| `rst_core_n` to the port latch | 0.889 ns (doc/interface.rst, Resets) | met in both modes at every corner | sign-off, full-11 |
+| `mac_in_tready` still within 1.6 ns before a rising edge | every change, a core reset included | met for every clocked change; **missed** after a core reset that reaches the latch in its last 151.7 / 100.3 / 73.9 ps at SS / TT / FF; none in `shift` | `scripts/timing_paths.tcl`, full-11 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-11 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,500 after flat synthesis, 80,139 placed; solver 47,123 (1.1, unchanged since) | sign-off, full-10; `make units` at full-9 |
-| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 169.344 um x 120.960 um core, die 21,973.1 um2, 54% at the start, 58.2% routed | sign-off, full-10 |
-| SLVT share | at most 35% of cells | 10.1% (8,080 of 80,139) | `make check-slvt_share`, full-10 |
-| idle over full-load cell power at TT | at most 15% | 13.0% (2.174 over 16.780 mW), routed, extracted | `make check-power_ratio`, full-10 |
-| static IR drop | 3% | 1.67% (11.7 mV) at 27.1 mW | sign-off, full-10 |
-| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-10 |
-| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0%, with or without the extra benches; six survivors analysed in runs/mutants.rst | sign-off, full-10 |
-| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-10 |
-| routing | no marker | 0 after the router's last pass, after the ECO's route and in sign-off's routing check | full-10 |
-| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on the deck's sampled windows (223 of 234 windows over 18 draws on full-10); LVS clean | sign-off, full-10 |
-| slew, clock slew | Liberty's, 60 ps on clocks | 0 pins over at any corner; worst clock pin 51.8 ps at TT | sign-off, full-10 |
-| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the benches with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-10 |
-| MAC input across a core reset | the block and the MAC agree on every transfer (doc/interface.rst, Resets) | 21 of 21 cut packets, pin falling 0.1 to 3.1 ns before the edge, MAC register 1.6 ns late; the planted fault fails | `make reset-crossing reset-crossing-fault`, full-10 |
+| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,811 after flat synthesis, 80,587 placed; solver 47,123 (1.1, unchanged since) | sign-off, full-11; `make units` at full-9 |
+| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 170.100 um x 121.500 um core, die 22,162.9 um2, 54% at the start | sign-off, full-11 |
+| SLVT share | at most 35% of cells | 8.2% (6,604 of 80,587) | `make check-slvt_share`, full-11 |
+| idle over full-load cell power at TT | at most 15% | 12.7% (2.131 over 16.719 mW), routed, extracted | `make check-power_ratio`, full-11 |
+| static IR drop | 3% | 1.93% (13.5 mV) at 27.0 mW | sign-off, full-11 |
+| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-11 |
+| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0%, the six survivors of 1.2, analysed in runs/mutants.rst | sign-off, full-11 |
+| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-11 |
+| routing | no marker | 0 after the router's last pass, after the ECO's route and in sign-off's routing check | full-11 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on sign-off's draw (47 of 234 windows); LVS clean | sign-off, full-11 |
+| slew, clock slew | Liberty's, 60 ps on clocks | sign-off's electrical and clocks checks pass at every corner | sign-off, full-11 |
+| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the benches with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-11 |
+| MAC input across a core reset | the block and every MAC register in the 1.6 ns budget agree on every transfer (doc/interface.rst, Resets) | 410 of 410 runs: five kinds of cut packet, 21 fall times, MAC registers at the edge and 0.5, 1.0 and 1.6 ns before it; fails on 1.2's RTL and on the planted fault; zero-delay, so the latch window above is not in it | `make reset-crossing reset-crossing-fault`, full-11 |
 
-Every figure of run full-10 comes from `make signoff` on commit 62a7979; those marked sign-off
-are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and
+Every figure of run full-11 comes from `make signoff` on the tree of e8a1cdf; those marked
+sign-off are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and
 power in them rest on the banks' typical-only view and are estimates.
 
-## Release 1.2 against 1.1
+## Release 1.3 against 1.2
 
-| figure | 1.1 (full-9) | 1.2 (full-10) |
+| figure | 1.2 (full-10) | 1.3 (full-11) |
 |---|---|---|
-| cells after flat synthesis, placed | 78,526, 80,167 | 78,500, 80,139 |
-| cell area, die | 11,359.2 um2, 21,973.1 um2 | 11,351.9 um2, 21,973.1 um2 |
-| setup slack at SS, TT, FF | +9.9, +239.3, +323.5 ps | +11.9, +252.9, +371.5 ps |
-| hold slack at SS, TT, FF | +16.0, +12.5, +5.2 ps | +20.5, +14.8, +5.6 ps |
-| `rst_core_n` to `mac_in_tready` | 0.602 ns | 0.771 ns |
-| power at TT, idle ratio | 27.10 mW, 13.0% | 27.09 mW, 13.0% |
-| static drop | 1.65% | 1.67% |
-| wire length | 502,897 um | 509,506 um |
+| cells after flat synthesis | 78,500 | 78,811 |
+| cell area, die | 11,351.9 um2, 21,973.1 um2 | 11,404 um2, 22,162.9 um2 |
+| setup slack at SS, TT, FF | +11.9, +252.9, +371.5 ps | +2.2, +249.6, +329.3 ps |
+| hold slack at SS, TT, FF | +20.5, +14.8, +5.6 ps | +18.8, +15.1, +8.0 ps |
+| power at TT, idle ratio | 27.09 mW, 13.0% | 27.03 mW, 12.7% |
+| static drop | 1.67% | 1.93% |
+| wire length | 509,506 um | 505,138 um |
 
-The record (runs/reset_crossing_1_2.rst) gives the cause and the fix, the bench results before
-and after, the stages of run full-10 and the worst paths.
+The record (runs/port_latch_1_3.rst) gives the cause and the fix, the bench results before
+and after, the stages of run full-11, the worst paths and the port latch window.
 
 ## Releases
 
 | release | commit | run | record |
 |---|---|---|---|
+| 1.3 | e8a1cdf | full-11 | runs/port_latch_1_3.rst |
 | 1.2 | 62a7979 | full-10 | runs/reset_crossing_1_2.rst |
 | 1.1 | 9e7bf4c | full-9 | runs/solver_1_1.rst |
 | 1.0 | af79a5b | full-7 | runs/signoff_full7.rst |
+
+### Release 1.3
+
+Release 1.3 mends the first `clk_mac` edge after a core reset. In 1.2 the block counted a
+transfer from `mac_in_tready`'s level at the falling edge, while the port itself fell with
+`rst_core_n` at any time, so a MAC register that takes the port after the falling edge saw
+it low where the block had taken the beat. A configuration sent after the reset was lost, or
+its re-sent last beat became a phantom descriptor.
+
+Closed in this release:
+
+- `mac_in_tready` comes from a latch open while `clk_mac` is high (`u_ready_latch`), which
+  holds the port from each falling edge to the next rising edge; the block counts a
+  transfer from that level, so every MAC register in the 1.6 ns budget agrees with it in
+  simulation (review R20). A reset that reaches the latch while `clk_mac` is high closes the
+  port for the next rising edge (R14, released case `reset_core`); one that comes later
+  closes it just after that edge, whose beat both sides take and the flush drops.
+- The falling-edge register of 1.2 is gone, so no functional flop is left out of the scan
+  chains but the synchronizers' flops with asynchronous pins; the latch has no scan twin.
+- `make reset-crossing` has MAC registers at the edge and 0.5, 1.0 and 1.6 ns before it, and
+  the two configuration cases of the fault, in 410 runs. It fails on 1.2's RTL (750 failed
+  checks) and on its planted fault, `tests/faults/ready_latch_bypassed.patch`.
+- The released testbench's input ready check, changed in the lock, passes with all 16 runs.
+- The interface, the specification, the integration notes, review rows R14, R19 and R20, the
+  crossing entries and the constraints' reasons state the latch's behaviour.
+
+Open, with the reasons in runs/port_latch_1_3.rst:
+
+- The port latch window: after a core reset that reaches the latch in its last 151.7 ps
+  before it closes at SS (100.3 ps at TT, 73.9 ps at FF), `mac_in_tready` changes inside the
+  MAC's 1.6 ns budget, and a MAC register near the full budget can disagree with the block
+  on that edge. The port's valid window is 7.5 ps longer than half a period, less 38 ps of
+  uncertainty, so no placement of one latch closes it; the timer cannot time the
+  asynchronous fall, and the figure comes from `scripts/timing_paths.tcl`.
+- The outline grew by 0.756 um by 0.540 um with the netlist, so the pins and the M9 straps
+  moved (doc/integration.rst).
+- Only sign-off's own DRC draw (47 of 234 windows) ran on full-11's GDS.
+- A plain `make signoff` on a clean clone of the release commit was not repeated.
+- The items left open at release 1.2 stand, but for the MAC path length, which the latch
+  replaces with the window above.
+
+No ECO or metal-change script of 1.2 became unneeded: the ECO stage is the flow's own scripted
+repair, and it repaired full-11 too (2 buffers, 13 hold buffers, 0 markers after its route).
 
 ### Release 1.2
 
@@ -101,7 +147,7 @@ Closed in this release:
 - The ECO repaired a routed design for the first time since its route was made single
   (3 cells resized, 37 buffers), and that route ended with no marker.
 
-The release commit 62a7979 holds only the record of run full-10, and the plain sign-off above
+The release commit 62a7979 holds only the record of run full-10, and a plain sign-off on a clean clone
 ran on it. The commits after it add only the run's record, figures, pictures and notes.
 
 Open, with the reasons in runs/reset_crossing_1_2.rst:
@@ -203,6 +249,11 @@ Open at release 1.0, with the reasons in runs/signoff_full7.rst:
 - `make -n signoff` runs the recipe, since it calls `$(MAKE)`.
 
 ## RTL freeze
+
+Release 1.3's RTL is frozen at commit 2265ec4, whose first full pass (run full-11) has routed.
+Its change against 1.2 came from a failing test (the extended reset crossing bench) and
+review finding R20, and touches only the port of `mac_in_tready` and the stream receiver's
+handshake.
 
 Release 1.2's RTL is frozen at commit 080a04b, whose first full pass (run full-10) has
 routed. Its change against 1.1 came from a failing test (the reset crossing bench) and review
