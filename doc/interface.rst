@@ -178,7 +178,7 @@ rising edges, so the latch passes it on at once and this is the usual handshake.
 counts a transfer at a rising edge from ``mac_in_tvalid`` and the latch's level at that
 edge, which is the level that a MAC register sees anywhere within its 1.6 ns input
 budget. The ``clk_mac`` copy of the core reset asserts as soon as ``rst_core_n`` falls and
-reaches the latch's input at most 0.889 ns after the pin, in ``func`` and in ``shift``.
+reaches the latch's input at most 0.889 ns after the pin in ``func``.
 
 ================================  ==========================  ==============================
 the copy reaches the latch        ``mac_in_tready``           next rising edge
