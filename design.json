@@ -4,7 +4,6 @@
     "rtl/acq_sync.v",
     "rtl/acq_reset_sync.v",
     "rtl/acq_flush_sync.v",
-    "rtl/acq_latch_high.v",
     "rtl/acq_clock_gate.v",
     "rtl/acq_async_fifo.v",
     "rtl/acq_ingress.v",

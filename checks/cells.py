@@ -93,7 +93,6 @@ VERILATOR_BODIES = {
                   "    if (!SETN) QN <= 1'b0;\n"
                   "    else if (!RESETN) QN <= 1'b1;\n"
                   "    else QN <= ~D;"),
-    "DHL": "  always @(CLK or D) if (CLK) Q <= D;",
     "ICG": ("  reg open;\n"
             "  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;\n"
             "  assign GCLK = CLK & open;"),
@@ -132,19 +131,11 @@ def bank_model(out):
     Path(out).write_text(text)
 
 
-# The RTL instantiates the LVT clock gate and latch, and the kit models only RVT names. The latch
-# updates its output as a nonblocking assignment, so a flop on the edge that opens it takes the
-# level held before, as in the netlist.
+# The RTL instantiates the LVT clock gate, and the kit models only RVT names.
 CLOCK_GATE = """module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   ICGx1_ASAP7_75t_R kit (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
-endmodule
-
-module DHLx1_ASAP7_75t_L (Q, D, CLK);
-  output reg Q;
-  input D, CLK;
-  always @(CLK or D) if (CLK) Q <= D;
 endmodule
 """
 

@@ -66,18 +66,17 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_copy_pins
 # COPY OF THE CORE RESET ON CLK_MAC
 # The timer follows set and clear arcs only when asked. With them followed, the copy's asynchronous
 # rise reaches two places (doc/interface.rst, Resets):
-# - the D pin of the port latch, which is open while clk_mac is high and holds mac_in_tready from
-#   each falling edge to the next rising edge. The path is bounded to one core period. The timer
-#   does not follow an unclocked rise through an open latch, so the port and the packet filter see
-#   the copy only as launched by the latch's opening edge or borrowed by its clocked release. A rise
-#   that reaches the latch just before it closes can move the port inside the MAC's 1.6 ns budget
-#   (doc/interface.rst, Resets).
+# - the D pin of the input FIFO's open flop, which drives mac_in_tready. A rise that reaches it by the
+#   next clk_mac rising edge closes the port just after that edge, and a later one just after the
+#   edge after, so the port still changes only on rising edges. The path is bounded to one core
+#   period, which keeps a fall of the pin within two rising edges of the port. Hold is not checked,
+#   because the flop takes either level of an asynchronous event.
 # - the clear pins of the flush synchronizer, whose release the synchronizer's second flop takes
 #   again. Removal is not checked.
 set ::sta_preset_clear_arcs_enabled 1
-set port_latch_input [get_pins u_ready_latch.u_cell/D]
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $port_latch_input
-set_false_path -hold -from [get_ports rst_core_n] -to $port_latch_input
+set port_open_input [get_pins u_fifo_in.wr_open*/D]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $port_open_input
+set_false_path -hold -from [get_ports rst_core_n] -to $port_open_input
 set flush_clear_pins [get_pins {u_flush_core_mac.stage*/RESETN}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_core_n] -to $flush_clear_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $flush_clear_pins

@@ -63,10 +63,11 @@ set_false_path -hold -from [get_ports rst_core_n] -to $reset_core_pins
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_mac_n] -to $reset_mac_pins
 set_false_path -hold -from [get_ports rst_mac_n] -to $reset_mac_pins
 
-# The pin also reaches the D pin of the port latch, directly and through the flush synchronizer,
-# which test_mode makes transparent, and the synchronizer's clear pins. Neither is a scan flop.
-# Those paths are bounded to one shift period, and their hold and removal are not checked.
-set core_reset_mac_pins [get_pins {u_ready_latch.u_cell/D u_flush_core_mac.stage*/RESETN}]
+# The pin also reaches the functional D pin of the input FIFO's open flop, directly and through the
+# flush synchronizer, which test_mode makes transparent, and the synchronizer's clear pins. The open
+# flop takes SI throughout the shift. Those paths are bounded to one shift period, and their hold
+# and removal are not checked.
+set core_reset_mac_pins [get_pins {u_fifo_in.wr_open*/D u_flush_core_mac.stage*/RESETN}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_mac_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_mac_pins
 

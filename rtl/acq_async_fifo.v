@@ -9,9 +9,11 @@ module acq_async_fifo #(
   input              wr_clk,
   input              wr_reset,       // own domain reset
   input              wr_peer_reset,  // read domain reset, synchronized to wr_clk
+  input              wr_close,       // asynchronous, closes wr_open at the next edge
   input              wr_en,
   input  [WIDTH-1:0] wr_data,
   output             wr_ready,
+  output reg         wr_open,        // source's ready, moves only just after an edge
   output             wr_flush,
 
   // READ SIDE
@@ -52,6 +54,7 @@ module acq_async_fifo #(
   wire [DEPTH_LOG2:0] wr_gray_next   = wr_binary_next ^ (wr_binary_next >> 1);
   wire [DEPTH_LOG2:0] rd_gray_wrapped = {~rd_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_synced[DEPTH_LOG2-2:0]};
   wire                full_next      = wr_gray_next == rd_gray_wrapped;
+  wire                room_next      = !wr_flush & !full_next;
 
   // STORAGE
   // Clocked only when a word can be written.
@@ -72,6 +75,13 @@ module acq_async_fifo #(
 
   // The write pointer returns to zero only once the read side is known to be
   // flushing, so the reader never samples it in mid-jump.
+  //
+  // wr_open is a copy of the room flop that also takes the close request, so
+  // a source that reads it sees the request only just after an edge, whenever
+  // the request comes. It can sample the request as it changes and has the
+  // rest of the cycle to settle. It opens an edge after the room flop: a
+  // simulation that starts with the resets low sets the reset synchronizers
+  // only at the first edge, and the room flop takes their old level there.
   always @(posedge wr_clk) begin
     if (wr_flush & rd_flush_synced) begin
       wr_binary <= {(DEPTH_LOG2+1){1'b0}};
@@ -80,7 +90,8 @@ module acq_async_fifo #(
       wr_binary <= wr_binary_next;
       wr_gray   <= wr_gray_next;
     end
-    wr_room <= !wr_flush & !full_next;
+    wr_room <= room_next;
+    wr_open <= room_next & wr_room & !wr_close;
   end
 
   acq_sync #(.WIDTH(DEPTH_LOG2+1)) u_sync_read_pointer (

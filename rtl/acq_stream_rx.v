@@ -43,10 +43,6 @@ module acq_stream_rx (
   output reg [3:0]  bad_count
 );
 
-  // HANDSHAKE
-  // mac_in_tready holds its level from each clk_mac falling edge to the next rising edge, so a
-  // transfer is decided from the level that the MAC sees at the same edge.
-
   // PACKET FILTER ON CLK_MAC
   // A packet cut by a flush is dropped up to its tlast, so the parser never
   // starts in the middle of a packet.

@@ -55,7 +55,7 @@ module wadmal_acq #(
   );
 
   // RESET CROSSINGS
-  // The clk_mac copy of the core reset asserts with the pin and closes mac_in_tready through a latch.
+  // The clk_mac copy of the core reset asserts with the pin and closes mac_in_tready at the next edge.
   // Its release waits for the core's own synchronized reset and is taken again on clk_mac.
   acq_reset_sync u_reset_core_mac (
     .clk       (clk_mac),
@@ -241,7 +241,6 @@ module wadmal_acq #(
   // INPUT STREAM
   wire        fifo_in_wr_en;
   wire [64:0] fifo_in_wr_data;
-  wire        fifo_in_wr_ready;
   wire        fifo_in_wr_flush;
   wire        fifo_in_rd_en;
   wire [64:0] fifo_in_rd_data;
@@ -256,9 +255,13 @@ module wadmal_acq #(
     .wr_clk        (clk_mac),
     .wr_reset      (reset_mac),
     .wr_peer_reset (core_flush_at_mac),
+    .wr_close      (reset_core_at_mac),
     .wr_en         (fifo_in_wr_en),
     .wr_data       (fifo_in_wr_data),
-    .wr_ready      (fifo_in_wr_ready),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_ready      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .wr_open       (mac_in_tready),
     .wr_flush      (fifo_in_wr_flush),
     .rd_clk        (clk_core),
     .rd_reset      (reset_core),
@@ -267,16 +270,6 @@ module wadmal_acq #(
     .rd_data       (fifo_in_rd_data),
     .rd_valid      (fifo_in_rd_valid),
     .rd_flush      (fifo_in_rd_flush)
-  );
-
-  // The port latch is open while clk_mac is high and holds mac_in_tready from each falling edge to
-  // the next rising edge, which the MAC and the packet filter both take. A core reset that reaches
-  // it by a falling edge closes the port for the next rising edge; one that comes later closes it
-  // just after that edge, whose beat both sides take.
-  acq_latch_high u_ready_latch (
-    .clk (clk_mac),
-    .d   (fifo_in_wr_ready & !reset_core_at_mac),
-    .q   (mac_in_tready)
   );
 
   wire        queue_pop;
@@ -423,10 +416,12 @@ module wadmal_acq #(
     .wr_clk        (clk_core),
     .wr_reset      (reset_core),
     .wr_peer_reset (reset_mac_in_core),
+    .wr_close      (1'b0),
     .wr_en         (fifo_out_wr_en),
     .wr_data       (fifo_out_wr_data),
     .wr_ready      (fifo_out_wr_ready),
     /* verilator lint_off PINCONNECTEMPTY */
+    .wr_open       (),
     .wr_flush      (),
     .rd_clk        (clk_mac),
     .rd_reset      (reset_mac),

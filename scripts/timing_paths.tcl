@@ -63,29 +63,47 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
     [get_full_name [get_property $end startpoint]]]
 }
 
-# PORT LATCH WINDOW
-# A core reset that reaches the port latch just before it closes moves mac_in_tready after the
-# falling edge. The latch closes at its clock pin's late falling arrival, and the port follows the
-# latch's D pin through the latch and the port buffer. The MAC's budget begins its output delay
-# before the next rising edge at the mean clock arrival. The window is how late the port can move.
-set latch u_ready_latch.u_cell
-set period [get_property [get_clocks clk_mac] period]
-set close [get_property [get_pins $latch/CLK] arrival_max_fall]
-set d_arrival [get_property [lindex [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $latch/D]] 0] points] end] arrival]
-set through 0
-set out 0
-foreach path_end [find_timing_paths -path_delay max -through [get_pins $latch/Q] -to [get_ports mac_in_tready] \
-                    -group_path_count 2 -endpoint_path_count 2] {
-  set points [get_property $path_end points]
-  set q_arrival [get_property [lindex $points 0] arrival]
-  set out [expr {max($out, [get_property [lindex $points end] arrival] - $q_arrival)}]
-  if {$q_arrival > $d_arrival} { set through [expr {max($through, $q_arrival - $d_arrival)}] }
+# PORT LAUNCH
+# mac_in_tready must change only just after clk_mac rising edges. With set and clear arcs followed,
+# a latch or a reset pin in the port's fan-in is an error, and so is a path to the port that starts
+# anywhere but the clock pin of a flop on clk_mac's rising edge.
+set ::sta_preset_clear_arcs_enabled 1
+set port [get_ports mac_in_tready]
+set fanin_cells {}
+foreach cell [all_fanin -to $port -flat -only_cells] {
+  lappend fanin_cells [get_full_name $cell]
 }
-if {$through == 0} {
-  error "no path through the port latch was launched from its D pin"
+set faults {}
+foreach cell [all_registers -level_sensitive -cells] {
+  if {[get_full_name $cell] in $fanin_cells} {
+    lappend faults "latch [get_full_name $cell]"
+  }
 }
-set pass [expr {$through + $out}]
-set output_delay [dict get {func 1600 shift 2000} $mode]
-set budget [expr {$period + [mean_clock_arrival clk_mac] - $output_delay}]
-puts [format "port latch window: closes %.1f ps after the falling edge, passes to the pin in %.1f ps, budget from %.1f ps after it, port up to %.1f ps late" \
-  [expr {$close - $period / 2}] $pass [expr {$budget - $period / 2}] [expr {$close + $pass - $budget}]]
+foreach start [all_fanin -to $port -flat -startpoints_only] {
+  if {[regexp {^rst_} [get_full_name $start]]} {
+    lappend faults "reset pin [get_full_name $start]"
+  }
+}
+set launch_pins {}
+foreach pin [all_registers -edge_triggered -rise_clock clk_mac -clock_pins] {
+  lappend launch_pins [get_full_name $pin]
+}
+set starts {}
+set slack ""
+foreach path_end [find_timing_paths -path_delay max -to $port -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {$start ni $launch_pins} {
+    lappend faults "path from $start"
+  }
+  lappend starts $start
+  if {$slack eq "" || [get_property $path_end slack] < $slack} {
+    set slack [get_property $path_end slack]
+  }
+}
+if {![llength $starts]} {
+  lappend faults "no timed path"
+}
+puts [format "port launch: mac_in_tready from %s, worst setup slack %s ps" [join [lsort -unique $starts] {, }] $slack]
+if {[llength $faults]} {
+  error "port launch: [join $faults {; }]"
+}

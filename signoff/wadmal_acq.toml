@@ -30,18 +30,13 @@ what = "constant_output"
 names = ["mac_out_tdata[32]", "mac_out_tdata[33]", "mac_out_tdata[34]", "mac_out_tdata[60]", "mac_out_tdata[61]", "mac_out_tdata[62]"]
 reason = "The status word's type bits 62 to 60 (type 4'h8) and bits 34 to 32 are always 0 (Wadmal-ACQ interface, Status word)"
 
-[[allow]]
-what = "latch"
-names = ["u_ready_latch.u_cell"]
-reason = "The port latch holds mac_in_tready from each clk_mac falling edge to the next rising edge, so the MAC and the packet filter take one level of it (Wadmal-ACQ interface, Resets)"
-
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_core.stage", "u_reset_core_mac.stage"]
 modes = ["func"]
-reason = "The core reset pin reaches only the set pins of its two reset synchronizers, the clk_core one and the copy on clk_mac. The copy's output reaches clk_mac flops only through the flush synchronizer u_flush_core_mac and through the port latch u_ready_latch, which holds from each clk_mac falling edge to the next rising edge"
+reason = "The core reset pin reaches only the set pins of its two reset synchronizers, the clk_core one and the copy on clk_mac. The copy's output reaches clk_mac flops only through the flush synchronizer u_flush_core_mac and through the D pin of the input FIFO's open flop u_fifo_in.wr_open, which drives mac_in_tready and so closes the port just after a clk_mac rising edge (Wadmal-ACQ interface, Resets)"
 
 [[crossing]]
 scheme = "reset"

@@ -532,9 +532,9 @@ module wadmal_acq_tb;
   // tready must be low at every clk_mac edge after one at which rst_mac_n was low, and must rise by
   // the fourth clk_mac edge after the later domain leaves reset, when the FIFO is empty. From the
   // fall of rst_core_n until the core leaves reset on the second clk_core edge after the pin rises,
-  // tready must be low at every clk_mac edge but one: a rising edge with no falling edge of clk_mac
-  // between the fall and it. A MAC register samples tready up to 1.6 ns before its edge, which is
-  // after the falling edge, so a fall in that half period can close the port only after the edge.
+  // tready must be low at every rising edge of clk_mac but the first after the fall. The port must
+  // not change within the MAC's 1.6 ns budget before a rising edge, and a reset falls at any time, so
+  // a fall may close the port only after the next rising edge; a beat taken there is flushed.
   logic core_in_reset;
   bit core_fall_open = 1'b0;
 
@@ -543,15 +543,13 @@ module wadmal_acq_tb;
   always @(negedge rst_core_n)
     core_fall_open = 1'b1;
 
-  always @(negedge clk_mac)
-    core_fall_open = 1'b0;
-
   always @(posedge clk_mac) begin
     if (mac_in_tready && !mac_pins[0])
       fail("input ready", $sformatf("mac_in_tready high in MAC reset (rst_mac_n %b)", rst_mac_n));
     if (cycle >= 0 && mac_in_tready && core_in_reset && !core_fall_open)
       fail("input ready", $sformatf("mac_in_tready high in core reset (rst_core_n %b)%s", rst_core_n,
                                     mac_in_tvalid ? ", beat taken" : ""));
+    core_fall_open = 1'b0;
     if (ready_wait == READY_RISE && !mac_in_tready)
       fail("input ready", $sformatf("mac_in_tready still low %0d clk_mac cycles after reset", READY_RISE));
   end
