@@ -6,7 +6,7 @@
 # Both build with Verilator's assertions on. The RTL needs models of the bank and the clock gate
 # cell, written by checks/cells.py.
 RESET_CROSSING_OUT ?= build/reset_crossing
-RESET_CROSSING_FAULT ?= tests/faults/ready_latch_bypassed.patch
+RESET_CROSSING_FAULT ?= tests/faults/port_follows_reset.patch
 RESET_CROSSING_THREADS ?= $(or $(THREADS),4)
 PYTHON ?= python3
 VERILATOR ?= verilator

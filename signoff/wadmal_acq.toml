@@ -118,7 +118,8 @@ plusargs = ["+test=integrator_clip"]
 
 # The MAC input across a core reset, with MAC input registers that take mac_in_tready 1.6, 1.0 and
 # 0.5 ns before the clk_mac edge and at the edge: packets cut by rst_core_n at 21 fall times around
-# the edge (doc/interface.rst, Resets).
+# the edge, and every change of the port timed against the clk_mac rising edges
+# (doc/interface.rst, Resets).
 [[extra_bench]]
 top = "reset_crossing_tb"
 files = ["tb/reset_crossing_tb.sv"]

@@ -7,6 +7,7 @@ module reset_crossing_tb;
   localparam int BEAT_WAIT = 100;    // clk_mac edges that a beat may wait for a transfer
   localparam int KINDS = 5;
   localparam int REGISTERS = 4;
+  localparam int READY_RISE = 4;     // clk_mac cycles from the later domain leaving reset to tready
   localparam int OFFSETS = 21;
   localparam logic [15:0] CUT_TAG = 16'h6666;
 
@@ -14,8 +15,10 @@ module reset_crossing_tb;
   // the full 1.6 ns budget down to the edge itself.
   real leads [REGISTERS] = '{1.6, 1.0, 0.5, 0.0};
 
-  // rst_core_n falls this long before the clk_mac edge M1. The falling edge is 1.608 ns before M1,
-  // so up to 1.607 ns the port must stay high to M1 and from 1.613 ns on it must be low there.
+  // rst_core_n falls this long before the clk_mac rising edge M1, which comes 3.216 ns after M0.
+  // The falling edge between them is 1.608 ns before M1, so 1.613 and 1.7 fall just ahead of a
+  // falling edge and 0.021 and 0.1 just ahead of a rising edge. The port must stay high to M1 at
+  // every one of them.
   real offsets [OFFSETS] = '{0.021, 0.1, 0.3, 0.496, 0.5, 0.521, 0.8, 0.996, 1.0, 1.004, 1.2,
                              1.5, 1.504, 1.596, 1.601, 1.604, 1.607, 1.613, 1.7, 2.5, 3.1};
 
@@ -72,10 +75,13 @@ module reset_crossing_tb;
 
   // The MAC's registers are loaded here in the low half, each at its own lead. The last one is
   // loaded just before clk_mac rises, so it never sees a change that the rising edge itself makes.
+  real rise_time = -1.0;
+
   initial begin
     real ahead;
     #1.230;
     forever begin
+      rise_time = $realtime;
       clk_mac = 1'b1;
       #(mac_half);
       clk_mac = 1'b0;
@@ -115,6 +121,7 @@ module reset_crossing_tb;
 
   // RESULTS
   int errors = 0;
+  int checks = 0;
   int runs = 0;
   string run_name = "start";
 
@@ -165,6 +172,7 @@ module reset_crossing_tb;
       @(posedge clk_mac);
       edges++;
     end while (!seen[mac] && edges < BEAT_WAIT);
+    checks++;
     if (!seen[mac])
       fail($sformatf("beat %h not taken in %0d clk_mac cycles", data, BEAT_WAIT));
     #0.1;
@@ -172,40 +180,103 @@ module reset_crossing_tb;
   endtask
 
   // STATUS PORT
+  // Words are collected from the end of the start-up reset on, since the port is unknown until that
+  // reset has acted.
   logic [63:0] words [$];
+  bit collecting = 1'b0;
+
+  always @(posedge rst_mac_n)
+    collecting = 1'b1;
 
   always @(posedge clk_mac)
-    if (mac_out_tvalid && mac_out_tready) begin
+    if (collecting && mac_out_tvalid && mac_out_tready) begin
       $display("  %.3f ns: status %s", $realtime, describe(mac_out_tdata));
+      checks++;
       if (!mac_out_tlast)
         fail("mac_out_tlast low with mac_out_tvalid");
       words.push_back(mac_out_tdata);
     end
 
-  // INPUT READY IN CORE RESET
-  // Nothing is judged before the first fall of rst_core_n, while the start-up reset settles.
-  real core_fall = 1.0e9;
+  // PORT CHANGES
+  // mac_in_tready may move only in the time step of a clk_mac rising edge, whatever moves it.
+  // rise_time is set by the clock process ahead of the edge, so a change that the edge makes
+  // matches it. Start-up values at time 0 are not changes.
+  int changes = 0;
 
-  always @(negedge rst_core_n)
+  always @(mac_in_tready)
+    if ($realtime > 0.0) begin
+      changes++;
+      checks++;
+      if ($realtime != rise_time)
+        fail($sformatf("mac_in_tready went %s at %.3f ns, %.3f ns after the last clk_mac rising edge",
+                       level(mac_in_tready), $realtime, $realtime - rise_time));
+    end
+
+  // RESET TRACKING
+  // Pin levels at the last two edges of each clock, newest in bit 0. A domain leaves reset on the
+  // second edge of its clock after its pin rises.
+  logic [1:0] core_pins = 2'b11;
+  logic [1:0] mac_pins = 2'b11;
+  logic core_in_reset;
+
+  assign core_in_reset = !rst_core_n || !(&core_pins);
+
+  always @(posedge clk_core)
+    core_pins <= {core_pins[0], rst_core_n};
+
+  // INPUT READY IN RESET
+  // Judged on the levels that the MAC registers took before each rising edge. The first rising
+  // edge after a fall of rst_core_n is left out, because its beat is taken and then flushed.
+  // Nothing is judged before the first fall, while the start-up reset settles.
+  real core_fall = 0.0;
+  bit started = 1'b0;
+  bit first_rise = 1'b0;
+  int reset_edges = 0;
+  int ready_wait = 0;
+
+  always @(negedge rst_core_n) begin
     core_fall = $realtime;
+    started = 1'b1;
+    first_rise = 1'b1;
+  end
 
-  int ready_checks = 0;
-
-  always @(posedge clk_mac)
-    if (!rst_core_n && $realtime - core_fall >= 2 * mac_half) begin
-      ready_checks++;
-      if (mac_in_tready)
-        fail($sformatf("mac_in_tready high %.3f ns after rst_core_n fell", $realtime - core_fall));
-      else if (seen != '0)
-        fail($sformatf("the MAC sees mac_in_tready high %.3f ns after rst_core_n fell (%s)",
+  always @(posedge clk_mac) begin
+    if (started && core_in_reset && !first_rise) begin
+      reset_edges++;
+      checks++;
+      if (seen != '0)
+        fail($sformatf("mac_in_tready high in core reset, %.3f ns after rst_core_n fell (%s)",
                        $realtime - core_fall, seen_levels()));
     end
+    first_rise = 1'b0;
+
+    if (started && !mac_pins[0]) begin
+      reset_edges++;
+      checks++;
+      if (seen != '0)
+        fail($sformatf("mac_in_tready high after an edge with rst_mac_n low (%s)", seen_levels()));
+    end
+
+    if (ready_wait == READY_RISE) begin
+      checks++;
+      if (!seen[REGISTERS-1])
+        fail($sformatf("mac_in_tready still low %0d clk_mac cycles after reset", READY_RISE));
+    end
+    if (rst_mac_n && (&mac_pins) && rst_core_n && (&core_pins))
+      ready_wait = ready_wait > READY_RISE ? ready_wait : ready_wait + 1;
+    else
+      ready_wait = 0;
+    mac_pins <= {mac_pins[0], rst_mac_n};
+  end
 
   // ONE LEVEL PER EDGE
   // Every MAC register within the 1.6 ns budget must see the same level at each rising edge.
   always @(posedge clk_mac)
-    if (core_fall < 1.0e9 && seen != '0 && seen != '1)
-      fail($sformatf("MAC registers disagree at %.3f ns (%s)", $realtime, seen_levels()));
+    if (started) begin
+      checks++;
+      if (seen != '0 && seen != '1)
+        fail($sformatf("MAC registers disagree at %.3f ns (%s)", $realtime, seen_levels()));
+    end
 
   // RUNS
   // Both resets together, then a few idle cycles with the MAC seeing mac_in_tready high.
@@ -223,6 +294,7 @@ module reset_crossing_tb;
       @(posedge clk_mac);
       edges++;
     end
+    checks++;
     if (!seen[mac])
       fail($sformatf("mac_in_tready still low %0d clk_mac cycles after reset", BEAT_WAIT));
     repeat (4) @(posedge clk_mac);
@@ -237,7 +309,6 @@ module reset_crossing_tb;
     logic [63:0] packet [$];
     int cut;
     bit legal;
-    bit open;
     bit taken;
     bit whole;
     real offered;
@@ -269,6 +340,7 @@ module reset_crossing_tb;
       end
     endcase
     run_name = $sformatf("%s, %s, fall %.3f ns before M1", run_name, register_name(mac), offset);
+    reset_both();
 
     // Beats ahead of the cut one are taken normally, the last of them at edge M0.
     @(posedge clk_mac);
@@ -276,6 +348,7 @@ module reset_crossing_tb;
     for (int i = 0; i < cut; i++)
       send(packet[i], 1'b0);
     offer(packet[cut], cut == packet.size() - 1);
+    checks++;
     if (!mac_in_tready)
       fail($sformatf("mac_in_tready low when beat %0d goes on the pins", cut));
     fork
@@ -288,15 +361,16 @@ module reset_crossing_tb;
     join_none
 
     // Edge M1
+    // The port may close only after M1, so the MAC takes the beat there and the block flushes it.
     @(posedge clk_mac);
-    open = offset < mac_half;
     taken = seen[mac];
     if (taken)
       $display("%s: the MAC counts beat %0d at M1", run_name, cut);
     else
       $display("%s: the MAC holds beat %0d at M1", run_name, cut);
-    if (taken != open)
-      fail($sformatf("the MAC sees mac_in_tready %s at M1, expected %s", level(taken), level(open)));
+    checks++;
+    if (!taken)
+      fail("the MAC sees mac_in_tready low at M1, expected high");
     #0.1;
     if (taken) begin
       idle();
@@ -318,6 +392,7 @@ module reset_crossing_tb;
     // configuration and the rest of a cut packet is dropped unparsed.
     whole = cut == 0 && !taken;
     expected = missed_word(tag, whole && legal && packet[2][32], (whole && !legal) ? 4'd1 : 4'd0);
+    checks += 3;
     if (words.size() == 0)
       fail($sformatf("no status word within %0d clk_core cycles, expected %s", WINDOW, describe(expected)));
     else if (words[0] !== expected)
@@ -339,11 +414,11 @@ module reset_crossing_tb;
           if (offsets[i] > leads[r] - 0.0005 && offsets[i] < leads[r] + 0.0005)
             continue;
           mac = r;
-          reset_both();
           run_case(kind, offsets[i], 16'h1000 + 16'(runs));
           runs++;
         end
-    $display("%0d runs, mac_in_tready checked at %0d clk_mac edges in core reset", runs, ready_checks);
+    $display("%0d runs, %0d checks: %0d changes of mac_in_tready timed, %0d clk_mac edges judged in reset",
+             runs, checks, changes, reset_edges);
     if (errors == 0)
       $display("BENCH PASS");
     else
