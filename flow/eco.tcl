@@ -53,9 +53,16 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getMaster] [$inst getLocation]]
 }
+proc net_pins {net} {
+  set names {}
+  foreach term [$net getITerms] {
+    lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  return [lsort $names]
+}
 set old_nets {}
 foreach net [$block getNets] {
-  dict set old_nets $net 1
+  dict set old_nets $net [net_pins $net]
 }
 set columns {}
 foreach inst [$block getInsts] {
@@ -105,6 +112,15 @@ foreach inst [$block getInsts] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched $net $term
+  }
+}
+# A removed buffer's loads join its driver's net without any cell moving, so a net whose pins
+# changed is routed again as well.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $net] || ![dict exists $old_nets $net]} continue
+  set terms [$net getITerms]
+  if {[llength $terms] && [net_pins $net] ne [dict get $old_nets $net]} {
+    dict set touched $net [lindex $terms 0]
   }
 }
 dict for {net term} $touched {

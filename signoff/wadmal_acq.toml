@@ -54,8 +54,8 @@ reason = "The core's synchronized reset holds the set pins of its copy on clk_ma
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_in.wr_gray", "u_fifo_in.wr_binary[3]", "u_fifo_in.rd_gray", "u_fifo_in.rd_binary[3]", "u_fifo_out.wr_gray", "u_fifo_out.wr_binary[2]", "u_fifo_out.rd_gray", "u_fifo_out.rd_binary[2]"]
-reason = "Gray-coded FIFO pointers into two-flop synchronizers. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
+from = ["u_fifo_in.wr_gray", "u_fifo_in.wr_binary[3]", "u_fifo_in.rd_gray", "u_fifo_in.rd_binary[3]", "u_fifo_out.wr_gray", "u_fifo_out.wr_binary[2]", "u_fifo_out.rd_gray"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers. Synthesis merges the top Gray bit of three pointers with the equal top bit of their binary counts, and keeps the status FIFO's read pointer in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
