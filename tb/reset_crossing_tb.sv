@@ -8,6 +8,7 @@ module reset_crossing_tb;
   localparam int KINDS = 5;
   localparam int REGISTERS = 4;
   localparam int READY_RISE = 4;     // clk_mac cycles from the later domain leaving reset to tready
+  localparam int READY_LOW = 4;      // clk_mac edges after the core leaves reset that find tready low
   localparam int OFFSETS = 21;
   localparam logic [15:0] CUT_TAG = 16'h6666;
 
@@ -269,6 +270,38 @@ module reset_crossing_tb;
     mac_pins <= {mac_pins[0], rst_mac_n};
   end
 
+  // INPUT READY AFTER A CORE RESET
+  // The copy takes the release at the second clk_mac rising edge after the core leaves reset, the
+  // room flop at the third and the open flop at the fourth, so the MAC must see the port low at all
+  // four. This holds whether or not a clk_mac edge comes between the pin and the core leaving
+  // reset. Only such a release tells a copy that waits for the core from one that follows the pin.
+  real core_rise = 0.0;
+  int release_edges = READY_LOW;
+  int low_edges = 0;
+  int releases_across_edge = 0;
+
+  always @(posedge rst_core_n)
+    core_rise = $realtime;
+
+  always @(negedge rst_core_n)
+    release_edges = READY_LOW;
+
+  always @(negedge core_in_reset) begin
+    release_edges = 0;
+    if (rise_time > core_rise && rst_mac_n && (&mac_pins))
+      releases_across_edge++;
+  end
+
+  always @(posedge clk_mac)
+    if (release_edges < READY_LOW) begin
+      release_edges++;
+      low_edges++;
+      checks++;
+      if (seen != '0)
+        fail($sformatf("mac_in_tready high at clk_mac edge %0d after the core left reset, %.3f ns after rst_core_n rose (%s)",
+                       release_edges, $realtime - core_rise, seen_levels()));
+    end
+
   // ONE LEVEL PER EDGE
   // Every MAC register within the 1.6 ns budget must see the same level at each rising edge.
   always @(posedge clk_mac)
@@ -419,6 +452,10 @@ module reset_crossing_tb;
         end
     $display("%0d runs, %0d checks: %0d changes of mac_in_tready timed, %0d clk_mac edges judged in reset",
              runs, checks, changes, reset_edges);
+    $display("%0d clk_mac edges judged after a core reset, %0d releases of rst_core_n alone with a clk_mac edge before the core left reset",
+             low_edges, releases_across_edge);
+    if (releases_across_edge == 0)
+      fail("no release of rst_core_n alone with a clk_mac edge before the core left reset");
     if (errors == 0)
       $display("BENCH PASS");
     else
