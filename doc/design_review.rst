@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by working
 concrete cases through it. A second reading of the plan added R9 to R13, and R14 was found
 while the RTL was written. R15 to R18 come from the review of release 1.1's solver area
-recovery, R19 from the review of the reset crossings after release 1.1, and R20 from that
-after release 1.2. Each row names
+recovery, R19 from the review of the reset crossings after release 1.1, and R20 from those
+after releases 1.2 and 1.3. Each row names
 the failing case, its severity, the fix now in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are ``+test=NAME`` entries of
 design.json.
@@ -120,12 +120,12 @@ design.json.
        ``rst_core_n`` falls, before the plain two-flop copy of the core reset arrives, is
        flushed without a trace.
      - medium
-     - The ``clk_mac`` copy of the core reset asserts asynchronously, so ``mac_in_tready``
-       closes for the next rising edge when the reset reaches the port latch while
-       ``clk_mac`` is high, and just after that edge otherwise.
+     - The ``clk_mac`` copy of the core reset asserts asynchronously and reaches the D input
+       of the port's open flop, so ``mac_in_tready`` closes just after the first rising edge
+       after the fall. The beat taken on that edge is flushed with its packet.
      - ``reset_core``: a configuration packet, a descriptor and three starts offered from
-       the first edges after ``rst_core_n`` falls; the bench's input ready checker; the
-       bound from ``rst_core_n`` to the port latch in both modes' sign-off timing
+       the second edge after ``rst_core_n`` falls; the bench's input ready checker; the
+       bound from ``rst_core_n`` to the open flop in both modes' sign-off timing
    * - R15
      - The solver schedule of the model assumed a product 2 cycles and an entry 4 cycles
        after their operands. Release 1.0's lane needs 4 and 6, so lanes driven by that
@@ -179,26 +179,30 @@ design.json.
        pointer and the ``dropped`` and ``bad_count`` counters took the other domain's reset
        asynchronously in their D logic in the same way.
      - high
-     - ``mac_in_tready`` comes from a latch open while ``clk_mac`` is high
-       (``u_ready_latch``), and the block counts a transfer from its level at the rising edge.
-       Flops that keep their value through the other domain's reset take it through two flops
-       of their own clock (``acq_flush_sync`` on ``clk_mac``, ``acq_sync`` on ``clk_core``).
-     - ``make reset-crossing``: the 1.6 ns MAC's 21 cut packets at fall times 0.1 to 3.1 ns
-       before the edge, which fail on release 1.1's RTL; ``reset_core``; the bound from
-       ``rst_core_n`` to the port latch in both modes' sign-off timing
+     - ``mac_in_tready`` comes from a ``clk_mac`` rising-edge flop (``u_fifo_in.wr_open``),
+       and the block counts a transfer from its level at the rising edge. Flops that keep
+       their value through the other domain's reset take it through two flops of their own
+       clock (``acq_flush_sync`` on ``clk_mac``, ``acq_sync`` on ``clk_core``).
+     - ``make reset-crossing``: the 1.6 ns MAC's cut packets at fall times 0.021 to 3.1 ns
+       before the edge; ``reset_core``; the bound from ``rst_core_n`` to the open flop in
+       both modes' sign-off timing
    * - R20
      - A MAC register that samples ``mac_in_tready`` after the falling edge (at its rising
        edge, or 0.5 ns or 1.0 ns before it) sees the port low when ``rst_core_n`` falls
        between the falling edge and that sampling point, while the block has taken the beat
-       from the port's level at the falling edge. A configuration sent whole after the reset is
-       then dropped as the rest of a cut packet, or its re-sent last beat is parsed as a
-       descriptor with tag 0x6666.
+       from the port's level at the falling edge. With a latch open while ``clk_mac`` is high
+       in place of that register, a reset that reaches the latch in its last 151.7 ps (SS)
+       moves the port inside the MAC's 1.6 ns budget. A configuration sent whole after the
+       reset is then dropped as the rest of a cut packet, or its re-sent last beat is parsed
+       as a descriptor with tag 0x6666.
      - high
-     - The port latch holds ``mac_in_tready`` from each falling edge to the next rising edge,
-       so the MAC and the block take one level. A fall that reaches it while ``clk_mac`` is
-       low closes the port just after the next rising edge, whose beat both sides take. The
-       window just before the latch closes, in which no register that takes the fall agrees
-       with every MAC path, is stated in the interface.
+     - ``mac_in_tready`` comes from a flop on the rising edge of ``clk_mac``, which takes the
+       copy of the core reset at its D input, so the port moves only just after rising edges
+       and the MAC and the block take one level at each edge. A fall closes the port just
+       after the first rising edge that finds it at the flop, and both sides take that
+       edge's beat.
      - ``make reset-crossing``: MAC registers at the edge and 0.5, 1.0 and 1.6 ns before it,
-       with both cases at falls between the falling edge and each sampling point, which fail
-       on release 1.2's RTL and on the planted fault of ``make reset-crossing-fault``
+       with a check that the port changes only at rising edges, which fails on the RTL of
+       releases 1.2 and 1.3 and on the planted fault of ``make reset-crossing-fault``;
+       ``scripts/timing_paths.tcl``, which fails when a latch or a reset pin reaches
+       ``mac_in_tready`` in ``func`` (it fails on run full-11)

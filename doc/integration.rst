@@ -4,26 +4,35 @@ Integration notes
 Wadmal-ACQ is delivered as a hard macro, ``wadmal_acq``, and the OLT chip places four
 copies, one per PON port. Each copy faces its port's receive DSP on the west edge and the
 MAC on the north edge. These notes give what the chip's top level must provide and what it
-can rely on. Figures come from run full-11, release 1.3's routed design
-(runs/port_latch_1_3.rst).
+can rely on. Figures come from run full-12, release 1.4's routed design
+(runs/port_flop_1_4.rst).
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
 
-Release 1.3 changes how ``mac_in_tready`` follows the core reset. The port budgets and the
-clocks are as in 1.2. For the chip's top level:
+Release 1.4 changes the element that drives ``mac_in_tready``. The port
+budgets and the clocks are as in 1.3. For the chip's top level:
 
-* The outline grows from 175.392 um by 125.280 um to 176.148 um by 125.820 um, because the
-  floorplan is sized from the synthesized netlist, and the pins and the M9 straps move with
-  the edges (Placement and Power below).
+* ``mac_in_tready`` comes from a ``clk_mac`` rising-edge flop in place of 1.3's latch, so it
+  moves only just after rising edges, a core reset included, and a MAC register anywhere in
+  the 1.6 ns input budget agrees with the block on every transfer. A core reset closes the
+  port just after the first rising edge that finds it at the flop, and the beat taken there
+  is flushed (Wadmal-ACQ interface, Resets).
+* The port opens one ``clk_mac`` edge after the input FIFO has room, one edge later than in
+  1.3. It still rises within 4 cycles of the later domain leaving reset.
+* The outline is 175.392 um by 125.280 um, as in release 1.2, in place of 1.3's 176.148 um
+  by 125.820 um, because the floorplan is sized from the synthesized netlist. The pins and
+  the M9 straps are where 1.2 had them (Placement and Power below).
+* The second ``clk_mac`` scan chain is 259 flops long, since the port's flop is a scan flop.
 
-* ``mac_in_tready`` comes from a latch that is open while ``clk_mac`` is high, so it holds
-  one level from each falling edge to the next rising edge, and the block counts a transfer
-  from that level (Wadmal-ACQ interface, Resets). A MAC register anywhere in the 1.6 ns
-  input budget agrees with the block on every transfer, except after a core reset that
-  reaches the latch just before it closes (Clocks and resets below).
-* The models have no arc from ``rst_core_n`` to ``mac_in_tready``, which the top no longer
-  times. The pin keeps its setup arcs to both clocks.
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 drove ``mac_in_tready`` from a latch open while ``clk_mac`` was high, which held
+one level from each falling edge to the next rising edge. A core reset that reached the
+latch in its last 151.7 ps before it closed (SS, run full-11) moved the port inside the
+MAC's 1.6 ns budget. The outline grew from 175.392 um by 125.280 um to 176.148 um by
+125.820 um.
 
 Changes from release 1.1 to 1.2
 -------------------------------
@@ -84,7 +93,7 @@ the mean clock arrival at the block's registers as in sign-off. They read in a t
 the final netlist. With the Liberty models, which have no registers, the same budgets count
 from the clock pin plus the model's clock tree latency (see Clocks and resets), and the
 reset and crossing bounds inside the block are already part of the models' arcs. The
-bounds from ``rst_core_n`` to the port latch and to the flush synchronizer pass the set arcs
+bounds from ``rst_core_n`` to the port's open flop and to the flush synchronizer pass the set arcs
 of a reset synchronizer, which a timer follows only when asked (OpenSTA:
 ``sta_preset_clear_arcs_enabled``).
 
@@ -93,13 +102,13 @@ session with the kit's technology LEF, the block's LEF and one corner's Liberty,
 four copies in a row, mirrored in turn, and times them with the functional SDC's port
 budgets mapped onto each copy's pins. It fails when a view does not read, a budgeted pin
 has no arc, or an endpoint is left unconstrained, and it is seen to fail on a model whose
-setup arcs were removed. What it read and timed in run full-11 is in
-runs/port_latch_1_3.rst.
+setup arcs were removed. What it read and timed in run full-12 is in
+runs/port_flop_1_4.rst.
 
 Placement
 ---------
 
-The outline is 176.148 um by 125.820 um (22,163 um2). Pins are on the edges:
+The outline is 175.392 um by 125.280 um (21,973 um2). Pins are on the edges:
 
 =========================================================  =====  =====
 pins                                                       edge   layer
@@ -120,20 +129,20 @@ pins                                                       edge   layer
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 123.70 um: 14 of
-``VSS`` at x = 9.576 + 12.169 k um and 14 of ``VDD`` at x = 11.576 + 12.169 k um (left
+The supply pins are the M9 straps, 1.6 um wide, from y = 2.12 um to y = 123.16 um: 14 of
+``VSS`` at x = 8.820 + 12.169 k um and 14 of ``VDD`` at x = 10.820 + 12.169 k um (left
 edges, k = 0 to 13). The chip's M9 straps over a copy must lie on these positions, and each
 should be fed, since the block's drop figure assumes that every strap is. The block's M8
 straps (0.24 um on a 5.4 um pitch) are internal and take no connection from the chip.
 
-The static drop inside the block is part of the 3% rail budget. Sign-off of run full-11
-measured 1.93% (13.5 mV) inside the block at 27.0 mW, with ideal supplies on all 14 pin
-shapes of each rail, which leaves 1.07% to the chip's grid up to those pins.
+The static drop inside the block is part of the 3% rail budget. Sign-off of run full-12
+measured 1.70% (11.9 mV) inside the block at 27.0 mW, with ideal supplies on all 14 pin
+shapes of each rail, which leaves 1.30% to the chip's grid up to those pins.
 
 =======  ========  =================  ========================
 corner   supply    full-load power    supply current
 =======  ========  =================  ========================
-SS       0.63 V    21.4 mW            34.0 mA
+SS       0.63 V    21.6 mW            34.3 mA
 TT       0.70 V    23.8 mW            34.1 mA
 FF       0.77 V    29.1 mW            37.8 mA
 =======  ========  =================  ========================
@@ -155,9 +164,9 @@ Clocks and resets
   ========  ====================  ====================
   corner    ``clk_core``          ``clk_mac``
   ========  ====================  ====================
-  SS        247 to 314 ps         140 to 165 ps
-  TT        190 to 247 ps         106 to 125 ps
-  FF        157 to 211 ps         86 to 103 ps
+  SS        234 to 333 ps         136 to 175 ps
+  TT        181 to 261 ps         104 to 133 ps
+  FF        150 to 223 ps         86 to 109 ps
   ========  ====================  ====================
 
 * The port registers' clock arrivals lie within 30 ps of that mean at every corner, which
@@ -167,19 +176,12 @@ Clocks and resets
   least 8 ``clk_mac`` cycles (25.7 ns) with both clocks running. Either reset can be applied
   alone and in any order. Each pin must reach the block's reset synchronizers within one
   ``clk_core`` period, which the models give as setup arcs to both clocks.
-* ``mac_in_tready`` comes from a latch that is open while ``clk_mac`` is high. A core reset
-  that reaches it while ``clk_mac`` is high closes the port for the next rising edge, and
-  one that reaches it while ``clk_mac`` is low closes the port just after that edge, whose
-  beat the block takes and flushes (Wadmal-ACQ interface, Resets). ``rst_core_n`` reaches
-  the latch within one ``clk_core`` period, so a fall at least 0.889 ns before a falling
-  edge of ``clk_mac`` closes the port for the rising edge after it.
-* A reset that reaches the latch just before it closes moves the port after the start of
-  the MAC's 1.6 ns budget, by up to 151.7 ps at SS, 100.3 ps at TT and 73.9 ps at FF in
-  run full-11. A MAC register with a path near the full budget can then see the port high
-  on an edge where the block takes no beat. The timer cannot time the asynchronous fall
-  against the clock, so these figures come from the latch's closing edge and its delay to
-  the pin (``scripts/timing_paths.tcl``). No other output follows a reset pin without a
-  clock edge.
+* ``mac_in_tready`` comes from a ``clk_mac`` flop, the input FIFO's open flop, so it moves
+  only just after rising edges of ``clk_mac``. ``rst_core_n`` reaches the flop's D input
+  within one ``clk_core`` period (773.2 ps at SS in run full-12), and the port closes just
+  after the first rising edge that finds the reset there. The beat taken on that edge is
+  flushed (Wadmal-ACQ interface, Resets). No output follows a reset pin without a clock
+  edge.
 
 Test
 ----
@@ -192,7 +194,7 @@ then has a budget of 2 ns in and out against its chain's clock.
 chains   clock       length       ports
 =======  ==========  ===========  ==================
 0-13     clk_core    749 or 750   ``scan_in[0-13]``, ``scan_out[0-13]``
-14-15    clk_mac     258          ``scan_in[14-15]``, ``scan_out[14-15]``
+14-15    clk_mac     259 or 258   ``scan_in[14-15]``, ``scan_out[14-15]``
 =======  ==========  ===========  ==================
 
 The chains invert at every flop (the scan flop has only an inverted output). The test

@@ -2,13 +2,12 @@ Wadmal-ACQ interface
 ====================
 
 The block faces the receive DSP on its west edge and the MAC on its north edge. The DSP
-ports run on ``clk_core`` and the MAC ports on ``clk_mac``. All outputs come straight from
-flops, except ``mac_in_tready``, which comes from a latch that is open while ``clk_mac`` is
-high. The latch takes the input FIFO's space and the ``clk_mac`` copy of the core reset, so
-the port holds one level from each falling edge of ``clk_mac`` to the next rising edge. On
-``rst_mac_n`` it falls just after the next rising edge, since the MAC drives no ``tvalid``
-during its own reset. Arithmetic is
-specified in the specification (doc/spec.rst).
+ports run on ``clk_core`` and the MAC ports on ``clk_mac``. Every output comes straight
+from a flop on the rising edge of its clock. ``mac_in_tready`` is the input FIFO's open
+flop, which takes the FIFO's room and the ``clk_mac`` copy of the core reset, so it changes
+only just after rising edges of ``clk_mac``, a core reset included. On ``rst_mac_n`` it
+falls just after the next rising edge, since the MAC drives no ``tvalid`` during its own
+reset. Arithmetic is specified in the specification (doc/spec.rst).
 
 Ports
 -----
@@ -147,10 +146,9 @@ queue full                                          parser stops, ``mac_in_tread
 ``mac_in_tvalid`` gaps                              any gap, within or between packets
 ``rst_core_n`` in mid-burst                         burst abandoned, no status word
 ``rst_core_n`` in mid-packet                        rest of the packet dropped up to ``tlast``
-``rst_core_n`` with a beat on the next rising       not taken if the reset reaches the port
-``clk_mac`` edge                                    latch while ``clk_mac`` is high, else taken
-                                                    by both sides and flushed with its packet
-                                                    (Resets)
+``rst_core_n`` with a beat on the next rising       taken by both sides on the first rising edge
+``clk_mac`` edge                                    after the reset reaches the port's flop, and
+                                                    flushed with its packet (Resets)
 ``rst_core_n`` with a status word offered            word and ``mac_out_tvalid`` held until taken
 ``rst_mac_n`` in mid-packet                         partial packet discarded, parser at header;
                                                     a bad packet whose bad beat the parser took
@@ -167,40 +165,27 @@ Resets
 ------
 
 ``mac_in_tready`` is low at every ``clk_mac`` edge after one at which ``rst_mac_n`` was low,
-and low at every rising edge while the core is in reset, except possibly the first one
-after ``rst_core_n`` falls, as the table below gives. After either reset ends, ``mac_in_tready``
-rises within 4 ``clk_mac`` cycles of the later domain leaving reset, provided the FIFO has
-room.
+and low at every rising edge while the core is in reset, except the first one after the
+core reset reaches the port's flop (below). After either reset ends, ``mac_in_tready`` rises within 4 ``clk_mac``
+cycles of the later domain leaving reset, provided the FIFO has room.
 
-The port comes from a latch that is open while ``clk_mac`` is high and holds from each
-falling edge to the next rising edge. Between resets its input changes only just after
-rising edges, so the latch passes it on at once and this is the usual handshake. The block
-counts a transfer at a rising edge from ``mac_in_tvalid`` and the latch's level at that
-edge, which is the level that a MAC register sees anywhere within its 1.6 ns input
-budget. The ``clk_mac`` copy of the core reset asserts as soon as ``rst_core_n`` falls and
-reaches the latch's input at most 0.889 ns after the pin in ``func``.
+The port is the input FIFO's open flop (``u_fifo_in.wr_open``), clocked on the rising edge
+of ``clk_mac``. The block counts a transfer at a rising edge from ``mac_in_tvalid`` and the
+flop's level at that edge, which is the level that a MAC register sees anywhere within its
+1.6 ns input budget. The flop opens one edge after the FIFO has room and closes on the same
+edge as the FIFO fills.
 
-================================  ==========================  ==============================
-the copy reaches the latch        ``mac_in_tready``           next rising edge
-================================  ==========================  ==============================
-while ``clk_mac`` is high         falls at once, low from     no transfer
-                                  the falling edge
-while ``clk_mac`` is low          held to the next rising     the beat on offer is taken by
-                                  edge, falls just after it   both sides
-================================  ==========================  ==============================
+The ``clk_mac`` copy of the core reset asserts as soon as ``rst_core_n`` falls and reaches
+the flop's D input at most 0.889 ns after the pin in ``func``. The first rising edge that
+finds it there closes the port, just after the edge. The port is still high at that edge,
+so a beat on offer there is taken by both sides. It enters the input FIFO and is flushed
+with it. If it is not its packet's last beat, the rest of the packet is dropped up to
+``tlast`` after the reset, and if it is, the next packet is taken whole.
 
-So a fall of ``rst_core_n`` at least 0.889 ns before a falling edge of ``clk_mac`` closes the
-port for the rising edge after it, and a fall after that falling edge closes it for the
-rising edge after the next falling edge. A beat taken on the first rising edge is flushed
-with the input FIFO. If it is not its packet's last beat, the rest of the packet is
-dropped up to ``tlast`` after the reset, and if it is, the next packet is taken whole.
-
-A copy that reaches the latch just before it closes moves the port after the falling edge.
-In release 1.3 (run full-11) the latch closes 194.2 ps after the ``clk_mac`` pin's falling
-edge at the slow corner and passes its input to the pin 138.2 ps later, while the MAC's
-1.6 ns budget begins 180.7 ps after that edge at the mean clock arrival. A fall that reaches
-the latch in its last 151.7 ps therefore changes the port up to 151.7 ps inside the budget
-(100.3 ps at TT, 73.9 ps at FF, none in ``shift``). A MAC register with a path near the full
-budget can then see the port high where the block, which takes the latch's level, does not
-take the beat. As at any register that takes an asynchronous input, the timer does not time
-the fall against the clock. No other output follows a reset pin without a clock edge.
+At the pins, in run full-12 at the slow corner, the copy reaches the D input 773.2 ps after
+``rst_core_n``, ``clk_mac`` reaches the flop 156.3 to 182.0 ps after its pin, and the flop
+needs 25.3 ps of setup. So a fall more than 642.2 ps before a rising edge of the ``clk_mac``
+pin closes the port just after that edge, and a later one closes it just after that edge or
+the next. The flop can take the copy as it changes. It then has the rest of the cycle to
+settle, because the port's path to the MAC leaves 1.378 ns of slack at the slow corner.
+No output follows a reset pin without a clock edge.

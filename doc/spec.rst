@@ -38,10 +38,10 @@ flop with an asynchronous reset).
   rises. ``dsp_valid`` and ``dsp_start`` sampled on or before that edge are ignored.
 * The core reset has a copy on ``clk_mac``, a second ``acq_reset_sync`` whose set pins take
   the pin, so it asserts as soon as the pin falls. It releases two ``clk_mac`` edges after
-  the core has left reset. The copy reaches ``mac_in_tready`` through the port latch, which
-  is open while ``clk_mac`` is high, and no other output. Through the latch it also reaches
-  the D inputs of the packet filter and the input FIFO's write side, which take the port's
-  level at the next rising edge.
+  the core has left reset. The copy reaches ``mac_in_tready`` only through the D input of
+  the input FIFO's open flop, a ``clk_mac`` flop that drives the port, and no other output.
+  The packet filter and the FIFO's write pointer take the port's level at each rising
+  edge.
 * Flops on ``clk_mac`` that keep their value through a core reset (the packet filter and
   both FIFOs' ``clk_mac`` sides) take the copy through ``acq_flush_sync``, two more
   ``clk_mac`` flops, which assert it two edges late and release it with the copy.
@@ -62,9 +62,9 @@ A reset of one domain alone does the following.
   The sequencer returns to IDLE, the descriptor queue empties, the staged configuration
   returns to its reset values, any burst in progress is abandoned without a status word,
   and ``dsp_tap`` and ``dsp_phase`` return to 0. Both FIFOs are flushed.
-  ``mac_in_tready`` falls at once if the copy reaches the port latch while ``clk_mac`` is
-  high, and just after the next rising edge otherwise. In that case the beat on offer at
-  that edge is taken by both sides and flushed (interface, Resets).
+  ``mac_in_tready`` falls just after the first rising edge of ``clk_mac`` that finds the copy
+  at the open flop. The beat on offer at that edge is taken by both sides and flushed
+  (interface, Resets).
   On the ``clk_mac`` side the in-packet flag stays as it was, so the rest of a packet that
   the reset cut is dropped up to its ``tlast``.
 
@@ -96,9 +96,8 @@ synchronizers pass their inputs straight through. The block has full scan in 16 
 14 on ``clk_core`` and 2 on ``clk_mac``. A chain never mixes the two clocks, so no lockup
 latch is needed, and chain lengths are balanced within each domain. The flops of the
 reset and flush synchronizers have asynchronous set or clear pins, so they have no scan
-twin and stay out of the chains. The port latch of ``mac_in_tready`` is not a flop and has
-no scan twin either. It is open while ``clk_mac`` is high, so in capture it passes the
-input FIFO's space on, and a scan test sees it at the port and in the packet filter.
+twin and stay out of the chains. Every other flop, the open flop of ``mac_in_tready``
+included, is a scan flop.
 
 Burst sequence
 --------------
@@ -452,9 +451,9 @@ The input FIFO only delivers packets in step. A flush by either reset returns th
 to its header state. An in-packet flag and a discard flag on the ``clk_mac`` side, reset
 only by ``rst_mac_n``, drop the rest of a packet that a core reset cut, up to its
 ``tlast``. The filter and the FIFO's write pointer count a transfer from
-``mac_in_tready`` at the rising edge. The port latch holds that level from the falling edge
-before, so a MAC register sees the same level anywhere in its 1.6 ns budget (interface,
-Resets). A bad packet is
+``mac_in_tready`` at the rising edge. The port is the FIFO's open flop, which changes only
+just after rising edges, so a MAC register sees the same level anywhere in its 1.6 ns
+budget (interface, Resets). A bad packet is
 counted when the parser takes the beat that shows it to be bad, so a packet that a reset
 cuts after that beat stays counted, and one cut before it is not.
 
@@ -468,11 +467,11 @@ Floorplan
 
 The outline is a 1.4:1 rectangle sized for 54% starting utilization of cells and banks.
 The floorplan stage derives it from the synthesized netlist, counting each flop at the
-size of its scan twin. For release 1.3's netlist that is 10,488.5 um2 of cells and 493.7 um2
-of banks, so the core is 20,338 um2, which rounds up to 170.100 um by 121.500 um on whole
+size of its scan twin. For release 1.4's netlist that is 10,428.5 um2 of cells and 493.7 um2
+of banks, so the core is 20,226 um2, which rounds up to 169.344 um by 120.960 um on whole
 row pairs and sites (1.0: 186.732 um by 133.380 um at run place-2). The die adds a margin of
-8 rows (2.16 um) top and bottom and the matching width at the sides, 176.148 um by
-125.820 um, which is 22,163 um2. Each bank stripe is a quarter of the core height (30.2 um,
+8 rows (2.16 um) top and bottom and the matching width at the sides, 175.392 um by
+125.280 um, which is 21,973 um2. Each bank stripe is a quarter of the core height (30.2 um,
 against a bank height of 11.2 um), and the lane channel between a stripe's two banks is
 31.0 um wide.
 
@@ -507,7 +506,7 @@ The first estimate for the block was about 50,000 placed cells. Release 1.0 was 
 about 99,000 (98,861 after synthesis in run full-6). Release 1.1 runs the solver on one
 column template, loads the banks through one shifter, and trims the lanes, the reciprocal
 and the control where the template makes logic redundant. Its flat synthesis is about 78,500
-cells (78,526 in release 1.1, 78,500 in 1.2 and 78,811 in 1.3), and that is the planned size, within the
+cells (78,526 in release 1.1, 78,500 in 1.2, 78,811 in 1.3 and 78,287 in 1.4), and that is the planned size, within the
 plan's 80,000. The table gives the cells by unit from a synthesis that keeps the hierarchy (``make units``), which counts about
 8% more than the flat netlist (runs/solver_1_1.rst). The solver holds 47,123, within the
 plan's 50,000.

@@ -209,3 +209,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 beyond stock
      - 11,404
      - port_latch_1_3.rst
+   * - full-12
+     - 351d177, flow of 6857ade; release 1.4 (2323ddf)
+     - sign-off, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,316
+     - port_flop_1_4.rst

@@ -1,8 +1,11 @@
-# Worst paths of the routed design for the run records: setup of each clock, hold, and the clock-gate
-# enables, at one corner and in one mode, with sign-off's extracted parasitics.
+# Worst paths of the routed design for the run records: setup of each clock, hold, the clock-gate
+# enables and the launch of mac_in_tready, at one corner and in one mode, with sign-off's extracted
+# parasitics.
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
 set signoff [expr {[info exists ::env(PATHS_SIGNOFF)] ? $::env(PATHS_SIGNOFF) : "build/signoff/full"}]
+set database [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "build/flow/6_final.odb"}]
+set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$signoff/parasitics/$corner.spef"}]
 
 rename read_liberty read_liberty_file
 proc read_liberty {file} {
@@ -11,8 +14,8 @@ proc read_liberty {file} {
 source flow/platform.tcl
 source flow/common.tcl
 set ::clock_tree_built 1
-read_db build/flow/6_final.odb
-read_spef $signoff/parasitics/$corner.spef
+read_db $database
+read_spef $spef
 foreach file [dict get {func {constraints/func.sdc constraints/func_scan.sdc} shift {constraints/shift.sdc}} $mode] {
   read_constraints $file
 }
@@ -66,11 +69,11 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
 # PORT LAUNCH
 # mac_in_tready must change only just after clk_mac rising edges. With set and clear arcs followed,
 # a latch or a reset pin in the port's fan-in is an error, and so is a path to the port that starts
-# anywhere but the clock pin of a flop on clk_mac's rising edge.
+# anywhere but the output of a flop on clk_mac's rising edge.
 set ::sta_preset_clear_arcs_enabled 1
 set port [get_ports mac_in_tready]
 set fanin_cells {}
-foreach cell [all_fanin -to $port -flat -only_cells] {
+foreach cell [get_fanin -to $port -flat -only_cells] {
   lappend fanin_cells [get_full_name $cell]
 }
 set faults {}
@@ -79,13 +82,13 @@ foreach cell [all_registers -level_sensitive -cells] {
     lappend faults "latch [get_full_name $cell]"
   }
 }
-foreach start [all_fanin -to $port -flat -startpoints_only] {
+foreach start [get_fanin -to $port -flat -startpoints_only] {
   if {[regexp {^rst_} [get_full_name $start]]} {
     lappend faults "reset pin [get_full_name $start]"
   }
 }
 set launch_pins {}
-foreach pin [all_registers -edge_triggered -rise_clock clk_mac -clock_pins] {
+foreach pin [all_registers -edge_triggered -rise_clock clk_mac -output_pins] {
   lappend launch_pins [get_full_name $pin]
 }
 set starts {}
@@ -103,7 +106,23 @@ foreach path_end [find_timing_paths -path_delay max -to $port -group_path_count 
 if {![llength $starts]} {
   lappend faults "no timed path"
 }
-puts [format "port launch: mac_in_tready from %s, worst setup slack %s ps" [join [lsort -unique $starts] {, }] $slack]
+puts [format "port launch: mac_in_tready from %s, worst setup slack %.1f ps" [join [lsort -unique $starts] {, }] $slack]
 if {[llength $faults]} {
   error "port launch: [join $faults {; }]"
 }
+
+# CORE RESET AT THE OPEN FLOP
+# The copy of the core reset closes the port at the first rising edge that finds it at the open
+# flop's D pin. The delay from rst_core_n, the clock arrival and the flop's setup give how long
+# before an edge a fall must come to close the port there.
+set open_flop [get_cells u_fifo_in.wr_open*]
+set open_d [get_pins [get_full_name $open_flop]/D]
+set ends [find_timing_paths -path_delay max -from [get_ports rst_core_n] -to $open_d]
+if {![llength $ends]} {
+  error "no path from rst_core_n to the open flop"
+}
+set reach [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+set clock_pin [get_pins [get_full_name $open_flop]/CLK]
+puts [format "core reset at the open flop: D %.1f ps after rst_core_n, clk_mac at the clock pin %.1f to %.1f ps after its pin" \
+  $reach [get_property $clock_pin arrival_min_rise] [get_property $clock_pin arrival_max_rise]]
+report_checks -path_delay max -from [get_clocks clk_mac] -to $open_d -digits 1

@@ -9,73 +9,125 @@ chip places four copies.
 
 ![routed design](runs/images/route_small.png)
 
-The picture is the routed design of run full-11, release 1.3 (`make readme-image`: M2 blue, M3
+The picture is the routed design of run full-12, release 1.4 (`make readme-image`: M2 blue, M3
 green, M4 yellow, M5 orange, M6 magenta, M7 cyan, the M8 and M9 grid hatched grey; the eight
 banks stand in two columns near the east edge).
 
-**Status: signed off, release 1.3, with one listed miss.** Run full-11 took release 1.3's RTL
-(2265ec4) from synthesis to GDS, and `make signoff THREADS=14 SIGNOFF_ARGS=--record` on that
-tree gave SIGNOFF PASS in both modes at SS, TT and FF, with 30 checks passed; its record is the
-release commit e8a1cdf (runs/port_latch_1_3.rst). The own checks pass on the final database,
+**Status: signed off, release 1.4.** Run full-12 took release 1.4's RTL (351d177) from
+synthesis to GDS, and `make signoff THREADS=14 SIGNOFF_ARGS=--record` on that tree (f97a1da)
+gave SIGNOFF PASS in both modes at SS, TT and FF, with 30 checks passed; its record is the
+release commit 2323ddf (runs/port_flop_1_4.rst). The own checks pass on the final database,
 netlist and hand-off views, the solver regression and the reset crossing bench pass, and each
-fails on its fault case. A plain `make signoff` on a clean clone of e8a1cdf was not repeated.
-The miss: after a core reset that reaches the port latch in its last 151.7 ps before it closes
-(SS), `mac_in_tready` changes inside the MAC's 1.6 ns budget (below, and doc/interface.rst,
-Resets). `signoff/pending` is empty. Releases 1.2 (62a7979, run full-10), 1.1 (9e7bf4c, run
-full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
+fails on its fault case. A plain `make signoff` on a clean clone of 2323ddf was not run.
+`signoff/pending` is empty. Releases 1.3 (e8a1cdf, run full-11), 1.2 (62a7979, run full-10),
+1.1 (9e7bf4c, run full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +2.2 ps at SS (+249.6 at TT, +329.3 at FF), `func` | sign-off, full-11 |
-| hold, extracted | 0 ps | +18.8 / +15.1 / +8.0 ps at SS / TT / FF, `func`; +8.6 ps at FF in `shift` | sign-off, full-11 |
-| `rst_core_n` to the port latch | 0.889 ns (doc/interface.rst, Resets) | met in both modes at every corner | sign-off, full-11 |
-| `mac_in_tready` still within 1.6 ns before a rising edge | every change, a core reset included | met for every clocked change; **missed** after a core reset that reaches the latch in its last 151.7 / 100.3 / 73.9 ps at SS / TT / FF; none in `shift` | `scripts/timing_paths.tcl`, full-11 |
-| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-11 |
+| core clock at SS, 5% OCV, 30 ps uncertainty, extracted | 888.889 ps | setup +13.5 ps at SS (+236.3 at TT, +335.2 at FF), `func` | sign-off, full-12 |
+| hold, extracted | 0 ps | +19.4 / +13.2 / +6.6 ps at SS / TT / FF, `func` and `shift` | sign-off, full-12 |
+| `rst_core_n` to the port's open flop | 0.889 ns (doc/interface.rst, Resets) | met in both modes at every corner (773.2 ps at SS in `func`) | sign-off; `scripts/timing_paths.tcl`, full-12 |
+| `mac_in_tready` still within 1.6 ns before a rising edge | every change, a core reset included | met: every path to the port starts at `u_fifo_in.wr_open` on a `clk_mac` rising edge, no latch or reset pin in its fan-in; setup slack 1,377.6 / 1,442.4 / 1,478.1 ps at SS / TT / FF in `func` | `scripts/timing_paths.tcl`, full-12 |
+| burst: first preamble beat to tap load | 1,800 cycles | 1,118 cycles on RTL and on the final netlist | sign-off bench; `make check-latency`, full-12 |
 | solve: last window beat to tap load | 640 cycles | 530 cycles on RTL and on the final netlist | same |
 | sample pins to phase pins | 7 cycles | 7 cycles on RTL and on the final netlist | same |
-| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,811 after flat synthesis, 80,587 placed; solver 47,123 (1.1, unchanged since) | sign-off, full-11; `make units` at full-9 |
-| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 170.100 um x 121.500 um core, die 22,162.9 um2, 54% at the start | sign-off, full-11 |
-| SLVT share | at most 35% of cells | 8.2% (6,604 of 80,587) | `make check-slvt_share`, full-11 |
-| idle over full-load cell power at TT | at most 15% | 12.7% (2.131 over 16.719 mW), routed, extracted | `make check-power_ratio`, full-11 |
-| static IR drop | 3% | 1.93% (13.5 mV) at 27.0 mW | sign-off, full-11 |
-| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-11 |
-| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0%, the six survivors of 1.2, analysed in runs/mutants.rst | sign-off, full-11 |
-| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-11 |
-| routing | no marker | 0 after the router's last pass, after the ECO's route and in sign-off's routing check | full-11 |
-| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on sign-off's draw (47 of 234 windows); LVS clean | sign-off, full-11 |
-| slew, clock slew | Liberty's, 60 ps on clocks | sign-off's electrical and clocks checks pass at every corner | sign-off, full-11 |
-| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the benches with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-11 |
-| MAC input across a core reset | the block and every MAC register in the 1.6 ns budget agree on every transfer (doc/interface.rst, Resets) | 410 of 410 runs: five kinds of cut packet, 21 fall times, MAC registers at the edge and 0.5, 1.0 and 1.6 ns before it; fails on 1.2's RTL and on the planted fault; zero-delay, so the latch window above is not in it | `make reset-crossing reset-crossing-fault`, full-11 |
+| cells | about 78,500 planned (doc/spec.rst, Planned size); 1.1's targets: solver at most 50,000 kept-hierarchy, block at most 80,000 flat | 78,287 after flat synthesis, 79,859 placed; solver 47,123 (1.1, unchanged since) | sign-off, full-12; `make units` at full-9 |
+| outline | 1.4:1, 54% starting utilization; die at most 26,755 um2 | 169.344 um x 120.960 um core, die 21,973.1 um2, 54% at the start | sign-off, full-12 |
+| SLVT share | at most 35% of cells | 10.6% (8,431 of 79,859) | `make check-slvt_share`, full-12 |
+| idle over full-load cell power at TT | at most 15% | 13.1% (2.196 over 16.722 mW), routed, extracted | `make check-power_ratio`, full-12 |
+| static IR drop | 3% | 1.70% (11.9 mV) at 27.0 mW | sign-off, full-12 |
+| solver regression | bit exact | 2,000 of 2,000 solves, done 523 cycles after start; the planted fault fails | `make solver-regress solver-fault`, full-12 |
+| mutants | 26 of 30, 14 of 20 in control | 90.0% and 85.0%, the six survivors of 1.2, analysed in runs/mutants.rst | sign-off, full-12 |
+| coverage | 90% of lines and branches | 100.0% of lines, 99.1% of branches | sign-off, full-12 |
+| routing | no marker | 0 after the router's last pass, after the ECO's route and in sign-off's routing check | full-12 |
+| DRC, LVS | no marker beyond the stock blocks' | 0 beyond stock on sign-off's draw (47 of 234 windows); LVS clean | sign-off, full-12 |
+| slew, clock slew | Liberty's, 60 ps on clocks | sign-off's electrical and clocks checks pass at every corner | sign-off, full-12 |
+| scan shift, four-state after reset, scripted places, hand-off views, assertions | pass | pass on the final netlist, database and views, and the benches with assertions on; each check fails on its fault case | `make own-checks bench-assertions`, full-12 |
+| MAC input across a core reset | the block and every MAC register in the 1.6 ns budget agree on every transfer, and the port moves only on `clk_mac` rising edges (doc/interface.rst, Resets) | 410 of 410 runs: five kinds of cut packet, 21 fall times, MAC registers at the edge and 0.5, 1.0 and 1.6 ns before it; fails on the RTL of 1.2 and 1.3 and on the planted fault; zero-delay | `make reset-crossing reset-crossing-fault`, full-12 |
 
-Every figure of run full-11 comes from `make signoff` on the tree of e8a1cdf; those marked
+Every figure of run full-12 comes from `make signoff` on the tree of f97a1da; those marked
 sign-off are from its sign-off (`runs/signoff.csv` holds the recorded figures). The bank timing and
 power in them rest on the banks' typical-only view and are estimates.
 
-## Release 1.3 against 1.2
+## Release 1.4 against 1.3
 
-| figure | 1.2 (full-10) | 1.3 (full-11) |
+| figure | 1.3 (full-11) | 1.4 (full-12) |
 |---|---|---|
-| cells after flat synthesis | 78,500 | 78,811 |
-| cell area, die | 11,351.9 um2, 21,973.1 um2 | 11,404 um2, 22,162.9 um2 |
-| setup slack at SS, TT, FF | +11.9, +252.9, +371.5 ps | +2.2, +249.6, +329.3 ps |
-| hold slack at SS, TT, FF | +20.5, +14.8, +5.6 ps | +18.8, +15.1, +8.0 ps |
-| power at TT, idle ratio | 27.09 mW, 13.0% | 27.03 mW, 12.7% |
-| static drop | 1.67% | 1.93% |
-| wire length | 509,506 um | 505,138 um |
+| cells after flat synthesis | 78,811 | 78,287 |
+| cell area, die | 11,404 um2, 22,162.9 um2 | 11,315.8 um2, 21,973.1 um2 |
+| setup slack at SS, TT, FF | +2.2, +249.6, +329.3 ps | +13.5, +236.3, +335.2 ps |
+| hold slack at SS, TT, FF | +18.8, +15.1, +8.0 ps | +19.4, +13.2, +6.6 ps |
+| power at TT, idle ratio | 27.03 mW, 12.7% | 27.04 mW, 13.1% |
+| static drop | 1.93% | 1.70% |
+| wire length | 505,138 um | 501,474 um |
+| `mac_in_tready` after a core reset | up to 151.7 ps inside the MAC's budget (SS) | only on rising edges |
 
-The record (runs/port_latch_1_3.rst) gives the cause and the fix, the bench results before
-and after, the stages of run full-11, the worst paths and the port latch window.
+The record (runs/port_flop_1_4.rst) gives the cause and the fix, the bench results before
+and after, the stages of run full-12, the worst paths and the port launch check.
 
 ## Releases
 
 | release | commit | run | record |
 |---|---|---|---|
+| 1.4 | 2323ddf | full-12 | runs/port_flop_1_4.rst |
 | 1.3 | e8a1cdf | full-11 | runs/port_latch_1_3.rst |
 | 1.2 | 62a7979 | full-10 | runs/reset_crossing_1_2.rst |
 | 1.1 | 9e7bf4c | full-9 | runs/solver_1_1.rst |
 | 1.0 | af79a5b | full-7 | runs/signoff_full7.rst |
+
+### Release 1.4
+
+Release 1.4 mends the port of `mac_in_tready`. In 1.3 it came from a latch open while
+`clk_mac` was high, so a core reset that reached the latch in its last 151.7 ps before it
+closed (SS, run full-11) moved the port inside the MAC's 1.6 ns budget, and a MAC register
+near the full budget could retire a beat that the block did not take.
+
+Closed in this release:
+
+- `mac_in_tready` is the input FIFO's open flop (`u_fifo_in.wr_open`), a `clk_mac`
+  rising-edge flop that takes the `clk_mac` copy of the core reset at its D input, so the
+  port moves only just after rising edges (review R20). A fall closes the port just after
+  the first rising edge that finds the copy at the flop, and the beat that both sides take
+  there is flushed with its packet (R14). The flop opens one edge after the FIFO has room.
+- The latch, its `[[allow]]` entry and its timing bound are gone; the open flop is a scan
+  flop, and `rst_core_n` is bounded to its D pin in both modes.
+- `scripts/timing_paths.tcl` fails when a latch or a reset pin is in the fan-in of
+  `mac_in_tready` or a path to it starts elsewhere than a `clk_mac` rising-edge flop. It
+  passes on full-12 at every corner and in both modes, and fails on release 1.3's routed
+  design (runs/port_flop_1_4.rst).
+- `make reset-crossing` requires every change of the port to fall on a `clk_mac` rising
+  edge, the port low at every rising edge in core reset but the first after the fall and at
+  the first four edges after the core leaves reset. It fails on the RTL of 1.2 (1,649 failed
+  checks) and 1.3 (569), and on its planted fault, `tests/faults/port_follows_reset.patch`.
+  The last check catches a mutant that the first sign-off of full-12 left alive.
+- The ECO routes again every net whose pins its repairs changed. In the first sign-off of
+  full-12 a buffer that `repair_timing` removed left its load on the driver's net with the
+  old wire, and routing, LVS and parasitics failed on that open.
+- The released testbench and the `reset_core` case, changed in the lock, pass with all 16
+  runs.
+- The outline is 1.2's again (175.392 um by 125.280 um), with 1.2's pins and straps.
+
+Open, with the reasons in runs/port_flop_1_4.rst:
+
+- The open flop takes the reset copy asynchronously and can go metastable. It has 1.378 ns of
+  slack at SS to settle before the MAC's budget, which we judge ample, but no MTBF figure is
+  computed.
+- The benches are zero-delay. A fall that reaches the flop after a rising edge closes the port
+  one edge later than the bench's rule, which the interface states from the routed delays
+  (0.642 ns before an edge at SS).
+- The port opens exactly at the fourth `clk_mac` edge after the core leaves reset, on the
+  specification's limit of four.
+- Only sign-off's own DRC draw (47 of 234 windows) ran on full-12's GDS.
+- A plain `make signoff` on a clean clone of the release commit was not run.
+- The items left open at release 1.2 stand: the `rst_mac_n` timing on `clk_core` derived and
+  not simulated, the static drop, the unknown cause of DRT-1231, six surviving mutants, no
+  search of shift-mode crossings and no shift timing model, models without OCV, typical-only
+  banks, and `make -n signoff` running recipes.
+
+The ECO stage's script changed in this release and ran on full-12 (9 buffers, 1 buffer removed,
+11 hold buffers, 0 markers after its route); no ECO or metal-change script became unneeded.
 
 ### Release 1.3
 
@@ -249,6 +301,11 @@ Open at release 1.0, with the reasons in runs/signoff_full7.rst:
 - `make -n signoff` runs the recipe, since it calls `$(MAKE)`.
 
 ## RTL freeze
+
+Release 1.4's RTL is frozen at commit 351d177, whose first full pass (run full-12) has routed.
+Its change against 1.3 came from a listed miss of 1.3 (the port latch window), review finding
+R20 and a failing test (the reset crossing bench's edge check), and touches only the input
+FIFO's write side and the port of `mac_in_tready`.
 
 Release 1.3's RTL is frozen at commit 2265ec4, whose first full pass (run full-11) has routed.
 Its change against 1.2 came from a failing test (the extended reset crossing bench) and
