@@ -278,12 +278,12 @@ class Timing:
         self.__dict__.update(values)
 
 
-# The clk_mac copy of the core reset asserts with the pin, so no latency set lets the MAC input
-# take a beat once rst_core_n is low.
+# The clk_mac copy of the core reset asserts with the pin, and the MAC input closes just after the
+# first clk_mac rising edge after it, up to 4 clk_core cycles after rst_core_n falls.
 FAST = Timing(core_assert=1, mac_align=0, mac_spacing=3, mac_in=6, reset_to_mac=0,
               reset_to_core=3, release=3, start_seen=1, front=4, solve=200, report=1,
               out=6, pop=6)
-SLOW = Timing(core_assert=3, mac_align=4, mac_spacing=4, mac_in=30, reset_to_mac=0,
+SLOW = Timing(core_assert=3, mac_align=4, mac_spacing=4, mac_in=30, reset_to_mac=4,
               reset_to_core=16, release=24, start_seen=2, front=16, solve=720, report=6,
               out=30, pop=30)
 TIMINGS = (FAST, SLOW,

@@ -280,10 +280,11 @@ def run_reset_core():
     third = run.burst(after + 300, 0x3333, 44, PLAIN, cfg)
     t = solve_bound(third) + 100
 
-    # beats and starts offered as the core reset asserts
+    # starts offered as the core reset asserts, and beats from the second clk_mac edge after it,
+    # since the edge right after the fall may still take a beat
     run.event(t, 1, 64)
-    cfg = run.config(t, lock_threshold=640, lock_count=16, window=96, load=7, tap_shift=2)
-    run.descriptor(t, 0xB5, 0x4545)
+    cfg = run.config(t + 4, lock_threshold=640, lock_count=16, window=96, load=7, tap_shift=2)
+    run.descriptor(t + 4, 0xB5, 0x4545)
     for cycle in range(t, t + 3):
         run.lone_start(cycle)
     fourth = run.burst(t + 64 + 300, 0x4545, 7, SKEWED, cfg)

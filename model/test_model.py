@@ -257,8 +257,8 @@ def reset_core_needs_prompt_input_close():
     tags = [acq.status_fields(word)['tag'] for word in result['status']]
     assert tags == [0xB1, 0xB2, 0xB4, 0xB5], tags
 
-    # a MAC input that closes two cycles after rst_core_n falls loses the packets offered then
-    late = acq.Timing(**dict(prompt.__dict__, reset_to_mac=2))
+    # a MAC input that closes two clk_mac cycles after rst_core_n falls loses the packets offered then
+    late = acq.Timing(**dict(prompt.__dict__, reset_to_mac=8))
     spoiled = acq.Block(run.dsp, run.mac, run.events, gen_cases.CORR_LANES, late).run()
     assert spoiled['status'] != result['status']
 
