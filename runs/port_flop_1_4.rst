@@ -103,7 +103,10 @@ passed:
   which that mutant fails at the fourth edge in 233 checks, and a third sign-off on the same
   layout passed with the six survivors of 1.2 (90.0% and 85.0%).
 
-The renewed ``runs/signoff.csv`` is the release commit 2323ddf.
+The renewed ``runs/signoff.csv`` is the release commit 2323ddf. ``make ci`` fails there at
+``model-test``, because the case generator still offered the third core reset's beats at the
+fall, where the locked ``reset_core`` case offers them four ``clk_core`` cycles later. Commit
+e4afc8b mends the model and the generator, and no file that the flow or sign-off reads.
 
 ==================  ==========  ==========  =================================================
 stage               full-11 s   full-12 s   full-12 result

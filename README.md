@@ -19,6 +19,9 @@ gave SIGNOFF PASS in both modes at SS, TT and FF, with 30 checks passed; its rec
 release commit 2323ddf (runs/port_flop_1_4.rst). The own checks pass on the final database,
 netlist and hand-off views, the solver regression and the reset crossing bench pass, and each
 fails on its fault case. A plain `make signoff` on a clean clone of 2323ddf was not run.
+`make ci` on 2323ddf fails at `model-test`, whose case generator did not yet give the locked
+`reset_core` case; e4afc8b mends the model and the generator and touches nothing that the
+flow or sign-off reads.
 `signoff/pending` is empty. Releases 1.3 (e8a1cdf, run full-11), 1.2 (62a7979, run full-10),
 1.1 (9e7bf4c, run full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
 
