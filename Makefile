@@ -40,13 +40,13 @@ early: build/flow/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench bench-assertions bench-assertions-fault reset-crossing reset-crossing-fault mutants coverage solver-short \
-  solver-fault place check-floorplan early
+ci: model-test bench bench-assertions bench-assertions-fault bench-case-fault reset-crossing reset-crossing-fault mutants \
+  coverage solver-short solver-fault place check-floorplan early
 
 # SIGN-OFF
 # Every stage that its inputs call for, the hand-off views, the whole sign-off run in both modes at
 # both corners, the project's own checks, the solver regression and the reset crossing bench with
-# their fault cases.
+# their fault cases, and the lock_threshold case on its planted fault.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final views
@@ -59,6 +59,7 @@ signoff: final views
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	$(MAKE) --no-print-directory solver-fault || status=1; \
 	$(MAKE) --no-print-directory bench-assertions-fault || status=1; \
+	$(MAKE) --no-print-directory bench-case-fault || status=1; \
 	$(MAKE) --no-print-directory reset-crossing-fault || status=1; \
 	exit $$status
 

@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL files named in design.json")
     parser.add_argument("--out", default="build/checks/assertions")
+    parser.add_argument("--runs", nargs="*", help="only these runs (plusargs, such as +test=workload)")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -43,6 +44,11 @@ def main():
     # BUILD
     # The locked bench as sign-off builds it, with Verilator's assertions on.
     design, runs = plusargs()
+    if args.runs:
+        unknown = [run for run in args.runs if run not in runs]
+        if unknown:
+            raise cells.SetupError(f"no such run: {' '.join(unknown)}")
+        runs = args.runs
     sources = [str(Path(args.rtl) / Path(name).name) for name in design["files"]]
     models = [str(path) for path in cells.prepare_rtl(out / "models")]
     threads = os.environ.get("CHECK_THREADS", "2")

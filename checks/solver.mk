@@ -22,7 +22,7 @@ SOLVER_MODULES := acq_solver acq_mac_lane acq_reciprocal acq_tap_round acq_matri
 PYTHON ?= python3
 VERILATOR ?= verilator
 
-.PHONY: solver-regress solver-short solver-fault bench-assertions bench-assertions-fault
+.PHONY: solver-regress solver-short solver-fault bench-assertions bench-assertions-fault bench-case-fault
 
 # The kit's bank model with a plain write and without its specify block, the copy that
 # checks/cells.py makes for every simulation of the banks.
@@ -108,4 +108,26 @@ bench-assertions-fault:
 	  echo "BENCH ASSERTIONS FAULT $(notdir $(basename $(ASSERT_FAULT))) caught: $$(grep -m1 'Assertion failed' build/checks/assertions_fault/result.log | cut -c1-120)"; \
 	else \
 	  cat build/checks/assertions_fault/result.log; echo "BENCH ASSERTIONS FAULT FAIL: no assertion fired on $(ASSERT_FAULT)"; exit 1; \
+	fi
+
+# BENCH CASE ON A PLANTED FAULT
+# The lock detector with -lock_threshold taken as outside the threshold passes every locked case;
+# the extra case lock_threshold must fail on it with a mismatch at the pins, not by a time-out or
+# a build error.
+CASE_FAULT ?= tests/faults/lock_threshold_low.patch
+CASE_FAULT_RUN ?= +test=lock_threshold
+CASE_FAULT_OUT := build/checks/case_fault
+
+bench-case-fault:
+	@rm -rf $(CASE_FAULT_OUT) && mkdir -p $(CASE_FAULT_OUT) && cp -r rtl $(CASE_FAULT_OUT)/rtl
+	@patch -p1 -F0 -N -s --no-backup-if-mismatch -d $(CASE_FAULT_OUT) < $(CASE_FAULT) || \
+	  { echo "BENCH CASE FAULT FAIL: $(CASE_FAULT) does not apply to rtl/"; exit 1; }
+	@log=$(CASE_FAULT_OUT)/$$(echo '$(CASE_FAULT_RUN)' | sed 's/^+//; s/=/_/').log; \
+	if $(PYTHON) checks/bench_assertions.py --rtl $(CASE_FAULT_OUT)/rtl --out $(CASE_FAULT_OUT) \
+	    --runs $(CASE_FAULT_RUN) > $(CASE_FAULT_OUT)/result.log 2>&1; then \
+	  cat $(CASE_FAULT_OUT)/result.log; echo "BENCH CASE FAULT FAIL: $(CASE_FAULT_RUN) passed $(CASE_FAULT)"; exit 1; \
+	elif [ -f $$log ] && grep -q '^ERROR ' $$log && grep -q '^BENCH FAIL' $$log; then \
+	  echo "BENCH CASE FAULT $(notdir $(basename $(CASE_FAULT))) caught by $(CASE_FAULT_RUN): $$(grep -m1 '^ERROR ' $$log | cut -c1-120)"; \
+	else \
+	  cat $(CASE_FAULT_OUT)/result.log; echo "BENCH CASE FAULT FAIL: no mismatch in $(CASE_FAULT_RUN) on $(CASE_FAULT), see $$log"; exit 1; \
 	fi

@@ -14,7 +14,8 @@ TAIL_BEATS = 4
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 
 RUNS = ['workload', 'idle', 'rate25', 'correlated', 'config_queue', 'reset_core', 'reset_mac',
-        'no_descriptor', 'errors', 'missed', 'backpressure', 'start_position', 'integrator_clip']
+        'no_descriptor', 'errors', 'missed', 'backpressure', 'start_position', 'integrator_clip',
+        'lock_threshold']
 
 
 # CHANNEL
@@ -84,8 +85,9 @@ class Run:
         return cycles
 
     def burst(self, start, seed, position, channel, cfg, valid=VALID_50G, beats=None,
-              until=None, extra_starts=(), lead=0):
-        """Preamble burst from cycle start; returns the front end's view for sizing."""
+              until=None, extra_starts=(), lead=0, shape=None):
+        """Preamble burst from cycle start; returns the front end's view for sizing. shape, if
+        given, takes the beats of samples and returns them changed."""
         if beats is None:
             timeout = cfg['lock_timeout'] or 65535
             beats = min(timeout, 1200) + 8 + acq.window_length(cfg['window']) + 2
@@ -98,6 +100,8 @@ class Run:
         x = channel.samples(symbols, self.rng)
         x = x[history - max(channel.taps):]
         samples = [x[acq.BEAT * n:acq.BEAT * (n + 1)] for n in range(beats)]
+        if shape is not None:
+            samples = shape(samples)
         front = acq.front_end(samples, position, seed, cfg, CORR_LANES)
         keep = beats if front['last_beat'] is None else front['last_beat'] + 1 + TAIL_BEATS
         keep = min(keep, beats)
@@ -443,6 +447,85 @@ def run_integrator_clip():
     return run
 
 
+def set_errors(samples, seed, position, targets):
+    """Moves samples so that the timing error of each beat n in targets is targets[n].
+
+    The error of beat n is the sum over its samples of x[t] a(t-1) - x[t-1] a(t) (doc/spec.rst,
+    Clock recovery). A sample t0 inside the beat but its last adds d (a(t0-1) - a(t0+1)) to it
+    when it moves by d; the beat's last sample adds d a(t0-1) to it and moves the next beat's
+    error, which is set after it.
+    """
+    p = acq.effective_position(position)
+    bits = acq.prbs_bits(seed, acq.BEAT * len(samples))
+
+    def a(t):
+        return 1 if bits[t - p] else -1
+
+    x = [v for beat in samples for v in beat]
+    for n, want in sorted(targets.items()):
+        base = acq.BEAT * n
+        assert n >= 1 and base - 1 >= p
+        need = want - sum(x[t] * a(t - 1) - x[t - 1] * a(t) for t in range(base, base + acq.BEAT))
+        if need % 2:
+            step = (1 if need > 0 else -1) * a(base + acq.BEAT - 2)
+            x[base + acq.BEAT - 1] += step
+            need -= step * a(base + acq.BEAT - 2)
+        for t0 in range(base, base + acq.BEAT - 1):
+            if need == 0:
+                break
+            if a(t0 - 1) == a(t0 + 1):
+                continue
+            gain = 2 * a(t0 - 1)
+            d = need // gain
+            d = max(-32 - x[t0], min(31 - x[t0], d))
+            x[t0] += d
+            need -= gain * d
+        assert need == 0, 'beat %d: error %d out of reach' % (n, want)
+    assert all(-32 <= v <= 31 for v in x)
+    return [x[acq.BEAT * n:acq.BEAT * (n + 1)] for n in range(len(samples))]
+
+
+def lock_of(errors, count, within):
+    """Beat of lock under the detector within(e), from the errors of beats 1 on."""
+    run = 0
+    for n, e in enumerate(errors, 1):
+        run = run + 1 if within(e) else 0
+        if run == count:
+            return n
+    return None
+
+
+def run_lock_threshold():
+    run = Run('lock_threshold', 127)
+    threshold = 151
+    cfg = run.config(10, lock_threshold=threshold, lock_count=4, lock_timeout=64, window=64)
+    run.descriptor(30, 0x1D2, 0x3A61)
+
+    # Beats 1 to 12 carry errors on the edges of the lock threshold T: -T three times, then
+    # -(T + 1), which restarts the run; +T three times, then T + 1; then -T, +T, -T, -T, which
+    # locks at beat 12 (doc/spec.rst, Lock detector). Each edge taken one step inward or outward
+    # moves the lock beat, which the status word, the phase words and the window's taps show.
+    low, high = -threshold, threshold
+    errors = [low, low, low, low - 1, high, high, high, high + 1, low, high, low, low]
+    targets = {n: e for n, e in enumerate(errors, 1)}
+    info = run.burst(200, 0x3A61, 0, SYMMETRIC, cfg, valid=VALID_50G,
+                     shape=lambda samples: set_errors(samples, 0x3A61, 0, targets))
+    assert info['errors'][:len(errors)] == errors
+    assert info['lock_beat'] == len(errors)
+    rules = {
+        '|e| <= T': lambda e: -threshold <= e <= threshold,
+        '-T < e <= T': lambda e: -threshold < e <= threshold,
+        '-T <= e < T': lambda e: -threshold <= e < threshold,
+        '-T-1 <= e <= T': lambda e: -threshold - 1 <= e <= threshold,
+        '-T <= e <= T+1': lambda e: -threshold <= e <= threshold + 1,
+    }
+    for name, within in rules.items():
+        beat = lock_of(info['errors'], cfg['lock_count'], within)
+        assert (beat == len(errors)) == (name == '|e| <= T'), '%s locks at beat %s' % (name, beat)
+    run.event(solve_bound(info) + 40, 4)
+    return run
+
+
 BUILDERS = {name: globals()['run_' + name] for name in RUNS}
 
 # scenario intent, checked against the simulated words: flags (L locked and loaded,
@@ -461,6 +544,7 @@ INTENT = {
     'missed': ['M', 'L', 'L'],
     'backpressure': ['N'] * 5 + ['L3', 'N', 'L'],
     'integrator_clip': ['TS'],
+    'lock_threshold': ['L'],
 }
 LETTERS = dict(LOCKED='L', LOCK_TIMEOUT='T', SATURATED='S', PIVOT_FLOOR='P', NO_DESCRIPTOR='N',
                START_IN_BURST='B', MISSED='M')

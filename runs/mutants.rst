@@ -1,6 +1,45 @@
 Surviving mutants
 =================
 
+A fault outside the draw: the lock threshold's lower edge
+-----------------------------------------------------------
+
+The one-line change below, in ``rtl/acq_timing_recovery.v``, line 194, passed every run of the
+twelve locked cases and of ``integrator_clip`` (run here with ``python3
+checks/bench_assertions.py`` on a patched copy of the RTL of 351d177: 13 of 13 passed)::
+
+   old: wire error_small = (error_wide <= threshold) & (error_wide >= -threshold);
+   new: wire error_small = (error_wide <= threshold) & (error_wide >  -threshold);
+
+It shows at the ports whenever a beat's error is exactly ``-lock_threshold`` while the lock
+detector counts (doc/spec.rst, Lock detector): the run counter restarts, the lock beat moves
+later, and with it the window, the taps and the status word. None of the locked cases gives
+such a beat before its lock.
+
+A new case, ``lock_threshold`` (tests/cases/README.rst), gives errors of exactly ``-T``,
+``T``, ``-(T + 1)`` and ``T + 1`` for ``T`` = 151 on beats 1 to 12 and locks at beat 12. The
+generator builds the samples from a channel's and moves some of them to give those errors,
+and it stops unless the model's errors are the wanted ones, the model locks at beat 12, and
+each of four detectors with one edge moved by one step locks at another beat. Sign-off plays
+the case as an extra bench (so the mutation and coverage checks use it), ``make
+bench-assertions`` plays it with the other runs, and ``make bench-case-fault`` plays it on a
+copy of the RTL with the change above (``tests/faults/lock_threshold_low.patch``) and fails
+unless the run fails with a mismatch at the pins. On the patched copy the run fails with::
+
+   ERROR taps at core cycle 822 (759.684 ns): load 1: dsp_tap 04409f900bfd41cf53e62b7d7fd418033dffb015, expected 05c1af4fff04c12f33f32c7dbf94200b7c8fa41f
+   ERROR solve latency at core cycle 822 (759.684 ns): load 1: taps 535 cycles after the last window beat, not 530
+   ERROR status at core cycle 838 (773.070 ns): word 1: 801d250010100000, expected 801d2500100c0000 under mask ffffffffffffffff
+
+The status word's lock beat reads 16 in place of 12. ``make bench-case-fault
+CASE_FAULT_RUN=+test=workload`` fails as it should ("+test=workload passed"), since the
+workload run does not catch the change. Three more one-step edge changes were run once in
+scratch copies, with ``bench_assertions.py`` over all 14 runs: ``error_wide < threshold``,
+``error_wide >= -threshold - 1`` and ``error_wide <= threshold + 1``. Each passed the 13
+other runs and failed ``lock_threshold``; they are not kept as fault cases. With the new
+case, ``make mutants`` on the default draw gives the same figures and the same six survivors
+as run full-12 (27 of 30 and 17 of 20), and ``make coverage`` passes with 100.0% of lines and
+99.1% of branches by the locked bench alone.
+
 Release 1.1
 -----------
 

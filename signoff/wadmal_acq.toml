@@ -116,6 +116,15 @@ top = "wadmal_acq_tb"
 files = ["tb/wadmal_acq_tb.sv"]
 plusargs = ["+test=integrator_clip"]
 
+# The locked cases never give a beat whose error lies on an edge of the lock threshold, so a lock
+# detector that takes -T or +T as outside, or -(T + 1) or T + 1 as inside, locks where they do.
+# This run gives -T, +T, -(T + 1) and T + 1 before the lock, and each of those four changes moves
+# its lock beat (doc/spec.rst, Lock detector).
+[[extra_bench]]
+top = "wadmal_acq_tb"
+files = ["tb/wadmal_acq_tb.sv"]
+plusargs = ["+test=lock_threshold"]
+
 # The MAC input across a core reset, with MAC input registers that take mac_in_tready 1.6, 1.0 and
 # 0.5 ns before the clk_mac edge and at the edge: packets cut by rst_core_n at 21 fall times around
 # the edge, and every change of the port timed against the clk_mac rising edges

@@ -22,6 +22,10 @@ fails on its fault case. A plain `make signoff` on a clean clone of 2323ddf was 
 `make ci` on 2323ddf fails at `model-test`, whose case generator did not yet give the locked
 `reset_core` case; e4afc8b mends the model and the generator and touches nothing that the
 flow or sign-off reads.
+After the release, a test was added and nothing else: the extra bench case `lock_threshold`
+with its planted fault (`make bench-case-fault`, in `make ci` and `make signoff`), which
+catches a lock detector that takes an error of exactly `-lock_threshold` as outside the
+threshold, a fault that passed every test of release 1.4 (runs/mutants.rst).
 `signoff/pending` is empty. Releases 1.3 (e8a1cdf, run full-11), 1.2 (62a7979, run full-10),
 1.1 (9e7bf4c, run full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
 
@@ -79,6 +83,18 @@ and after, the stages of run full-12, the worst paths and the port launch check.
 | 1.2 | 62a7979 | full-10 | runs/reset_crossing_1_2.rst |
 | 1.1 | 9e7bf4c | full-9 | runs/solver_1_1.rst |
 | 1.0 | af79a5b | full-7 | runs/signoff_full7.rst |
+
+### After release 1.4
+
+- New case `lock_threshold` (tests/cases/README.rst): errors of exactly `-T`, `T`,
+  `-(T + 1)` and `T + 1` before the lock, so that either edge of the lock detector moved by
+  one step moves the lock beat. Sign-off plays it as an extra bench, and `make
+  bench-assertions` with the other runs.
+- `make bench-case-fault` plays it on the RTL with `tests/faults/lock_threshold_low.patch`
+  (`>= -threshold` made `> -threshold`, which passed the twelve locked cases and
+  `integrator_clip`) and fails unless it fails with a mismatch at the pins; it fails there
+  with the lock beat 16 in place of 12.
+- The RTL, constraints and flow are release 1.4's.
 
 ### Release 1.4
 
@@ -364,7 +380,8 @@ make ci
 ```
 
 This runs the model's self-tests, the bench, the bench again with Verilator's assertions on
-(sign-off builds it without them) and a planted fault that they must catch, the mutants,
+(sign-off builds it without them) and a planted fault that they must catch, the
+`lock_threshold` case on its planted fault (`make bench-case-fault`), the mutants,
 coverage, a short solver regression (50 solves) and its planted fault, the flow through detailed
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal bank placement or an unconnected supply), the floorplan check with its fault case,
