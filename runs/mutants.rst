@@ -40,6 +40,19 @@ case, ``make mutants`` on the default draw gives the same figures and the same s
 as run full-12 (27 of 30 and 17 of 20), and ``make coverage`` passes with 100.0% of lines and
 99.1% of branches by the locked bench alone.
 
+Run full-13 repeated full-12 on the tree of a73c195, which adds the case: ``make final
+THREADS=8`` from an empty build folder, ``make views THREADS=14`` (all six committed views
+equal the built ones) and a plain ``make signoff THREADS=14``, which ends::
+
+   PASS  faults       2 of 2 items passed, 42 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wadmal_acq: 31 passed; not applicable: frozen, antenna, levels
+   BENCH CASE FAULT lock_threshold_low caught by +test=lock_threshold: ERROR taps at core cycle 822 (759.684 ns): load 1: ...
+
+Its figures equal full-12's (setup +13.5 ps at SS, hold +6.6 ps, 78,287 cells, 27.04 mW), and
+the own checks, the solver regression, the benches with assertions and the reset crossing
+bench pass, with every fault case rejected.
+
 Release 1.1
 -----------
 

@@ -219,3 +219,13 @@ against ``CORR_LANES`` are in corr_lanes.rst.
      - 0 beyond stock
      - 11,316
      - port_flop_1_4.rst
+   * - full-13
+     - 351d177, flow of 6857ade, benches of a73c195 (full-12 repeated)
+     - sign-off, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,316
+     - mutants.rst

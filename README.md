@@ -25,7 +25,10 @@ flow or sign-off reads.
 After the release, a test was added and nothing else: the extra bench case `lock_threshold`
 with its planted fault (`make bench-case-fault`, in `make ci` and `make signoff`), which
 catches a lock detector that takes an error of exactly `-lock_threshold` as outside the
-threshold, a fault that passed every test of release 1.4 (runs/mutants.rst).
+threshold, a fault that passed every test of release 1.4 (runs/mutants.rst). Run full-13
+repeated full-12 on that tree (a73c195) from an empty build folder, and a plain `make signoff
+THREADS=14` there gave SIGNOFF PASS with 31 checks, the record among them, and the same
+figures.
 `signoff/pending` is empty. Releases 1.3 (e8a1cdf, run full-11), 1.2 (62a7979, run full-10),
 1.1 (9e7bf4c, run full-9) and 1.0 (af79a5b, run full-7) stay buildable from their own commits.
 
@@ -94,7 +97,8 @@ and after, the stages of run full-12, the worst paths and the port launch check.
   (`>= -threshold` made `> -threshold`, which passed the twelve locked cases and
   `integrator_clip`) and fails unless it fails with a mismatch at the pins; it fails there
   with the lock beat 16 in place of 12.
-- The RTL, constraints and flow are release 1.4's.
+- The RTL, constraints and flow are release 1.4's. Run full-13 (runs/mutants.rst) repeated
+  full-12 on a73c195 and signed off with the same figures.
 
 ### Release 1.4
 
